@@ -1,0 +1,169 @@
+Kersey-PBM design review
+========================
+
+The plan was reviewed against the requirements before design work began. Concrete cases were
+worked through it: area and pins against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's hazards. Each finding was shown with a
+failing case, and the plan was changed as its row states. A second review of the changed plan
+found the cases S1 to S4, which were fixed in the same way. Bench runs are named by their
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - With every queue holding cells, one request to each of the 64 queues in consecutive
+       slots. Queue 63 is picked at slot 252 and its request leaves at slot 256, so 8 cycles
+       remain for the read and almost any controller latency misses the 392-cycle bound.
+     - The pick is aligned to the slot of arrival and its read request leaves in the next
+       cycle. The specification derives the tolerated read latency for N active queues,
+       including the 3 slots lost when a burst starts between pick slots, and the integration
+       notes state it. A late return holds the FIFO and counts a miss, with no loss or reorder.
+       The FIFO length and fetch rate are the customer's and stay.
+     - ``test=round_robin`` at the tolerated latency and at 60 cycles, ``model/replenishment.m``
+   * - R2
+     - serious
+     - 25% load for 256 slots leaves three spare cells in every queue. Full rate then reserves
+       four slots per pick while old entries free one per four slots, and about 384 slots would
+       be needed.
+     - A pick waits while fewer than four head slots are free, counting reservations. The
+       specification shows that the hold cannot deadlock.
+     - ``test=light_then_full``, ``model/replenishment.m`` (full head cache with an uncovered
+       oldest entry)
+   * - R3
+     - serious
+     - One 64-byte packet to queue 9 and nothing more. There is no fourth cell, so no block and
+       no credit, and the cell stays in the tail cache.
+     - The packet processor closes a queue's last partial block with pad cells (frame building).
+       Open blocks earn no credit. A flush timer with short blocks was not taken, because DRAM
+       bandwidth equals the line rate and every unit would have to handle short blocks.
+     - ``test=open_block``
+   * - R4
+     - serious
+     - Block n of a hot queue commits at cycle X, its credit leaves at X + 1 and its read is
+       picked near X + 18. A controller that lets reads pass buffered writes returns stale data.
+     - Interface rule: a read returns the data of every write whose last beat was accepted
+       before the read request was accepted.
+     - The testbench's memory model, which buffers writes and asserts that each return equals
+       the last data written, in every run, notably ``test=random``
+   * - R5
+     - serious
+     - Queue 7 near a full region. Cells keep passing a check on committed blocks while up to 64
+       closed blocks wait, and the next blocks overwrite unread ones.
+     - The region counts every block from the first cell of its frame, and a queue without room
+       drops its cells and counts them. The region size is a register, so a test can fill it.
+     - ``test=small_region``
+   * - R6
+     - serious
+     - After a reset the sched region sleeps with an empty FIFO. A credit pulse is then never
+       captured, the egress scheduler never requests, and nothing wakes sched.
+     - Every event that enters a region wakes it and keeps its enable on one cycle past the
+       event.
+     - ``test=idle_gaps``, mutants on the enables
+   * - R7
+     - serious
+     - The dram region sleeps before the pointer rewrite ends, so ``in_ready`` never rises. Or,
+       after two requests, the head region sleeps with ``eg_valid`` high and the receiver takes a
+       frozen beat every cycle.
+     - Enables hold until every stage of the region drains, plus one cycle. Gates are forced on
+       from reset until the rewrite ends.
+     - ``test=resets`` (traffic in the first cycle after each reset), ``test=idle_gaps``
+       (two-request burst, ``eg_valid`` checked every cycle)
+   * - R8
+     - serious
+     - A core reset lands after beat 0 of a cell. The packet processor, not reset, then sends
+       beat 1, which the block takes as a first beat, and the egress scheduler keeps stale
+       credits.
+     - The packet processor, egress scheduler and memory controllers are reset with
+       ``core_rst_n``. Ingress takes cell boundaries from ``in_last`` and drops and counts a beat
+       that contradicts its position.
+     - ``test=resets`` (core reset alone in mid-traffic), ``test=protocol``
+   * - R9
+     - serious
+     - Local gates from synthesis (over 320 for the per-queue tables) and 12 SRAM clock pins on
+       a macro tree. The kit's measured notes show 84 ps and 165 ps of spread, over the 80 ps
+       skew limit.
+     - No local gates below the regional gates. The SRAM clock pins are detached before the tree
+       is built and joined to their region's register tree after it.
+     - Trunk report after the first clock tree (skew over every core_clk sink, SRAMs included),
+       sign-off ``clocks`` check
+   * - R10
+     - serious
+     - A wide M7 power strap (0.304 um or more with spacing) cannot fit in the 0.16 um between
+       two reserved M7 tracks, and a double-spaced trunk beside one breaks spacing.
+     - M7 carries no power straps, only minimum-width via landings on free tracks. The trunk
+       uses free M7 tracks at the default rule or M5 with a wider rule. Reserved tracks are
+       obstructions from the floorplan on.
+     - CI floorplan check of the obstructions, sign-off ``routing`` and ``drc`` in the first full
+       run
+   * - R11
+     - minor
+     - With ``core_rst_n`` low from time zero, the first-cycle detector compares with a flop that
+       is still unknown, so the divider and ``cfg_phase`` stay unknown in a four-state simulation.
+     - The four-state simulation holds ``core_rst_n`` high for three cycles before asserting it,
+       as the specification states.
+     - Four-state simulation script
+   * - R12
+     - minor
+     - A bank column is 168 um high. A 42 um slot memory at the channel mouth and 10 um halos
+       exceed a 196 um core.
+     - Halos of 2 um or less inside bank blocks, and slot memories beside their cache blocks.
+     - First floorplan, CI floorplan check
+   * - R13
+     - minor
+     - The enable budget was worded as one cycle plus 200 ps. It is one cycle less 200 ps, about
+       700 ps (650 ps with the largest ICG).
+     - Wording fixed.
+     - Trunk report, enable slack of each regional gate
+   * - R14
+     - minor
+     - About 12,000 flops at 0.36 um2 plus SRAM hold buffers exceed the 7,000 um2 estimate.
+     - Estimate 9,000 um2 and an outline about 205 um square until trial synthesis.
+     - Sign-off ``size`` check and cell area at trial synthesis
+   * - R15
+     - minor
+     - Round-robin ingress with DRAM writes stalled leaves up to 48 blocks waiting, more than a
+       16-entry queue holds.
+     - The full-block queue has 64 entries.
+     - ``test=write_stall``
+   * - S1
+     - serious
+     - A queue is disabled, or its region fills, after the first cell of a frame. The rest of
+       the frame is dropped cell by cell, so the queue's later blocks straddle frames and pad
+       cells no longer close them.
+     - Each queue keeps a frame position, and the first cell of a frame decides for all four
+       cells, so only whole frames are dropped.
+     - ``test=resets`` (cfg reset clears the enables in mid-frame), ``test=small_region``
+       (region fills in mid-frame)
+   * - S2
+     - serious
+     - A block stopped counting against its region once its read was requested. A new frame
+       could then take its index, and the new write could reach the controller before the
+       pending read had been returned.
+     - A block counts against its region until the last beat of its read return is accepted.
+     - ``test=small_region``, with the memory model checking that no unread block is
+       overwritten
+   * - S3
+     - serious
+     - A write to ``REGION_SIZE`` during traffic, or a cfg reset alone returning it to 0x3FFFF,
+       changed the pointer modulus at once, so reads went to indices that had never been
+       written.
+     - The active size is a core_clk copy, loaded from the register only during the pointer
+       rewrite after a core reset, and readable as ``REGION_ACTIVE``.
+     - ``test=resets`` (cfg reset alone), ``test=small_region`` (size written during traffic)
+   * - S4
+     - serious
+     - The I/O budgets named no clock reference. With up to 350 ps of insertion inside the
+       block, the block and the top could each count that time as their own, and a port that
+       met both constraints would fail on silicon.
+     - Budgets count from the block's mean leaf clock arrival, the constraints set them with
+       ``at_mean_arrival``, and the integration notes give the block's insertion per corner so
+       that the neighbours are clocked at the same mean.
+     - Sign-off ``sdc`` and ``clocks`` checks, ``signoff run --early`` in CI

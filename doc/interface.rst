@@ -1,0 +1,633 @@
+Kersey-PBM interface
+====================
+
+This is what the block shows at its ports and registers. A transfer takes place at a rising
+edge of the port's clock at which valid and ready are both high. Senders on either side hold
+valid and its data until the transfer, as in AXI. Every input goes straight into a flop and every
+output comes straight from a flop. Budgets are the share of the cycle outside the block, counted
+from the block's mean leaf clock arrival. ``NUM_QUEUES`` (Q) is 64 unless stated.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 6 9 9 11 42
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north
+     -
+     - core clock, 937.5 MHz
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - north
+     -
+     - scan clock, 100 MHz, shift mode only
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     -
+     - core reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     -
+     - configuration reset, active low
+   * - ``scan_mode``
+     - in
+     - 1
+     - scan_clk
+     - north
+     - 20%
+     - 1 selects scan_clk at the root mux, 0 in func mode
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - north
+     - 20%
+     - 1 forces every clock gate on and shifts the chains, 0 in func mode
+   * - ``scan_in``
+     - in
+     - 8
+     - scan_clk
+     - north
+     - 20%
+     - chain inputs, joined when the chains are stitched
+   * - ``scan_out``
+     - out
+     - 8
+     - scan_clk
+     - north
+     - 20%
+     - chain outputs, low until the chains are stitched
+   * - ``in_valid``
+     - in
+     - 1
+     - core_clk
+     - west
+     - 430 ps
+     - an ingress beat is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - core_clk
+     - west
+     - 430 ps
+     - the block takes the beat
+   * - ``in_data``
+     - in
+     - 256
+     - core_clk
+     - west
+     - 430 ps
+     - beat data
+   * - ``in_queue``
+     - in
+     - 6
+     - core_clk
+     - west
+     - 430 ps
+     - queue of the cell, read from beat 0
+   * - ``in_last``
+     - in
+     - 1
+     - core_clk
+     - west
+     - 430 ps
+     - 0 on beat 0, 1 on beat 1
+   * - ``eg_valid``
+     - out
+     - 1
+     - core_clk
+     - east
+     - 480 ps
+     - an egress beat leaves, no backpressure
+   * - ``eg_data``
+     - out
+     - 256
+     - core_clk
+     - east
+     - 480 ps
+     - beat data
+   * - ``eg_queue``
+     - out
+     - 6
+     - core_clk
+     - east
+     - 480 ps
+     - queue of the cell, on both beats
+   * - ``eg_last``
+     - out
+     - 1
+     - core_clk
+     - east
+     - 480 ps
+     - 0 on beat 0, 1 on beat 1
+   * - ``dq_valid``
+     - in
+     - 1
+     - core_clk
+     - east
+     - 430 ps
+     - a dequeue request is offered
+   * - ``dq_ready``
+     - out
+     - 1
+     - core_clk
+     - east
+     - 480 ps
+     - the block takes the request
+   * - ``dq_queue``
+     - in
+     - 6
+     - core_clk
+     - east
+     - 430 ps
+     - queue of the request
+   * - ``dq_credit_valid``
+     - out
+     - 1
+     - core_clk
+     - east
+     - 480 ps
+     - one-cycle pulse, a block of ``dq_credit_queue`` is in DRAM
+   * - ``dq_credit_queue``
+     - out
+     - 6
+     - core_clk
+     - east
+     - 480 ps
+     - queue of the credit
+   * - ``dram_wr_valid``
+     - out
+     - 1
+     - core_clk
+     - south
+     - 590 ps
+     - a write beat is offered
+   * - ``dram_wr_ready``
+     - in
+     - 1
+     - core_clk
+     - south
+     - 590 ps
+     - the controller takes the beat
+   * - ``dram_wr_addr``
+     - out
+     - 24
+     - core_clk
+     - south
+     - 590 ps
+     - block address {queue, block index}, the same on all 8 beats
+   * - ``dram_wr_data``
+     - out
+     - 256
+     - core_clk
+     - south
+     - 590 ps
+     - beat data
+   * - ``dram_wr_last``
+     - out
+     - 1
+     - core_clk
+     - south
+     - 590 ps
+     - 1 on beat 8 of the block
+   * - ``dram_rd_req_valid``
+     - out
+     - 1
+     - core_clk
+     - south
+     - 590 ps
+     - a block read is requested
+   * - ``dram_rd_req_ready``
+     - in
+     - 1
+     - core_clk
+     - south
+     - 590 ps
+     - the controller takes the request
+   * - ``dram_rd_req_addr``
+     - out
+     - 24
+     - core_clk
+     - south
+     - 590 ps
+     - block address {queue, block index}
+   * - ``dram_rd_valid``
+     - in
+     - 1
+     - core_clk
+     - south
+     - 590 ps
+     - a return beat is offered
+   * - ``dram_rd_ready``
+     - out
+     - 1
+     - core_clk
+     - south
+     - 590 ps
+     - the block takes the beat
+   * - ``dram_rd_data``
+     - in
+     - 256
+     - core_clk
+     - south
+     - 590 ps
+     - beat data
+   * - ``dram_rd_last``
+     - in
+     - 1
+     - core_clk
+     - south
+     - 590 ps
+     - 1 on beat 8 of the block
+   * - ``axi_awvalid``, ``axi_awaddr[11:0]``
+     - in
+     - 1, 12
+     - cfg_clk
+     - north
+     - 1,070 ps
+     - write address
+   * - ``axi_awready``
+     - out
+     - 1
+     - cfg_clk
+     - north
+     - 1,070 ps
+     - write address taken
+   * - ``axi_wvalid``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in
+     - 1, 32, 4
+     - cfg_clk
+     - north
+     - 1,070 ps
+     - write data and byte strobes
+   * - ``axi_wready``
+     - out
+     - 1
+     - cfg_clk
+     - north
+     - 1,070 ps
+     - write data taken
+   * - ``axi_bvalid``, ``axi_bresp[1:0]``
+     - out
+     - 1, 2
+     - cfg_clk
+     - north
+     - 1,070 ps
+     - write response, always OKAY (0)
+   * - ``axi_bready``
+     - in
+     - 1
+     - cfg_clk
+     - north
+     - 1,070 ps
+     - write response taken
+   * - ``axi_arvalid``, ``axi_araddr[11:0]``
+     - in
+     - 1, 12
+     - cfg_clk
+     - north
+     - 1,070 ps
+     - read address
+   * - ``axi_arready``
+     - out
+     - 1
+     - cfg_clk
+     - north
+     - 1,070 ps
+     - read address taken
+   * - ``axi_rvalid``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out
+     - 1, 32, 2
+     - cfg_clk
+     - north
+     - 1,070 ps
+     - read data, response always OKAY (0)
+   * - ``axi_rready``
+     - in
+     - 1
+     - cfg_clk
+     - north
+     - 1,070 ps
+     - read data taken
+   * - ``cfg_phase``
+     - out
+     - 1
+     - core_clk
+     - north
+     - 530 ps
+     - high in the core_clk cycle that ends on a cfg_clk rising edge
+
+The reset pins are synchronized inside and carry no budget. The scan pins, and every other port
+in shift mode, have 20% of the scan_clk period outside. In func mode ``scan_mode`` and
+``scan_en`` are held at 0.
+
+Ready outputs (``in_ready``, ``dq_ready``, ``dram_rd_ready``) are low while the region behind
+them sleeps. When valid rises at a sleeping region, ready rises two cycles later. Each of them is
+also low while its buffers are full, during a core reset, and during the 64-cycle pointer
+rewrite that follows it.
+
+Ingress cells
+-------------
+
+A cell is two beats: beat 0 with ``in_last`` 0, then beat 1 with ``in_last`` 1. The cell's queue
+is ``in_queue`` of beat 0, and ``in_queue`` of beat 1 is ignored. Gaps between beats and between
+cells are allowed. The port takes one beat per cycle while ready, which sustains one cell per
+slot.
+
+The block tracks the expected beat position, 0 after a core reset. A beat whose ``in_last``
+contradicts the position is dropped and counted in ``COUNTER_3``, and the position does not
+change. So at position 1 a second beat 0 is dropped, and the pending beat 0 waits for its beat 1.
+Such an error breaks the protocol, and the queue's frame boundaries may differ from the sender's
+afterwards, until the next core reset.
+
+Cells are taken in frames of four per queue. Each queue has a frame position, 0 after a core
+reset, that advances on every complete cell of the queue. At frame position 0 the block accepts
+or drops the whole frame of four cells. It accepts the frame if the queue's bit in
+``QUEUE_ENABLE`` is 1 and the queue's region has room, that is, fewer blocks counted than the
+active region size. A cell with a queue of Q or more is always dropped. Accepted cells are
+counted in ``COUNTER_0`` and dropped cells in ``COUNTER_2``. The four cells of an accepted frame
+form one DRAM block, and the block earns a credit only when it has been written, so a queue's
+last partial frame waits in the block until the packet processor completes it.
+
+``in_ready`` falls while fewer than two tail slots are free. When the write port stalls, the
+tail cache fills and ``in_ready`` stays low, and no accepted cell is lost.
+
+Egress cells
+------------
+
+Each cell leaves as two beats in consecutive cycles, beat 0 with ``eg_last`` 0 and beat 1 with
+``eg_last`` 1, with ``eg_valid`` high and ``eg_queue`` equal to the cell's queue on both. There is
+no backpressure, and at most one cell leaves per slot. ``eg_data``, ``eg_queue`` and ``eg_last``
+are not defined while ``eg_valid`` is 0.
+
+The n-th legal request for a queue since the core reset receives the n-th accepted cell of that
+queue, with both beats unchanged. Cells leave in the order in which their requests were
+accepted. Without a hold, the first beat of a cell leaves at most 392 cycles after its request
+was accepted.
+
+Dequeue requests and credits
+----------------------------
+
+``dq_credit_valid`` is a one-cycle pulse with the queue in ``dq_credit_queue``. Each pulse means
+that a block of four cells of the queue has been written to DRAM (its last beat accepted), and
+that four more requests for the queue are legal. Credits leave at most once per 8 cycles, and
+the egress scheduler must take every one.
+
+A request is the transfer of ``dq_queue``. It is legal if the queue is below Q and the queue's
+requestable count is above zero. The count is 4 per credit less 1 per legal request, from 0
+after a core reset. A legal request enters the lookahead FIFO at the next slot boundary. An
+illegal request is dropped and counted in ``COUNTER_4``, and its handshake completes as usual.
+Queue enables do not affect requests, so a disabled queue can be drained.
+
+At most one request enters the FIFO per slot, and ``dq_ready`` paces the port to that rate.
+While the FIFO holds for a missing cell, ``dq_ready`` is low and ``COUNTER_5`` counts each held
+slot.
+
+DRAM block write
+----------------
+
+A block is 8 beats in the order cell 0 beat 0, cell 0 beat 1, cell 1 beat 0 and so on to cell 3
+beat 1. ``dram_wr_addr`` is {queue[5:0], block index[17:0]} on all 8 beats, and
+``dram_wr_last`` is 1 on beat 8 only. The beats of two blocks do not interleave, and
+``dram_wr_valid`` may be low between beats of a block. A queue's block index starts at 0 after a
+core reset and advances by one per block, modulo the active region size.
+
+A block is committed when its last beat is accepted. ``COUNTER_6`` counts commits, and the
+credit for the block follows on ``dq_credit_``. A block index is written again only after the
+read return of its previous contents has been fully accepted.
+
+DRAM read request and return
+----------------------------
+
+Each read request asks for one block at {queue, block index}. Each queue reads its blocks in
+the order in which they were written, from index 0 after a core reset, modulo the active region
+size. A block is requested only after it has been committed. Picks come at most once per 8
+cycles, so requests leave at that rate, except that requests held back by
+``dram_rd_req_ready`` may then leave in consecutive cycles. At most 64 requests are outstanding
+(accepted, with the return's last beat not yet accepted).
+
+Returns come in request order, 8 beats per block, in the beat order of the write, with
+``dram_rd_last`` 1 on beat 8 only. The block has no other way to match a return to its request.
+``COUNTER_7`` counts returns whose last beat has been accepted. ``dram_rd_ready`` is low until
+the pointer rewrite after a core reset has ended. It sustains one beat per cycle, apart from a
+cycle that may be lost to align the first beat of a block with the bank phase.
+
+A read returns the data of every write whose last beat was accepted before the read request was
+accepted. A return that breaks this rule or the beat count above is outside this specification.
+
+Configuration
+-------------
+
+The AXI4-Lite slave runs on cfg_clk, whose rising edges are the core_clk rising edges that end
+a cycle with ``cfg_phase`` high. Addresses are 12 bits and data 32 bits. Bits 1:0 of an address
+are ignored. The write address and write data may come in either order or together, and the
+write takes effect when both have been taken, before ``axi_bvalid`` rises. One write and one
+read are handled at a time. Once the write address and data have been taken, ``axi_awready``
+and ``axi_wready`` stay low until the write response has been taken, and once a read address
+has been taken, ``axi_arready`` stays low until its read data has been taken. ``axi_bresp``
+and ``axi_rresp`` are always OKAY. Unmapped addresses read 0 and ignore writes.
+
+Byte strobes are honoured on ``QUEUE_ENABLE_0``, ``QUEUE_ENABLE_1`` and ``REGION_SIZE``. A write
+to a counter sets all 32 bits from ``axi_wdata`` and ignores ``axi_wstrb``, because the counter
+moves while the write crosses to core_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 12 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``INFO``
+     - RO
+     - 0x00000040
+     - 6:0 Q. 31:7 zero.
+   * - 0x010
+     - ``QUEUE_ENABLE_0``
+     - RW
+     - 0x00000000
+     - bit i enables queue i (0 to 31).
+   * - 0x014
+     - ``QUEUE_ENABLE_1``
+     - RW
+     - 0x00000000
+     - bit i enables queue 32 + i. Bits of queues Q and above read 0 and ignore writes.
+   * - 0x020
+     - ``REGION_SIZE``
+     - RW
+     - 0x0003FFFF
+     - 17:0 region size in blocks minus one, loaded at the next core reset. 31:18 zero.
+   * - 0x024
+     - ``REGION_ACTIVE``
+     - RO
+     -
+     - 17:0 active region size in blocks minus one. 31:18 zero.
+   * - 0x100 + 4i
+     - ``COUNTER_i``, i = 0 to 7
+     - RW
+     - 0x00000000
+     - 31:0 event count. A write sets it.
+
+``INFO`` holds Q, so it reads 0x28 to 0x40 over the legal range. ``REGION_ACTIVE`` is not
+defined while a core reset or the pointer rewrite after it is under way. From then on it holds
+the value that ``REGION_SIZE`` had when the rewrite loaded it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 22 60
+
+   * - Index
+     - Offset
+     - Counter
+     - Counts
+   * - 0
+     - 0x100
+     - cells_in
+     - accepted cells
+   * - 1
+     - 0x104
+     - cells_out
+     - cells sent on ``eg_``
+   * - 2
+     - 0x108
+     - cells_dropped
+     - cells dropped for a disabled queue, a queue of Q or more, or a region without room
+   * - 3
+     - 0x10C
+     - protocol_errors
+     - beats dropped for a wrong ``in_last``
+   * - 4
+     - 0x110
+     - requests_refused
+     - requests beyond credit or with a queue of Q or more
+   * - 5
+     - 0x114
+     - miss_slots
+     - slots in which the lookahead FIFO held
+   * - 6
+     - 0x118
+     - blocks_written
+     - blocks committed
+   * - 7
+     - 0x11C
+     - blocks_read
+     - read returns whose last beat was accepted
+
+The counters are in core_clk and are cleared by a core reset only. They wrap modulo 2^32. A
+counter read during a core reset returns 0, and a counter write during a core reset has no
+effect. A read that follows the write response of a counter write returns the written value
+plus the events since.
+
+cfg_phase
+---------
+
+``cfg_phase`` is a core_clk flop, outside the regional gates, that alternates 0 and 1 and is high
+in the core_clk cycle that ends on a cfg_clk rising edge. An AXI master on core_clk uses it as a
+load enable, so that its AXI registers change only at cfg_clk edges. The divider is set to a
+known phase in the first cycle of a core reset, which can stretch one cfg_clk cycle to three
+core_clk cycles and never shortens one. ``cfg_phase`` is defined from the first core reset on.
+
+Simultaneous events
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A request and a credit for one queue in one cycle
+     - The request is judged with the credit counted, and so are later requests. A request
+       accepted before the credit pulse may be judged with or without it (the order is free).
+   * - A pick and a fill of one queue in one cycle
+     - Both take effect. The fill places a cell of an earlier block and the pick reserves four
+       slots for a later one. Cells leave in order.
+   * - A pick and a readout in one cycle
+     - The free count falls by 4 and rises by 1.
+   * - A frame start for a queue whose region has just filled
+     - The frame is dropped whole. The reserve that filled the region is seen by the queue's
+       next frame start, which comes at least 8 cycles later.
+   * - A region filling, or the queue's enable changing, in mid-frame
+     - The frame under way completes as it was decided at its first cell.
+   * - A frame start and a read return that frees a block of the queue, within a few cycles
+     - The frame may be accepted or dropped (the order is free). The region never holds more
+       blocks than its active size.
+   * - A frame reserve and a completed read return for one queue in one cycle
+     - The block count does not change.
+   * - An enable write and a frame start of that queue within a few cycles
+     - The frame sees the old or the new enable (the order is free).
+   * - An AXI write and an event on one counter in one core cycle
+     - The counter becomes the written value plus 1.
+   * - An AXI read and an event on one counter
+     - The read returns the value before or after the event (the order is free).
+   * - The write side and the read side of a cache bank pair or slot memory
+     - They use opposite phases and do not meet.
+   * - A readout following the link of a queue's last head cell while a fill appends behind it
+     - The readout takes the new link.
+   * - A read and a write of one pointer entry at one edge
+     - Does not arise, since a pointer is written back before the next read of its file. The
+       register file would return the old entry.
+   * - A ``REGION_SIZE`` write during a core reset or the pointer rewrite
+     - It may or may not be loaded (the order is free). ``REGION_ACTIVE`` shows which.
+   * - Transfers between the fall of ``core_rst_n`` and the synchronized reset
+     - Beats, requests and returns taken in those cycles are discarded with the rest of the
+       traffic.
+   * - A cfg reset and an AXI transaction under way
+     - The transaction is abandoned. A counter write that has reached core_clk stays, one that
+       has not is lost.
+
+Resets
+------
+
+Each reset pin is asynchronous, active low, and must be held low for at least four cycles of its
+clock (core_clk for ``core_rst_n``, cfg_clk for ``cfg_rst_n``). Its two-flop synchronizer makes it
+act two edges after the pin falls and end two edges after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - During the reset
+     - First access after it ends
+   * - Core alone
+     - Every queue, both caches, the FIFOs, the requestable and block counts and the counters are
+       cleared. ``in_ready``, ``dq_ready`` and ``dram_rd_ready`` are low, and ``eg_valid``,
+       ``dq_credit_valid``, ``dram_wr_valid`` and ``dram_rd_req_valid`` are low. Registers keep
+       their values, and the AXI port keeps working (counters read 0).
+     - A beat, request or return offered in the first cycle waits for its ready, which rises
+       only after the 64-cycle pointer rewrite. The first block of each queue is at index 0.
+   * - cfg alone
+     - Queue enables become 0 and ``REGION_SIZE`` 0x3FFFF. The AXI ready outputs are low. The
+       core, its counters and its active region size carry on, and frames under way complete.
+     - An AXI access offered in the first cycle waits for its ready, which rises after the
+       reset ends. Cells of the disabled queues are dropped from their next frame start.
+   * - Both
+     - Both of the above.
+     - Both of the above.
+
+The packet processor, the egress scheduler and the memory controllers must be reset with
+``core_rst_n``.

@@ -1,0 +1,661 @@
+Kersey-PBM specification
+========================
+
+Kersey-PBM is the packet buffer manager of one port slice of the line-card traffic manager. It
+takes 64-byte cells from the packet processor on the west edge, keeps the newest cells of each
+queue in an SRAM tail cache, writes every four cells of a queue to DRAM as one 256-byte block,
+fetches blocks back into an SRAM head cache ahead of need, and sends cells to the east edge in
+the order in which the egress scheduler requests them. Replenishment follows the earliest
+critical queue first method of "Analysis of a Memory Architecture for Fast Packet Buffers"
+(section "Earliest Critical Queue First"), with b = 4 cells per block and Q queues.
+
+The block is one flat level, ``kersey_pbm``, with no hardened partition inside. It runs at
+937.5 MHz and moves one cell in and one cell out every two cycles, which is 240 Gb/s each way.
+The parameter ``NUM_QUEUES`` (Q) is 64 and may be set from 40 to 64. The ports and registers are
+specified in the interface specification, and the rules for the top in the integration notes.
+
+.. |K| replace:: TBD
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Item
+     - Size
+     - Derivation
+   * - Cell
+     - 64 bytes, two 256-bit beats
+     -
+   * - Block
+     - 4 cells, 8 beats, 256 bytes
+     - b = 4
+   * - Slot
+     - 2 core_clk cycles
+     - one cell in and one cell out per slot, 512 bits / 2.1333 ns = 240 Gb/s
+   * - Tail cache
+     - 256 slots, four 256x128
+     - 3Q cells of open blocks plus 64 slots for closed blocks, 3 x 64 + 64 = 256
+   * - Full-block queue
+     - 64 entries, flops
+     - 256 slots / 4 cells, one entry per block that the tail cache can hold
+   * - Head cache
+     - 256 slots, four 256x128
+     - Q(b-1) + 64 = 192 + 64
+   * - Lookahead FIFO
+     - 193 entries {valid, queue}, flops
+     - Q(b-1) + 1 = 3Q + 1
+   * - Demand FIFO
+     - 128 entries of 6 bits
+     - at most 96 waiting demands (see Margins)
+   * - Outstanding-read FIFO
+     - 64 entries
+     - one block per four reserved head slots, 256 / 4
+   * - Requestable count
+     - 21 bits per queue
+     - 2^18 blocks of 4 cells
+   * - Region block count
+     - 19 bits per queue
+     - 0 to 2^18 blocks
+   * - DRAM block address
+     - 24 bits, {queue[5:0], block[17:0]}
+     - one region of up to 2^18 blocks per queue
+   * - Request latency
+     - at most 392 cycles
+     - 193 slots of 2 cycles plus at most 6 cycles of entry and readout
+   * - Event counters
+     - 8 of 32 bits
+     -
+
+The caches keep 256 slots at every legal Q, while the lookahead FIFO and the latency scale with
+it (121 entries and 248 cycles at Q = 40).
+
+Units
+-----
+
+Each unit is one region of the clock trunk, except configuration, which runs on cfg_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Module
+     - Region
+     - Contents
+   * - ``pbm_tail``
+     - tail
+     - ``in_`` port, beat alignment register, frame positions, tail free-slot map, tail lists,
+       four tail banks, tail slot memory (256x32), full-block queue
+   * - ``pbm_dram``
+     - dram
+     - block write engine, read request issue, return steering, head and tail pointer register
+       files (two 64x64 two-port), region block counts, active region size, credits
+   * - ``pbm_head``
+     - head
+     - return fill, head free-slot map and free count, head lists, four head banks, head slot
+       memory (256x32), cell readout, ``eg_`` port
+   * - ``pbm_sched``
+     - sched
+     - ``dq_`` port, requestable counts, lookahead FIFO, request counters, demand FIFO, pick,
+       event counters
+   * - ``pbm_cfg``
+     - cfg_clk
+     - AXI4-Lite slave and registers
+   * - ``pbm_clocking``
+     - ungated
+     - root clock mux, cfg_clk divider gate, regional gates and their enable flops, slot phase
+       flop, reset synchronizers
+
+Clock gates, the clock mux, synchronizers and memories stand behind the wrappers
+``pbm_clock_gate``, ``pbm_clock_mux``, ``pbm_sync``, ``pbm_sram_256x128``, ``pbm_sram_256x32``
+and ``pbm_regfile_64x64``.
+
+Operation
+---------
+
+Slots and bank pairs
+~~~~~~~~~~~~~~~~~~~~
+
+The slot phase flop toggles every cycle and is 0 in the first cycle after a core reset. A slot is
+an even cycle (``slot_phase`` 0) followed by an odd cycle. In each cache, pair A (banks 0 and 1,
+bits 127:0 and 255:128) holds beat 0 of every cell and pair B (banks 2 and 3) holds beat 1, and
+the slot number is the SRAM address. The write side owns pair A in even cycles and pair B in odd
+cycles, and the read side owns the other pair. A cell is therefore written beat 0 then beat 1 in
+one slot, and read beat 0 in an odd cycle then beat 1 in the following even cycle. A beat that
+arrives out of phase waits one cycle in the alignment register.
+
+Ingress and frames
+~~~~~~~~~~~~~~~~~~
+
+A cell is beat 0 (``in_last`` 0) followed by beat 1 (``in_last`` 1), and its queue is the
+``in_queue`` of beat 0. The block tracks the expected beat position. A beat whose ``in_last``
+contradicts the position is dropped and counted as a protocol error, and the position does not
+change.
+
+Each queue has a 2-bit frame position that advances on every complete cell of the queue, whether
+accepted or dropped. At frame position 0 the block decides for the whole frame of four cells. The
+frame is accepted if the queue is enabled and its region has room (``room[q]``), and otherwise
+all four cells are dropped and counted. An accepted frame reserves one block in its region when
+its first cell is accepted. A queue number of Q or more counts as a disabled queue. Changing an
+enable, or filling a region, in mid-frame therefore never splits a frame, and a queue's blocks
+stay aligned with the frames that the packet processor builds.
+
+An accepted cell takes a free tail slot and is appended to the queue's open block (per-queue
+first and last slot, with links in the tail slot memory). The fourth cell closes the block, which
+is pushed as {queue, first slot} into the full-block queue. ``in_ready`` falls while fewer than
+two tail slots are free.
+
+Block write
+~~~~~~~~~~~
+
+The tail unit pops the full-block queue, walks the four slots of the block through the tail slot
+memory, and streams its 8 beats (cell 0 beat 0, cell 0 beat 1, cell 1 beat 0 and so on) to the
+write engine. The engine reads the queue's tail pointer with the first beat, sends all 8 beats
+with the address {queue, tail pointer}, and writes back the tail pointer plus one, modulo the
+active region size, as soon as the address is assigned. A block is committed when its last beat
+is accepted on ``dram_wr_``. The commit frees the four tail slots and sends one credit on
+``dq_credit_``, which allows four more requests for the queue.
+
+Regions
+~~~~~~~
+
+Each queue owns one DRAM region, whose index is the queue number. The block count of a queue
+rises by one when a frame is accepted and falls by one when the last beat of a read return of one
+of its blocks is accepted. Both in one cycle leave it unchanged. ``room[q]`` is the registered
+comparison of the count with the active region size. A block therefore counts against its region
+from the first cell of its frame until its read return is complete, so a block index is written
+again only after the previous read of that index has been fully returned.
+
+``REGION_SIZE`` holds the size minus one (reset 0x3FFFF, 2^18 blocks). The write and read
+engines use an active copy held in core_clk, which is loaded from the register only during the
+pointer rewrite after a core reset. A new size takes effect at the next core reset. A cfg reset
+alone, or a write during traffic, leaves the active size and the DRAM addresses unchanged.
+
+A reserve raises ``room[q]`` to its new value in fewer cycles than the 8 that separate two frame
+starts of one queue, so the next frame of a queue whose region has just filled is dropped whole.
+
+Requests and the lookahead FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A dequeue request is legal if its queue is below Q and the queue's requestable count is above
+zero. A legal request decrements the count and enters the lookahead FIFO at the next slot
+boundary. An illegal one is dropped and counted, and its handshake completes. Each credit adds 4
+to the count no later than the cycle in which ``dq_credit_valid`` leaves the block. Queue enables
+do not affect requests, so a disabled queue can be drained.
+
+The FIFO shifts once per slot, and the entry shifted out is the leave, which reads out the oldest
+cell of its queue. When the entry about to leave is valid and its queue has no unclaimed cell in
+the head cache, the FIFO holds for the slot, ``dq_ready`` falls, and one miss is counted. No cell
+is lost or reordered by a hold.
+
+Replenishment
+~~~~~~~~~~~~~
+
+Earliest critical queue first can be stated with a signed count per queue of cells that are
+cached or fetched and not yet promised. A request that finds the count positive is covered,
+otherwise uncovered, and every four slots the queue of the oldest uncovered entry in the FIFO
+gets one block, which covers that queue's four oldest uncovered entries. The design uses an
+equal form with a demand FIFO.
+
+Each queue has a 2-bit request counter, the number of its legal requests modulo 4. A legal
+request that finds the counter at 0 is a demand, and its queue is pushed into the demand FIFO.
+A slot counter, free-running from reset, marks every fourth slot as a pick slot. In a pick slot
+the oldest demand is popped if ``head_room`` and ``fetch_ready`` are both 1, and it issues one
+block read for its queue and reserves four head slots. A demand that arrives in a pick slot while
+the demand FIFO is empty is picked in that slot. A pick that cannot be made waits for the next
+pick slot in which both conditions hold.
+
+The two forms pick the same queue in the same slot. A queue receives cells only in blocks of
+four and only through picks of its demands, so after p picks the queue has been sent 4p
+cells. Its requests numbered 1 to 4p are covered, and its oldest uncovered entry is request
+4p + 1, which found the counter at 0 and is the queue's oldest unpicked demand. An uncovered
+request cannot leave the FIFO, since its cell has not been fetched. The oldest uncovered entry in
+the FIFO is therefore the oldest unpicked demand, which is the head of the demand FIFO. The pick
+then covers requests 4p + 1 to 4p + 4 in both forms, and those of them that have not yet arrived
+make up the positive count of the signed form.
+
+Read returns and egress
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A pick sends ``fetch_valid`` to ``pbm_dram``, which reads the queue's head pointer, sends the
+read request {queue, head pointer}, normally in the cycle after the pick, writes back the head
+pointer plus one modulo the active region size, and pushes the queue into the outstanding-read
+FIFO. Returns come back in request order, 8 beats per block. Each returned cell takes a free
+head slot at fill time and is appended to its queue's head list. The head unit keeps a free
+count, 256 after reset, from which a pick subtracts 4 and a readout adds 1, and ``head_room`` is
+the registered test that 4 or more are free.
+
+A leave takes the slot at the head of its queue's list, reads beat 0 from pair A in an odd cycle
+and beat 1 from pair B in the next even cycle, frees the slot and follows the link. The two
+beats leave on ``eg_`` in consecutive cycles.
+
+Memory access schedules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM makes at most one access per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Memory
+     - Even cycle (``slot_phase`` 0)
+     - Odd cycle (``slot_phase`` 1)
+   * - Tail pair A, head pair A
+     - write (beat 0 of an arriving cell)
+     - read (beat 0 of a cell read out)
+   * - Tail pair B, head pair B
+     - read (beat 1 of a cell read out)
+     - write (beat 1 of an arriving cell)
+   * - Tail slot memory
+     - write (link of an appended cell)
+     - read (walk of a closed block)
+
+The head slot memory takes the link writes of appends in one phase and the link reads of
+readout in the other. A readout that follows the link of a queue's last cell while a fill
+appends behind that cell takes the new link (bypass), so the head list stays whole.
+
+The pointer register files have one read port and one write port, each usable in any cycle, and
+return the old entry when one entry is read and written at the same edge. This case does not
+arise, because each pointer is written back within a few cycles of its read, and reads of one
+file are at least 8 cycles apart (one per block of 8 beats, one per pick).
+
+Margins
+-------
+
+Request latency
+~~~~~~~~~~~~~~~
+
+An accepted request enters the FIFO at the next slot boundary and leaves 193 slots later when
+no hold occurs. With the entry and the readout, which take at most 6 cycles together, the first
+egress beat leaves at most 193 x 2 + 6 = 392 cycles after the request is accepted. A hold adds
+its slots to every request in the FIFO, and the bound then does not hold.
+
+Read latency without a miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The time from a pick to the leave of the demand that caused it is what the read request, the
+memory controllers and the fill may use. Let N of the Q queues hold cells in DRAM, and let each
+of them receive one demand in consecutive slots. Demand i (i = 0 to N-1) arrives in slot i and
+leaves in slot i + 3Q + 1. When demand 0 arrives in a pick slot, demand i is picked in slot 4i,
+so its slack is 3Q + 1 - 3i slots. The least is at i = N - 1, 3(Q - N) + 4 slots, which is
+196 - 3N slots or 2(196 - 3N) cycles at Q = 64. Each queue that holds no cells thus adds 3 slots.
+
+Pick slots are fixed by the free-running slot counter, so a burst that starts 1 to 3 slots after
+a pick slot waits up to 3 slots for its first pick, and every later pick moves with it. The
+least slack over every start is 3(Q - N) + 1 slots (193 - 3N at Q = 64). No other request
+pattern does worse while head room and the request path allow the picks. Over a run of T
+slots, N queues present at most (T + 3N) / 4 demands, because a queue makes one demand per four
+of its requests. Picks that begin within 3 slots of the run's first demand and take one demand
+every 4 slots therefore pick a demand that arrives in slot t by slot t + 3N.
+
+K is the fixed overhead of the design on this path, with the controllers ready at once: from
+the pick to the acceptance of the read request, and from the acceptance of the last return beat
+to the cell being ready for its leave. K = |K| cycles. The read latency L is counted from the
+cycle in which ``dram_rd_req_valid`` and ``dram_rd_req_ready`` are both high to the cycle in
+which the return's last beat is accepted. Without a miss, L may be at most 2(193 - 3N) - K
+cycles at Q = 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queues holding cells, N
+     - Least slack, burst in a pick slot
+     - Least slack, any start
+     - Tolerated read latency L
+   * - 40
+     - 76 slots, 152 cycles
+     - 73 slots, 146 cycles
+     - 146 - K cycles
+   * - 48
+     - 52 slots, 104 cycles
+     - 49 slots, 98 cycles
+     - 98 - K cycles
+   * - 56
+     - 28 slots, 56 cycles
+     - 25 slots, 50 cycles
+     - 50 - K cycles
+   * - 64
+     - 4 slots, 8 cycles
+     - 1 slot, 2 cycles
+     - 2 - K cycles
+
+With all 64 queues holding cells, the burst therefore misses with any real controller. A late
+return holds the FIFO and counts a miss, with no loss or reorder, and the 392-cycle bound does
+not hold for that burst. The FIFO length and the fetch rate are fixed by the requirements.
+
+Head cache and pick hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With no read latency, earliest critical queue first needs a head cache of Q(b-1) = 192 cells.
+The 64 further slots hold blocks that are reserved at a pick and not yet read out, 16 blocks,
+which is 128 cycles of picks. Light load can leave up to three spare cells in every queue
+(fetched for a group whose later requests have not yet come). Full rate after that can need more
+slots than the cache has, about 384 in the case of design review finding R2. A pick therefore
+waits while fewer than four slots are free, and since the free count includes reservations, no
+slot is ever written while still in use. The cost is delayed picks and counted misses.
+
+The hold cannot deadlock. When the entry at the head of the FIFO waits for its own pick, every
+older request has left. Each other queue then holds at most three cells, the rest of its last
+block, and the waiting queue holds none. At most 3(Q - 1) = 189 slots are then used or reserved,
+so ``head_room`` is 1 and only ``fetch_ready`` can delay that pick.
+
+Demand FIFO
+~~~~~~~~~~~
+
+A demand is popped only by its pick, and its request cannot leave the FIFO before that. Between
+two demands of one queue there are exactly three of its requests, so a queue with d unpicked
+demands fills at least 4d - 3 FIFO entries. With D demands waiting over at most Q queues,
+4D - 3Q <= 3Q + 1, so D <= (6Q + 1) / 4, which is 96 at Q = 64. The few requests between the
+port and the FIFO add to this, well within 128 entries.
+
+Tail cache
+~~~~~~~~~~
+
+Each queue holds at most three cells in an open block, 3Q = 192 at Q = 64, which leaves 64 slots
+for 16 closed blocks waiting for DRAM. A closed block holds four slots until its commit, so the
+full-block queue of 64 entries holds as many blocks as 256 slots allow. When writes stall, the
+tail cache fills and ``in_ready`` falls, and no cell is lost.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+     - Sinks
+   * - core_clk
+     - port ``core_clk``, north centre
+     - 1.06667 ns (937.5 MHz)
+     - func
+     - all logic but configuration, every SRAM clock pin
+   * - cfg_clk
+     - clock gate passing every other core_clk pulse
+     - 2.13333 ns
+     - func
+     - ``pbm_cfg``
+   * - scan_clk
+     - port ``scan_clk``, north centre
+     - 10 ns
+     - shift
+     - every flop, through the same trunk
+
+In ``shift`` mode ``scan_mode`` selects scan_clk at the root mux and ``scan_en`` forces every gate
+on. cfg_clk rises on core_clk rising edges, so paths between the two clocks are timed at one
+core period. The divider flop toggles freely and is set to a known phase only in the first cycle
+of a core reset, which can lengthen one cfg_clk cycle and never shortens one. ``cfg_phase`` is
+the divider flop, high in the core_clk cycle that ends on a cfg_clk rising edge.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each region (tail, dram, head, sched) has one regional gate and one enable flop beside it on an
+ungated leaf. The flop loads force | busy | wake at each edge, and its output gates the next
+edge of the region.
+
+* busy is the OR of every valid bit and non-idle state of the region that needs an edge: input
+  and skid registers, the alignment register, pipeline and output valids, pulse registers,
+  non-empty work queues and pending counts. State that only holds data (open blocks, cached
+  cells, counts) does not keep the region awake.
+* wake covers every event that another unit sends into the region. The sender ORs the D input
+  and the Q output of its event register, so the region is clocked at the edge that captures
+  the event and at the edge after it.
+* force covers the core reset and the pointer rewrite after it.
+
+A region that owns an input port keeps its ready output low while it may sleep. Ready loads
+can_accept & (valid | busy) & init_done, the raw valid input is part of wake, and a ready at 1
+keeps the region busy. A port whose region sleeps therefore raises ready two cycles after valid
+rises. Output valids and pulses stay in busy until they clear, so no region sleeps with an
+output high. Synthesis infers no gate below the regional gates.
+
+Resets
+~~~~~~
+
+Each reset is asynchronous at its pin and passes through a two-flop synchronizer in its own
+domain (core reset on the root clock, cfg reset on cfg_clk). Logic resets synchronously,
+because the kit's scan flops have no asynchronous reset. A reset takes effect two edges of its
+clock after its pin falls and ends two edges after the pin rises. Each pin must be held low for
+at least four cycles of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Reset
+     - Effect
+     - Ports
+   * - Core alone
+     - Empties every queue, both caches, the full-block queue, the lookahead, demand and
+       outstanding-read FIFOs, and clears the beat and frame positions, the request counters,
+       the requestable counts, the region block counts and the event counters. After it ends,
+       both pointer register files are written to zero over 64 cycles, the active region size
+       is loaded from ``REGION_SIZE``, and ``init_done`` rises.
+       Configuration registers keep their values. Regional gates are forced on from the reset
+       until ``init_done``.
+     - ``in_ready``, ``dq_ready`` and ``dram_rd_ready`` low from the reset until after
+       ``init_done``, and output valids low
+   * - cfg alone
+     - Queue enables to 0, ``REGION_SIZE`` to 0x3FFFF, AXI state cleared. The core keeps its
+       state, its counters and its active region size. Frames that have started complete.
+     - AXI ready outputs low during the reset
+   * - Both
+     - Both of the above
+     - Both of the above
+
+The packet processor, the egress scheduler and the memory controllers are reset with
+``core_rst_n``, because the block cannot recognise a half-sent cell, a credit or a read return
+from before a core reset. The divider has no reset of its own, so a four-state simulation holds
+``core_rst_n`` high for three cycles before asserting it.
+
+Clock trunk
+-----------
+
+The root mux sits inside the north edge at the clock pins. One buffered trunk runs south along
+the vertical centre line, on free M7 tracks at the default rule or on M5 with a wider rule, with
+branches on M6. Four taps feed the regional gates, each at its region's centroid: sched at the
+centre, tail on the west branch, head on the east branch and dram at the south end. The tree
+below each gate is built by the tree builder. The SRAM clock pins are detached before the tree
+is built and joined to the register tree of their region afterwards, so that they are balanced
+with the flops. The cfg_clk gate sits beside the root mux and ``pbm_cfg`` at the north centre.
+The ungated leaves hold only the enable flops, the slot phase flop, the divider and the reset
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Budget
+     - Value
+   * - Root to regional gate clock pin
+     - at most 150 ps
+   * - Gate to every leaf and SRAM clock pin
+     - at most 200 ps, so insertion at most 350 ps
+   * - cfg_clk insertion
+     - at most 420 ps
+   * - Skew over every core_clk sink, regions and SRAMs included
+     - at most 80 ps
+   * - Enable flop to regional gate
+     - one cycle less the 200 ps by which the gate leads the leaf, clock-to-output, gate setup,
+       32 ps uncertainty and 5% derate, about 700 ps (about 650 ps with the largest ICG)
+
+Port budgets
+------------
+
+Each budget is the share of the cycle taken outside the block, counted from the block's mean
+leaf clock arrival. The constraints set it with ``at_mean_arrival``. Every port is registered at
+its edge, and every valid/ready port has a skid register, so that a ready input arriving 590 ps
+into the cycle only drives load enables. In the constraints each port is driven by a
+``BUFx2_ASAP7_75t_L`` and loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Input
+     - Output
+   * - West
+     - ``in_``
+     - core_clk
+     - 430 ps
+     - 430 ps
+   * - East
+     - ``eg_``, ``dq_``
+     - core_clk
+     - 430 ps
+     - 480 ps
+   * - South
+     - ``dram_``
+     - core_clk
+     - 590 ps
+     - 590 ps
+   * - North
+     - ``axi_``
+     - cfg_clk
+     - 1,070 ps
+     - 1,070 ps
+   * - North
+     - ``cfg_phase``
+     - core_clk
+     -
+     - 530 ps
+   * - North centre
+     - ``scan_``, and every port in shift mode
+     - its clock
+     - 20% of the period
+     - 20% of the period
+
+The west edge has one budget, so it binds ``in_ready`` too. ``cfg_phase`` takes half the core
+period, the share that the north edge gives the outside.
+
+Floorplan
+---------
+
+The outline is near square (aspect within 1.2) at a starting utilization of 52%, counted as
+standard-cell and macro area over core area. Standard cells are estimated at 9,000 um2 (about
+12,000 scan flops at 0.36 um2, logic, and hold buffers on the SRAM inputs), so the core is about
+41,000 um2 and the first outline about 205 um square. Trial synthesis gives the real figure, and
+the outline is fixed at RTL freeze (TBD).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x128`` (cache banks)
+     - 8
+     - 16.72 x 84.00
+     - 11,236
+   * - ``fakeram7_256x32`` (slot memories)
+     - 2
+     - 8.36 x 42.00
+     - 702
+   * - ``fakeregfile_64x64`` (pointer files)
+     - 2
+     - 8.36 x 28.00
+     - 468
+   * - Total
+     - 12
+     -
+     - 12,406
+
+The tail banks form a block of two columns near the west edge, each two banks high (168 um).
+Pair A is one column and pair B the other, mirrored so that their pin edges face a shared
+channel that holds the tail datapath and opens south toward the DRAM ports. The head banks form
+the same block near the east edge, with the egress output registers between its channel and the
+east edge. Halos inside a bank block are 2 um or less, so that a column fits the core height.
+Each slot memory stands beside its cache block on the side toward the centre. The scheduler fills
+the centre, the DRAM port logic and both pointer register files the south centre, and
+configuration the north centre. Ingress pins are on the west edge, egress and dequeue pins on the
+east, DRAM pins on the south, and AXI, clock, reset and test pins on the north. The layout
+scripts find macros, ports and regions by query.
+
+Signals route on M1 to M7, and M8 and M9 carry the power mesh. One M7 track in three across the
+whole block is reserved for the top and entered as a routing obstruction at the floorplan,
+before the grid and the clock tree. A strap wider than the minimum cannot fit between two
+reserved tracks, so M7 carries no power straps, only minimum-width via landings on free tracks.
+
+Power
+-----
+
+The grid runs from the M1 and M2 rails through M5 and M6 straps, and over the macros through
+their own grids, up to an M8 and M9 mesh whose M9 straps are the supply pins. Static IR drop is
+at most 3% per rail at the typical corner, with the workload's activity and macro powers of
+6 mW per 256x128, 2 mW per 256x32 and 1.5 mW per 64x64. The macro powers are estimates, and so is
+every figure that rests on the fakeram models, which are typical only.
+
+Verification
+------------
+
+The testbench is self-checking and written from this specification. Its memory model buffers
+writes, keeps the read-after-write rule, and asserts that each return equals the last data
+written to its block. Each run is named by its plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run or check
+     - What it shows
+   * - ``test=workload``
+     - Sustained full-rate traffic on every queue. Ingress and egress at 2 cycles per cell or
+       better and request latency at most 392 cycles, printed as the figures of the sign-off
+       goals, and the activity for power.
+   * - ``test=round_robin``
+     - One request to each of N queues holding cells in consecutive slots. At the tolerated read
+       latency of its N, no miss and latency at most 392 cycles. At 60 cycles, misses counted,
+       order and data kept.
+   * - ``test=light_then_full``
+     - 25% load that leaves spare cells in every queue, then full rate. Picks wait on head room,
+       misses are counted, no slot is overwritten and order is kept.
+   * - ``test=open_block``
+     - A partial block earns no credit until its fourth cell, then drains in order.
+   * - ``test=small_region``
+     - A small region set before a core reset. Whole frames are dropped from the right frame on,
+       no unread block is overwritten, and a size written during traffic changes nothing until
+       the next core reset.
+   * - ``test=idle_gaps``
+     - Long idle gaps between bursts, with every credit and counter checked, and a two-request
+       burst followed by idle with ``eg_valid`` checked every cycle.
+   * - ``test=resets``
+     - Core reset alone and cfg reset alone in mid-traffic, and traffic and AXI access in the
+       first cycle after each reset ends. Frames under way when a cfg reset clears the enables
+       complete, and the active region size and the DRAM addresses stay as they were.
+   * - ``test=protocol``
+     - Beats with a wrong ``in_last``, dropped and counted, and requests beyond credit, refused
+       and counted.
+   * - ``test=write_stall``
+     - Write port stalled under round-robin ingress. The full-block queue fills, ``in_ready``
+       falls, and no cell is lost.
+   * - ``test=random``
+     - Random traffic, requests, enables and controller latencies.
+   * - ``model/messages.m``
+     - The messages between the units, where a message that a state does not expect is an error.
+       Run by ``make model``.
+   * - ``model/replenishment.m``
+     - The pick pipeline cycle by cycle with its tables, the pick hold and the bypass. Run by
+       ``make model``.
+   * - Scan shift simulation
+     - A shift through every chain.
+   * - Four-state simulation
+     - No control output is unknown after reset (Icarus).
+   * - Floorplan check (CI)
+     - Utilization, keep-outs, M7 obstructions, pin sides, macro orientation, chains and routing
+       layers of the placed design.
+   * - Trunk report
+     - Insertion delay and skew per region, enable slack of each regional gate, gated share of
+       flops.
+   * - SLVT share
+     - SLVT instances at most 25%.
+
+The models are built at the smallest size at which requests collide, and check ownership,
+data, order and deadlock. Their state counts, run times and what each leaves out are TBD.

@@ -1,0 +1,43 @@
+include = "signoff/kersey_pbm.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/kersey_pbm/1_synth.v"
+odb = "build/flow/results/kersey_pbm/final.odb"
+gds = "build/flow/results/kersey_pbm/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kersey_pbm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kersey_pbm_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and the chains are stitched on the placed database"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at their pins and pass a two-flop synchroniser in their own domain"
+
+[power]
+workload = "test=workload"
