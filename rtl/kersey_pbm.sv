@@ -1,5 +1,5 @@
 module kersey_pbm #(
-    parameter int NUM_QUEUES = 64
+    parameter int NUM_QUEUES = 40
 ) (
     // clocks, resets and test
     input  logic         core_clk,
