@@ -50,8 +50,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=round_robin +latency=4",
-      "+test=round_robin +latency=60",
+      "+test=round_robin +latency=2 +tolerated=2",
+      "+test=round_robin +active=32 +latency=50 +tolerated=2",
+      "+test=round_robin +latency=60 +tolerated=2",
       "+test=light_then_full",
       "+test=open_block",
       "+test=small_region",
