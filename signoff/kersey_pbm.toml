@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/kersey_pbm/1_synth.v"
-odb = "build/flow/results/kersey_pbm/final.odb"
-gds = "build/flow/results/kersey_pbm/final.gds"
+synth = "build/flow/1_2_yosys.v"
+odb = "build/flow/3_place.odb"
+gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,40 @@
+set scan_period 10000
+
+# clocks
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 32 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the memory macros have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# Shift mode: the root mux selects scan_clk and scan_en forces every clock
+# gate on, the cfg divider gate included.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets, a fifth of the period outside
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+set outside [expr {0.2 * $scan_period}]
+set inputs [all_inputs -no_clocks]
+
+set_input_delay {*}$scan -max $outside $inputs
+set_input_delay {*}$scan -min 0 $inputs
+set_output_delay {*}$scan -max $outside [all_outputs]
+set_output_delay {*}$scan -min 0 [all_outputs]

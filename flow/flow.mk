@@ -1,0 +1,62 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_CORES ?= 4
+FLOW_PLACED ?= $(FLOW_BUILD)/3_place.odb
+
+flow_build := $(abspath $(FLOW_BUILD))
+flow_config := flow/config.mk $(FLOW_RTL)
+flow_common := flow/layout.mk flow/scripts/common.tcl $(wildcard constraints/*.sdc)
+
+# The platform sets DONT_USE_CELLS itself, so the whole list goes on the
+# command line. DFFHQx4 is barred because it has no scan twin.
+flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(flow_build) RESULTS_DIR=$(flow_build) LOG_DIR=$(flow_build)/logs \
+	REPORTS_DIR=$(flow_build)/reports OBJECTS_DIR=$(flow_build)/objects \
+	VERILOG_FILES="$(abspath $(FLOW_RTL))" DONT_USE_CELLS="$(flow_dont_use)" \
+	NUM_CORES=$(FLOW_CORES)
+
+flow_stage = $(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: synth floorplan place_global place check-floorplan check-early flow-image clean-flow
+
+synth: $(FLOW_BUILD)/1_synth.odb
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+place_global: $(FLOW_BUILD)/3_global_place.odb
+place: $(FLOW_BUILD)/3_place.odb
+
+$(FLOW_BUILD)/1_synth.odb: $(flow_config) flow/scripts/synth_report.tcl
+	mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	$(flow_orfs) clean_synth
+	start=$$(date +%s) && $(flow_orfs) synth && \
+		echo "$$(( $$(date +%s) - start ))" > $(FLOW_BUILD)/reports/1_synth_elapsed.txt
+	$(call flow_stage,synth_report,1_synth_report)
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb $(flow_common) \
+		flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl \
+		flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
+	$(call flow_stage,floorplan,2_floorplan)
+
+$(FLOW_BUILD)/3_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(flow_common) \
+		flow/scripts/place_global.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl
+	$(call flow_stage,place_global,3_global_place)
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_global_place.odb $(flow_common) flow/scripts/place.tcl
+	$(call flow_stage,place,3_place)
+
+check-floorplan: $(FLOW_PLACED)
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_floorplan.odb \
+		--placed $(FLOW_PLACED) --config flow/layout.mk
+
+check-early: $(FLOW_PLACED)
+	signoff run signoff/kersey_pbm.toml --early $(FLOW_PLACED)
+
+flow-image: $(FLOW_PLACED)
+	QT_QPA_PLATFORM=offscreen $(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/image.tcl) RUN_LOG_NAME_STEM=image \
+		FLOW_IMAGE_DB=$(abspath $(FLOW_PLACED))
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,124 @@
+set ::flow_start [clock seconds]
+
+proc flow_read_libraries {} {
+    source $::env(PLATFORM_TCL)
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach lib $::env([string toupper $corner]_LIB_FILES) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc flow_load {name} {
+    flow_read_libraries
+    read_db $::env(RESULTS_DIR)/$name
+    flow_read_sdc
+}
+
+proc flow_read_sdc {} {
+    read_sdc $::env(SDC_FILE)
+    source $::env(SET_RC_TCL)
+}
+
+proc flow_save {name} {
+    global_connect
+    write_db $::env(RESULTS_DIR)/$name.odb
+}
+
+proc flow_area {instances} {
+    set area 0.0
+    foreach inst $instances {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set unit [[ord::get_db] getDbuPerMicron]
+    return [expr {$area / $unit / $unit}]
+}
+
+proc flow_is_physical {inst} {
+    set type [[$inst getMaster] getType]
+    return [expr {[string match "CORE_WELLTAP" $type] || [string match "ENDCAP*" $type]}]
+}
+
+# standard cells, taps excluded
+proc flow_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [flow_is_physical $inst]} continue
+        lappend cells $inst
+    }
+    return $cells
+}
+
+proc flow_macros {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
+    return $macros
+}
+
+proc flow_report {stage} {
+    set block [ord::get_db_block]
+    set unit [[ord::get_db] getDbuPerMicron]
+    set cells [flow_cells]
+    set cell_area [flow_area $cells]
+    set macro_area [flow_area [flow_macros]]
+
+    set counts [dict create]
+    set flops 0
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        regsub {_ASAP7_75t_[A-Z]+$} $master {} kind
+        regsub {x[0-9p]+[A-Z]*$} $kind {} kind
+        dict incr counts $kind
+        if {[string match {DFF*} $master] || [string match {SDF*} $master]} { incr flops }
+    }
+
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $unit / $unit}]
+
+    set report [open $::env(REPORTS_DIR)/$stage.txt w]
+    puts $report "stage $stage"
+    puts $report [format "elapsed_s %d" [expr {[clock seconds] - $::flow_start}]]
+    puts $report [format "cells %d" [llength $cells]]
+    puts $report [format "flops %d" $flops]
+    puts $report [format "cell_area_um2 %.1f" $cell_area]
+    puts $report [format "macro_area_um2 %.1f" $macro_area]
+    if {$core_area > 0} {
+        puts $report [format "core_um %.3f x %.3f" [expr {[$core dx] / double($unit)}] [expr {[$core dy] / double($unit)}]]
+        puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    }
+    puts $report [format "setup_wns_slow_ps %.1f" [worst_slack -max -corner slow]]
+    puts $report [format "setup_tns_slow_ps %.1f" [total_negative_slack -max -corner slow]]
+    puts $report "cell_kinds"
+    foreach kind [lsort [dict keys $counts]] {
+        puts $report [format "  %-16s %d" $kind [dict get $counts $kind]]
+    }
+    close $report
+    puts [exec cat $::env(REPORTS_DIR)/$stage.txt]
+}
+
+# buffer_ports leaves out inputs held by case analysis and clock inputs, so
+# each of those that drives more than one buffer gets one here. The buffer is
+# built in odb because insert_buffer crashes on this netlist.
+proc flow_buffer_held_ports {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        set loads [$net getITerms]
+        if {[llength $loads] == 0} continue
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+
+        set name [$bterm getName]
+        set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
+        set inner [odb::dbNet_create $block "port_buffer_${name}_net"]
+        foreach load $loads { $load connect $inner }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+        puts "port buffer on $name"
+    }
+}

@@ -1,0 +1,20 @@
+source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/macros.tcl
+source $::env(FLOW_SCRIPTS)/pins.tcl
+
+flow_load 2_floorplan.odb
+set_dont_use $::env(DONT_USE_CELLS)
+
+# port buffers
+buffer_ports
+flow_buffer_held_ports
+
+# cells first, then pins by side, then everything
+set arguments [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
+global_placement -skip_io {*}$arguments
+flow_place_pins
+global_placement {*}$arguments -routability_driven -timing_driven
+
+estimate_parasitics -placement
+flow_save 3_global_place
+flow_report 3_global_place
