@@ -21,30 +21,43 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 flow_stage = $(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place_global place check-floorplan check-early flow-image clean-flow
+.PHONY: synth floorplan place_global place check-floorplan check-early flow-image clean-flow FORCE
+
+# A stage is redone when the content of its inputs changes: each stamp holds
+# their checksums and is rewritten only when one of them differs.
+flow_stamps := $(FLOW_BUILD)/stamps
+
+define content_stamp
+$(flow_stamps)/$(1).md5: FORCE
+	@mkdir -p $$(dir $$@)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(flow_config) flow/scripts/synth_report.tcl))
+$(eval $(call content_stamp,floorplan,$(flow_common) flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl))
+$(eval $(call content_stamp,place_global,$(flow_common) flow/scripts/place_global.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl))
+$(eval $(call content_stamp,place,$(flow_common) flow/scripts/place.tcl))
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place_global: $(FLOW_BUILD)/3_global_place.odb
 place: $(FLOW_BUILD)/3_place.odb
 
-$(FLOW_BUILD)/1_synth.odb: $(flow_config) flow/scripts/synth_report.tcl
+$(FLOW_BUILD)/1_synth.odb: $(flow_stamps)/synth.md5
 	mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
 	$(flow_orfs) clean_synth
 	start=$$(date +%s) && $(flow_orfs) synth && \
 		echo "$$(( $$(date +%s) - start ))" > $(FLOW_BUILD)/reports/1_synth_elapsed.txt
 	$(call flow_stage,synth_report,1_synth_report)
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb $(flow_common) \
-		flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl \
-		flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb $(flow_stamps)/floorplan.md5
 	$(call flow_stage,floorplan,2_floorplan)
 
-$(FLOW_BUILD)/3_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(flow_common) \
-		flow/scripts/place_global.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl
+$(FLOW_BUILD)/3_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(flow_stamps)/place_global.md5
 	$(call flow_stage,place_global,3_global_place)
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_global_place.odb $(flow_common) flow/scripts/place.tcl
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_global_place.odb $(flow_stamps)/place.md5
 	$(call flow_stage,place,3_place)
 
 check-floorplan: $(FLOW_PLACED)

@@ -1,0 +1,30 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Slack is at
+the slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 5% derates and 32 ps
+of setup uncertainty. Figures before the clock tree use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Cells
+     - Core area (um2)
+   * - `trial_placement <trial_placement.rst>`_
+     - aeec93d
+     - detailed placement
+     - +69.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 67,927
+     - 41,897
