@@ -22,12 +22,13 @@ plusargs.
      - With every queue holding cells, one request to each of the 64 queues in consecutive
        slots. Queue 63 is picked at slot 252 and its request leaves at slot 256, so 8 cycles
        remain for the read and almost any controller latency misses the 392-cycle bound.
-     - The pick is aligned to the slot of arrival and its read request leaves in the next
-       cycle. The specification derives the tolerated read latency for N active queues,
-       including the 3 slots lost when a burst starts between pick slots, and the integration
-       notes state it. A late return holds the FIFO and counts a miss, with no loss or reorder.
-       The FIFO length and fetch rate are the customer's and stay.
-     - ``test=round_robin`` at the tolerated latency and at 60 cycles, ``model/replenishment.m``
+     - A pick may be made in any slot at least four slots after the previous one, so a burst
+       is picked from its slot of arrival. The specification derives the tolerated read latency
+       for N active queues, 6(Q - N) + 2 cycles, and the integration notes state it. A late
+       return holds the FIFO and counts a miss, with no loss or reorder. The FIFO length and
+       fetch rate are the customer's and stay.
+     - ``test=round_robin`` at latency 2 (all queues), at 50 (32 of 40 queues) and at 60,
+       ``model/replenishment.m``
    * - R2
      - serious
      - 25% load for 256 slots leaves three spare cells in every queue. Full rate then reserves
@@ -92,7 +93,7 @@ plusargs.
        skew limit.
      - No local gates below the regional gates. The SRAM clock pins are detached before the tree
        is built and joined to their region's register tree after it.
-     - Trunk report after the first clock tree (skew over every core_clk sink, SRAMs included),
+     - Trunk report from the first routed run (skew over every core_clk sink, SRAMs included),
        sign-off ``clocks`` check
    * - R10
      - serious
@@ -101,27 +102,27 @@ plusargs.
      - M7 carries no power straps, only minimum-width via landings on free tracks. The trunk
        uses free M7 tracks at the default rule or M5 with a wider rule. Reserved tracks are
        obstructions from the floorplan on.
-     - CI floorplan check of the obstructions, sign-off ``routing`` and ``drc`` in the first full
-       run
+     - ``scripts/check_floorplan.py`` in CI (M7 obstructions), sign-off ``routing`` and ``drc``
+       in the first full run
    * - R11
      - minor
      - With ``core_rst_n`` low from time zero, the first-cycle detector compares with a flop that
        is still unknown, so the divider and ``cfg_phase`` stay unknown in a four-state simulation.
      - The four-state simulation holds ``core_rst_n`` high for three cycles before asserting it,
        as the specification states.
-     - Four-state simulation script
+     - Four-state simulation script (not written yet)
    * - R12
      - minor
      - A bank column is 168 um high. A 42 um slot memory at the channel mouth and 10 um halos
        exceed a 196 um core.
      - Halos of 2 um or less inside bank blocks, and slot memories beside their cache blocks.
-     - First floorplan, CI floorplan check
+     - Trial floorplan, ``scripts/check_floorplan.py`` in CI (keep-outs and macro placement)
    * - R13
      - minor
      - The enable budget was worded as one cycle plus 200 ps. It is one cycle less 200 ps, about
        700 ps (650 ps with the largest ICG).
      - Wording fixed.
-     - Trunk report, enable slack of each regional gate
+     - Trunk report from the first routed run, enable slack of each regional gate
    * - R14
      - minor
      - About 12,000 flops at 0.36 um2 plus SRAM hold buffers exceed the 7,000 um2 estimate.
@@ -166,4 +167,5 @@ plusargs.
      - Budgets count from the block's mean leaf clock arrival, the constraints set them with
        ``at_mean_arrival``, and the integration notes give the block's insertion per corner so
        that the neighbours are clocked at the same mean.
-     - Sign-off ``sdc`` and ``clocks`` checks, ``signoff run --early`` in CI
+     - Sign-off ``sdc`` and ``clocks`` checks, ``signoff run --early`` on
+       ``build/flow/3_place.odb`` in CI

@@ -4,10 +4,8 @@ Kersey-PBM integration notes
 Kersey-PBM sits in one port slice between the packet processor (west), the egress scheduler and
 the egress path (east), the memory controllers (south) and the configuration master (north). It
 is one flat block, ``kersey_pbm``, that contains its clock trunk and power mesh. The top must
-provide what follows for the block to meet its specification.
-
-.. |K| replace:: TBD
-.. |mismatch| replace:: TBD
+provide what follows for the block to meet its specification. ``NUM_QUEUES`` (Q) is 40 and may
+be set from 40 to 64.
 
 Resets
 ------
@@ -41,9 +39,9 @@ Memory controllers
 ------------------
 
 The controllers see one region of up to 2^18 blocks of 256 bytes per queue, at
-{queue[5:0], block index[17:0]}, which is 64 MiB per queue and 4 GiB for 64 queues. The top maps
-these addresses onto its memory. At full rate the write port carries one beat per cycle, and so
-does the read return, which is 240 Gb/s each way.
+{queue[5:0], block index[17:0]}, which is 64 MiB per queue, 2.5 GiB for 40 queues and 4 GiB for
+64. The top maps these addresses onto its memory. At full rate the write port carries one beat per
+cycle, and so does the read return, which is 240 Gb/s each way.
 
 The controllers must keep this order: a read returns the data of every write whose last beat
 was accepted before the read request was accepted. A controller that lets a read pass a
@@ -52,31 +50,47 @@ buffered write to the same block returns stale data. Returns come back in reques
 block writes a block index again only after the previous read of it has fully returned, so the
 controllers need no order between a read and a later write. At most 64 reads are outstanding.
 
-The read latency L is counted from the cycle in which a read request is accepted to the cycle in
-which the last beat of its return is accepted. With N queues holding cells in DRAM, the block
-takes any request pattern without a miss if L is at most 2(193 - 3N) - K cycles, where K
-(|K| cycles) is the block's overhead from the pick to the request and from the return to the
-cell. Picks held for head room after light load (design review R2) are the one exception.
+The read latency L is counted from the cycle of the read request's handshake
+(``dram_rd_req_valid`` and ``dram_rd_req_ready`` high) to the cycle in which the first beat of
+its return is presented on ``dram_rd_valid``, with the beats following one per cycle. With N
+queues holding cells in DRAM, the block takes any request pattern without a miss if L is at most
+6(Q - N) + 2 cycles. This is the least slack of 2(3(Q - N) + 4) cycles less the block's own 6
+cycles from the pick to the request and from the return to the cell. Picks held for head room
+after light load (design review R2) are the one exception.
 
 .. list-table::
    :header-rows: 1
 
-   * - Queues holding cells, N
+   * - Queues, Q
+     - Queues holding cells, N
      - Tolerated read latency L
    * - 40
-     - 146 - K cycles
-   * - 48
-     - 98 - K cycles
-   * - 56
-     - 50 - K cycles
+     - 40
+     - 2 cycles
+   * - 40
+     - 32
+     - 50 cycles
+   * - 40
+     - 24
+     - 98 cycles
+   * - 40
+     - 16
+     - 146 cycles
    * - 64
-     - 2 - K cycles
+     - 64
+     - 2 cycles
+   * - 64
+     - 48
+     - 98 cycles
+   * - 64
+     - 40
+     - 146 cycles
 
-A later return holds the lookahead FIFO and counts a miss, and no cell is lost or reordered.
-While misses occur, a request may wait longer than the 392 cycles that the specification states
-without them. A controller across the die is likely to exceed these figures when most queues
-hold cells, and the top should plan its controllers' latency and the number of active queues
-together.
+A later return holds the lookahead FIFO and counts a miss, and no cell is lost or reordered. While
+misses occur, a request may wait longer than the 2(3Q + 1) + 6 cycles (248 at Q = 40) that the
+specification states without them. A controller across the die is likely to exceed these figures
+when most queues hold cells, and the top should plan its controllers' latency and the number of
+active queues together.
 
 Configuration master
 --------------------
@@ -97,27 +111,15 @@ beside it. Every port budget counts from the mean arrival of core_clk at the blo
 registers, and the block's constraints set it that way at every corner. The leaf clocks inside
 the block are balanced, with the port registers near the mean. The neighbours' port registers
 must therefore be clocked at the same mean arrival as the block's leaves. The block's insertion
-delay from the ``core_clk`` pin to that mean is given per corner below. The AXI budgets count
-from the mean arrival of cfg_clk at the registers of ``pbm_cfg`` in the same way, so the
-master's AXI registers are clocked at that arrival.
+delay from the ``core_clk`` pin to that mean, and that of cfg_clk, will be given per corner, slow
+(SS, 0.63 V, 100 C) and fast (FF), from the first routed run. The AXI budgets count from the
+mean arrival of cfg_clk at the registers of ``pbm_cfg`` in the same way, so the master's AXI
+registers are clocked at that arrival.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - core_clk insertion to the mean leaf
-     - cfg_clk insertion
-   * - Slow (SS, 0.63 V, 100 C)
-     - TBD
-     - TBD
-   * - Fast (FF)
-     - TBD
-     - TBD
-
-The top may let a neighbour's clock arrival differ from the block's mean by at most |mismatch| ps
-at any corner. Any difference is taken from the neighbour's share of the cycle, never from the
-block's. A neighbour clocked d ps later than the block's mean has d ps less for its paths into
-the block and needs d ps more hold margin on paths from it. One clocked d ps earlier has d ps
+The limit on how far a neighbour's clock arrival may differ from the block's mean at any corner will
+be given from the same run. Any difference is taken from the neighbour's share of the cycle, never
+from the block's. A neighbour clocked d ps later than the block's mean has d ps less for its paths
+into the block and needs d ps more hold margin on paths from it. One clocked d ps earlier has d ps
 less for paths from the block and needs d ps more hold margin on paths into it.
 
 Routing over the block
@@ -125,9 +127,9 @@ Routing over the block
 
 The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh. One M7 track in three
 across the whole block is left to the top for its routes over the block. M7 runs vertically at a
-64 nm pitch, so the reserved tracks repeat every 192 nm, starting at the track given by the
-floorplan (TBD). The block treats them as obstructions from the floorplan on, and places no
-power strap on M7. The other M1 to M7 tracks, and M8 and M9, belong to the block.
+64 nm pitch, so the reserved tracks repeat every 192 nm, starting with the first M7 track, 16 nm
+east of the block's west edge. The block treats them as obstructions from the floorplan on, and
+places no power strap on M7. The other M1 to M7 tracks, and M8 and M9, belong to the block.
 
 Pins and supplies
 -----------------
@@ -137,7 +139,9 @@ and AXI, ``cfg_phase``, clock, reset and test pins on the north, with the clock 
 its centre. The block's constraints assume a ``BUFx2_ASAP7_75t_L`` driving each input and 5 fF
 on each output.
 
-The supply pins are the M9 straps of the mesh, ``VDD`` and ``VSS``, with a width and pitch given
-by the power grid (TBD). The block keeps its static IR drop within 3% per rail from those pins,
-with macro powers that are estimates. The top's drop to the pins adds to this and must fit in the
-share of the chip's budget that the top keeps for itself.
+The supply pins are the M9 straps of the mesh, ``VDD`` and ``VSS``, which run north to south. Each
+strap is 1.6 um wide, the straps of each net repeat every 10.8 um, and the ``VDD`` and ``VSS``
+straps alternate 5.4 um apart, centre to centre. The block keeps its static IR drop within 3% per
+rail from those pins, with macro powers that are estimates, and its figure will be given from the
+first routed run. The top's drop to the pins adds to this and must fit in the share of the chip's
+budget that the top keeps for itself.

@@ -5,7 +5,8 @@ This is what the block shows at its ports and registers. A transfer takes place 
 edge of the port's clock at which valid and ready are both high. Senders on either side hold
 valid and its data until the transfer, as in AXI. Every input goes straight into a flop and every
 output comes straight from a flop. Budgets are the share of the cycle outside the block, counted
-from the block's mean leaf clock arrival. ``NUM_QUEUES`` (Q) is 64 unless stated.
+from the block's mean leaf clock arrival. ``NUM_QUEUES`` (Q) is 40, and figures are given at
+Q = 40 unless stated.
 
 Ports
 -----
@@ -342,9 +343,9 @@ in shift mode, have 20% of the scan_clk period outside. In func mode ``scan_mode
 ``scan_en`` are held at 0.
 
 Ready outputs (``in_ready``, ``dq_ready``, ``dram_rd_ready``) are low while the region behind
-them sleeps. When valid rises at a sleeping region, ready rises two cycles later. Each of them is
-also low while its buffers are full, during a core reset, and during the 64-cycle pointer
-rewrite that follows it.
+them sleeps. When valid rises at a sleeping region, ready rises two cycles later (``dq_ready``
+two or three, since it is high only in odd cycles). Each of them is also low while its buffers
+are full, during a core reset, and during the 64-cycle pointer rewrite that follows it.
 
 Ingress cells
 -------------
@@ -382,16 +383,17 @@ are not defined while ``eg_valid`` is 0.
 
 The n-th legal request for a queue since the core reset receives the n-th accepted cell of that
 queue, with both beats unchanged. Cells leave in the order in which their requests were
-accepted. Without a hold, the first beat of a cell leaves at most 392 cycles after its request
-was accepted.
+accepted. Without a hold, the first beat of a cell leaves within 2(3Q + 1) + 6 cycles of its
+request's handshake (248 at Q = 40, 392 at Q = 64).
 
 Dequeue requests and credits
 ----------------------------
 
 ``dq_credit_valid`` is a one-cycle pulse with the queue in ``dq_credit_queue``. Each pulse means
 that a block of four cells of the queue has been written to DRAM (its last beat accepted), and
-that four more requests for the queue are legal. Credits leave at most once per 8 cycles, and
-the egress scheduler must take every one.
+that four more requests for the queue are legal. A credit counts for the requests whose
+handshake is in the ``dq_credit_valid`` cycle or later. Credits leave at most once per 8 cycles,
+and the egress scheduler must take every one.
 
 A request is the transfer of ``dq_queue``. It is legal if the queue is below Q and the queue's
 requestable count is above zero. The count is 4 per credit less 1 per legal request, from 0
@@ -399,9 +401,11 @@ after a core reset. A legal request enters the lookahead FIFO at the next slot b
 illegal request is dropped and counted in ``COUNTER_4``, and its handshake completes as usual.
 Queue enables do not affect requests, so a disabled queue can be drained.
 
-At most one request enters the FIFO per slot, and ``dq_ready`` paces the port to that rate.
-While the FIFO holds for a missing cell, ``dq_ready`` is low and ``COUNTER_5`` counts each held
-slot.
+A slot is two core_clk cycles, an even one and an odd one, and the first cycle after a core reset is
+even. ``dq_ready`` is high only in odd cycles, so the port takes at most one request per slot. A
+request whose handshake is in cycle a is judged in cycle a + 1, and without a hold its first egress
+beat leaves in cycle a + 2(3Q + 1) + 4 (a + 246 at Q = 40). While the FIFO holds for a missing cell,
+``dq_ready`` is low and ``COUNTER_5`` counts each held slot.
 
 DRAM block write
 ----------------
@@ -448,8 +452,10 @@ has been taken, ``axi_arready`` stays low until its read data has been taken. ``
 and ``axi_rresp`` are always OKAY. Unmapped addresses read 0 and ignore writes.
 
 Byte strobes are honoured on ``QUEUE_ENABLE_0``, ``QUEUE_ENABLE_1`` and ``REGION_SIZE``. A write
-to a counter sets all 32 bits from ``axi_wdata`` and ignores ``axi_wstrb``, because the counter
-moves while the write crosses to core_clk.
+to a counter takes effect only with ``axi_wstrb`` 4'hF, and then sets all 32 bits from
+``axi_wdata``. A counter write with any strobe low is ignored, and its response is still OKAY.
+The counter moves while the write crosses to core_clk, so part of a word could not be merged with
+its value.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +469,7 @@ moves while the write crosses to core_clk.
    * - 0x000
      - ``INFO``
      - RO
-     - 0x00000040
+     - 0x00000028
      - 6:0 Q. 31:7 zero.
    * - 0x010
      - ``QUEUE_ENABLE_0``
@@ -479,7 +485,8 @@ moves while the write crosses to core_clk.
      - ``REGION_SIZE``
      - RW
      - 0x0003FFFF
-     - 17:0 region size in blocks minus one, loaded at the next core reset. 31:18 zero.
+     - 17:0 region size in blocks minus one, loaded when the pointer rewrite after a core reset
+       ends. 31:18 zero.
    * - 0x024
      - ``REGION_ACTIVE``
      - RO
@@ -489,11 +496,12 @@ moves while the write crosses to core_clk.
      - ``COUNTER_i``, i = 0 to 7
      - RW
      - 0x00000000
-     - 31:0 event count. A write sets it.
+     - 31:0 event count. A write with all four strobes sets it.
 
 ``INFO`` holds Q, so it reads 0x28 to 0x40 over the legal range. ``REGION_ACTIVE`` is not
 defined while a core reset or the pointer rewrite after it is under way. From then on it holds
-the value that ``REGION_SIZE`` had when the rewrite loaded it.
+the value that ``REGION_SIZE`` had when the rewrite ended, so a ``REGION_SIZE`` write made during
+the core reset or the rewrite takes effect.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +569,7 @@ Simultaneous events
      - Outcome
    * - A request and a credit for one queue in one cycle
      - The request is judged with the credit counted, and so are later requests. A request
-       accepted before the credit pulse may be judged with or without it (the order is free).
+       whose handshake is before the ``dq_credit_valid`` cycle is judged without it.
    * - A pick and a fill of one queue in one cycle
      - Both take effect. The fill places a cell of an earlier block and the pick reserves four
        slots for a later one. Cells leave in order.
@@ -591,7 +599,7 @@ Simultaneous events
      - Does not arise, since a pointer is written back before the next read of its file. The
        register file would return the old entry.
    * - A ``REGION_SIZE`` write during a core reset or the pointer rewrite
-     - It may or may not be loaded (the order is free). ``REGION_ACTIVE`` shows which.
+     - It is loaded when the rewrite ends and takes effect.
    * - Transfers between the fall of ``core_rst_n`` and the synchronized reset
      - Beats, requests and returns taken in those cycles are discarded with the rest of the
        traffic.

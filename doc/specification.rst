@@ -11,10 +11,9 @@ critical queue first method of "Analysis of a Memory Architecture for Fast Packe
 
 The block is one flat level, ``kersey_pbm``, with no hardened partition inside. It runs at
 937.5 MHz and moves one cell in and one cell out every two cycles, which is 240 Gb/s each way.
-The parameter ``NUM_QUEUES`` (Q) is 64 and may be set from 40 to 64. The ports and registers are
+The parameter ``NUM_QUEUES`` (Q) is 40 and may be set from 40 to 64. Sizes are given in Q, with
+their values at Q = 40 and, where the plan quotes them, at Q = 64. The ports and registers are
 specified in the interface specification, and the rules for the top in the integration notes.
-
-.. |K| replace:: TBD
 
 Sizes
 -----
@@ -37,40 +36,41 @@ Sizes
      - one cell in and one cell out per slot, 512 bits / 2.1333 ns = 240 Gb/s
    * - Tail cache
      - 256 slots, four 256x128
-     - 3Q cells of open blocks plus 64 slots for closed blocks, 3 x 64 + 64 = 256
+     - 3Q cells of open blocks plus 64 slots for closed blocks at Q = 64, 3 x 64 + 64 = 256
    * - Full-block queue
      - 64 entries, flops
      - 256 slots / 4 cells, one entry per block that the tail cache can hold
    * - Head cache
      - 256 slots, four 256x128
-     - Q(b-1) + 64 = 192 + 64
+     - Q(b-1) + 64 at Q = 64, 192 + 64
    * - Lookahead FIFO
-     - 193 entries {valid, queue}, flops
-     - Q(b-1) + 1 = 3Q + 1
+     - 3Q + 1 entries {valid, queue}, flops
+     - Q(b-1) + 1, 121 at Q = 40 (193 at Q = 64)
    * - Demand FIFO
      - 128 entries of 6 bits
-     - at most 96 waiting demands (see Margins)
+     - at most (6Q + 1) / 4 waiting demands, 60 at Q = 40 (96 at Q = 64), see Margins
    * - Outstanding-read FIFO
      - 64 entries
      - one block per four reserved head slots, 256 / 4
    * - Requestable count
      - 21 bits per queue
      - 2^18 blocks of 4 cells
-   * - Region block count
+   * - Region free-block count
      - 19 bits per queue
-     - 0 to 2^18 blocks
+     - free blocks plus 2^18 - 1, so that bit 18 is ``room[q]``
    * - DRAM block address
      - 24 bits, {queue[5:0], block[17:0]}
      - one region of up to 2^18 blocks per queue
    * - Request latency
-     - at most 392 cycles
-     - 193 slots of 2 cycles plus at most 6 cycles of entry and readout
+     - at most 2(3Q + 1) + 6 cycles
+     - 3Q + 1 slots of 2 cycles plus at most 6 cycles of entry and readout, 248 at Q = 40
+       (392 at Q = 64)
    * - Event counters
      - 8 of 32 bits
      -
 
-The caches keep 256 slots at every legal Q, while the lookahead FIFO and the latency scale with
-it (121 entries and 248 cycles at Q = 40).
+The caches keep 256 slots at every legal Q, while the lookahead FIFO, the demand bound and the
+latency scale with it.
 
 Units
 -----
@@ -91,7 +91,7 @@ Each unit is one region of the clock trunk, except configuration, which runs on 
    * - ``pbm_dram``
      - dram
      - block write engine, read request issue, return steering, head and tail pointer register
-       files (two 64x64 two-port), region block counts, active region size, credits
+       files (two 64x64 two-port), region free-block counts, active region size, credits
    * - ``pbm_head``
      - head
      - return fill, head free-slot map and free count, head lists, four head banks, head slot
@@ -161,16 +161,20 @@ is accepted on ``dram_wr_``. The commit frees the four tail slots and sends one 
 Regions
 ~~~~~~~
 
-Each queue owns one DRAM region, whose index is the queue number. The block count of a queue
-rises by one when a frame is accepted and falls by one when the last beat of a read return of one
-of its blocks is accepted. Both in one cycle leave it unchanged. ``room[q]`` is the registered
-comparison of the count with the active region size. A block therefore counts against its region
-from the first cell of its frame until its read return is complete, so a block index is written
-again only after the previous read of that index has been fully returned.
+Each queue owns one DRAM region, whose index is the queue number. A block of a queue counts
+against its region from the first cell of its frame until the last beat of its read return is
+accepted. Both events in one cycle leave the count unchanged. ``room[q]`` is 1 while the
+region holds fewer blocks than the active region size. A block index is therefore written again
+only after the previous read of that index has been fully returned.
+
+The count is kept as the number of free blocks plus 2^18 - 1, which is loaded with the active size
+when the pointer rewrite ends, falls by one at a frame accept and rises by one at a completed read
+return. Bit 18 of this count is ``room[q]``, taken straight from the flop with no comparator.
 
 ``REGION_SIZE`` holds the size minus one (reset 0x3FFFF, 2^18 blocks). The write and read
-engines use an active copy held in core_clk, which is loaded from the register only during the
-pointer rewrite after a core reset. A new size takes effect at the next core reset. A cfg reset
+engines use an active copy held in core_clk, which is loaded from the register when the pointer
+rewrite after a core reset ends. A size written before then, during the core reset or the
+rewrite, therefore takes effect, and a later one waits for the next core reset. A cfg reset
 alone, or a write during traffic, leaves the active size and the DRAM addresses unchanged.
 
 A reserve raises ``room[q]`` to its new value in fewer cycles than the 8 that separate two frame
@@ -179,11 +183,13 @@ starts of one queue, so the next frame of a queue whose region has just filled i
 Requests and the lookahead FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A dequeue request is legal if its queue is below Q and the queue's requestable count is above
-zero. A legal request decrements the count and enters the lookahead FIFO at the next slot
-boundary. An illegal one is dropped and counted, and its handshake completes. Each credit adds 4
-to the count no later than the cycle in which ``dq_credit_valid`` leaves the block. Queue enables
-do not affect requests, so a disabled queue can be drained.
+``dq_ready`` is high only in odd cycles, so at most one request is taken per slot, and a request
+whose handshake is in an odd cycle is judged in the even cycle that follows. A dequeue request is
+legal if its queue is below Q and the queue's requestable count is above zero. A legal request
+decrements the count and enters the lookahead FIFO at the next slot boundary. An illegal one is
+dropped and counted, and its handshake completes. Each credit adds 4 to the count, and it counts
+for the requests whose handshake is in its ``dq_credit_valid`` cycle or later. Queue enables do
+not affect requests, so a disabled queue can be drained.
 
 The FIFO shifts once per slot, and the entry shifted out is the leave, which reads out the oldest
 cell of its queue. When the entry about to leave is valid and its queue has no unclaimed cell in
@@ -195,17 +201,18 @@ Replenishment
 
 Earliest critical queue first can be stated with a signed count per queue of cells that are
 cached or fetched and not yet promised. A request that finds the count positive is covered,
-otherwise uncovered, and every four slots the queue of the oldest uncovered entry in the FIFO
-gets one block, which covers that queue's four oldest uncovered entries. The design uses an
+otherwise uncovered, and at each pick the queue of the oldest uncovered entry in the FIFO gets
+one block, which covers that queue's four oldest uncovered entries. The design uses an
 equal form with a demand FIFO.
 
 Each queue has a 2-bit request counter, the number of its legal requests modulo 4. A legal
 request that finds the counter at 0 is a demand, and its queue is pushed into the demand FIFO.
-A slot counter, free-running from reset, marks every fourth slot as a pick slot. In a pick slot
-the oldest demand is popped if ``head_room`` and ``fetch_ready`` are both 1, and it issues one
-block read for its queue and reserves four head slots. A demand that arrives in a pick slot while
-the demand FIFO is empty is picked in that slot. A pick that cannot be made waits for the next
-pick slot in which both conditions hold.
+A pick may be made in any slot that is at least four slots after the previous pick, so at most
+one block is fetched every four slots. In such a slot the oldest demand is popped if
+``head_room`` and ``fetch_ready`` are both 1, and it issues one block read for its queue and
+reserves four head slots. A demand that is judged while the demand FIFO is empty and a pick is
+allowed is picked in that slot, so a burst is picked from its slot of arrival. A pick that cannot
+be made waits for the first slot in which all the conditions hold.
 
 The two forms pick the same queue in the same slot. A queue receives cells only in blocks of
 four and only through picks of its demands, so after p picks the queue has been sent 4p
@@ -219,17 +226,17 @@ make up the positive count of the signed form.
 Read returns and egress
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A pick sends ``fetch_valid`` to ``pbm_dram``, which reads the queue's head pointer, sends the
-read request {queue, head pointer}, normally in the cycle after the pick, writes back the head
-pointer plus one modulo the active region size, and pushes the queue into the outstanding-read
-FIFO. Returns come back in request order, 8 beats per block. Each returned cell takes a free
-head slot at fill time and is appended to its queue's head list. The head unit keeps a free
-count, 256 after reset, from which a pick subtracts 4 and a readout adds 1, and ``head_room`` is
-the registered test that 4 or more are free.
+A pick raises ``fetch_valid`` to ``pbm_dram`` in the cycle after the pick decision. ``pbm_dram``
+reads the queue's head pointer, raises the read request {queue, head pointer} two cycles after
+``fetch_valid``, writes back the head pointer plus one modulo the active region size, and pushes the
+queue into the outstanding-read FIFO. Returns come back in request order, 8 beats per block. Each
+returned cell takes a free head slot at fill time and is appended to its queue's head list. The head
+unit keeps a free count, 256 after reset, from which a pick subtracts 4 and a readout adds 1, and
+``head_room`` is the registered test that 4 or more are free.
 
 A leave takes the slot at the head of its queue's list, reads beat 0 from pair A in an odd cycle
 and beat 1 from pair B in the next even cycle, frees the slot and follows the link. The two
-beats leave on ``eg_`` in consecutive cycles.
+beats leave on ``eg_`` in consecutive cycles, the first two cycles after the leave.
 
 Memory access schedules
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,10 +275,13 @@ Margins
 Request latency
 ~~~~~~~~~~~~~~~
 
-An accepted request enters the FIFO at the next slot boundary and leaves 193 slots later when
+An accepted request enters the FIFO at the next slot boundary and leaves 3Q + 1 slots later when
 no hold occurs. With the entry and the readout, which take at most 6 cycles together, the first
-egress beat leaves at most 193 x 2 + 6 = 392 cycles after the request is accepted. A hold adds
-its slots to every request in the FIFO, and the bound then does not hold.
+egress beat leaves at most 2(3Q + 1) + 6 cycles after the request is accepted, which is 248 at
+Q = 40 (392 at Q = 64). As built, a request whose handshake is in cycle a is judged in cycle
+a + 1, and its first egress beat leaves in cycle a + 2(3Q + 1) + 4. The run ``test=workload``
+measures 246 cycles at Q = 40. A hold adds its slots to every request in the FIFO, and the bound
+then does not hold.
 
 Read latency without a miss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,68 +289,112 @@ Read latency without a miss
 The time from a pick to the leave of the demand that caused it is what the read request, the
 memory controllers and the fill may use. Let N of the Q queues hold cells in DRAM, and let each
 of them receive one demand in consecutive slots. Demand i (i = 0 to N-1) arrives in slot i and
-leaves in slot i + 3Q + 1. When demand 0 arrives in a pick slot, demand i is picked in slot 4i,
-so its slack is 3Q + 1 - 3i slots. The least is at i = N - 1, 3(Q - N) + 4 slots, which is
-196 - 3N slots or 2(196 - 3N) cycles at Q = 64. Each queue that holds no cells thus adds 3 slots.
+leaves in slot i + 3Q + 1. Demand 0 is picked in its slot of arrival and demand i in slot 4i, so
+its slack is 3Q + 1 - 3i slots. The least is at i = N - 1, 3(Q - N) + 4 slots. Each queue that
+holds no cells thus adds 3 slots.
 
-Pick slots are fixed by the free-running slot counter, so a burst that starts 1 to 3 slots after
-a pick slot waits up to 3 slots for its first pick, and every later pick moves with it. The
-least slack over every start is 3(Q - N) + 1 slots (193 - 3N at Q = 64). No other request
-pattern does worse while head room and the request path allow the picks. Over a run of T
-slots, N queues present at most (T + 3N) / 4 demands, because a queue makes one demand per four
-of its requests. Picks that begin within 3 slots of the run's first demand and take one demand
-every 4 slots therefore pick a demand that arrives in slot t by slot t + 3N.
+No other request pattern does worse while head room and the request path allow the picks. Over a
+run of T slots, N queues present at most (T + 3N) / 4 demands, because a queue makes one demand
+per four of its requests. A pick may follow the previous one in any slot four or more later, so
+the picks of a run begin at its first demand in whatever slot it arrives. Taking one demand every
+4 slots, they pick a demand that arrives in slot t by slot t + 3(N - 1).
 
-K is the fixed overhead of the design on this path, with the controllers ready at once: from
-the pick to the acceptance of the read request, and from the acceptance of the last return beat
-to the cell being ready for its leave. K = |K| cycles. The read latency L is counted from the
-cycle in which ``dram_rd_req_valid`` and ``dram_rd_req_ready`` are both high to the cycle in
-which the return's last beat is accepted. Without a miss, L may be at most 2(193 - 3N) - K
-cycles at Q = 64.
+K is the fixed overhead of the design on this path, with the controllers ready at once, and is
+6 cycles. ``fetch_valid`` rises one cycle after the pick decision and the read request two cycles
+after ``fetch_valid``. Each return beat reaches ``fill_valid`` one cycle after the port, and the
+bank writes and ``cell_ready`` follow one cycle after beat 1 of the cell, in time for the hold
+decision, which is made in an even cycle. The read latency L is counted from the cycle of the
+read request's handshake (``dram_rd_req_valid`` and ``dram_rd_req_ready`` high) to the cycle in
+which the first return beat is presented on ``dram_rd_valid``, with the beats following one per
+cycle. Without a miss, L may be at most 2(3(Q - N) + 4) - K = 6(Q - N) + 2 cycles.
 
 .. list-table::
    :header-rows: 1
 
-   * - Queues holding cells, N
-     - Least slack, burst in a pick slot
-     - Least slack, any start
+   * - Queues, Q
+     - Queues holding cells, N
+     - Least slack
      - Tolerated read latency L
    * - 40
-     - 76 slots, 152 cycles
-     - 73 slots, 146 cycles
-     - 146 - K cycles
-   * - 48
-     - 52 slots, 104 cycles
-     - 49 slots, 98 cycles
-     - 98 - K cycles
-   * - 56
-     - 28 slots, 56 cycles
-     - 25 slots, 50 cycles
-     - 50 - K cycles
-   * - 64
+     - 40
      - 4 slots, 8 cycles
-     - 1 slot, 2 cycles
-     - 2 - K cycles
+     - 2 cycles
+   * - 40
+     - 32
+     - 28 slots, 56 cycles
+     - 50 cycles
+   * - 40
+     - 24
+     - 52 slots, 104 cycles
+     - 98 cycles
+   * - 40
+     - 16
+     - 76 slots, 152 cycles
+     - 146 cycles
+   * - 64
+     - 64
+     - 4 slots, 8 cycles
+     - 2 cycles
+   * - 64
+     - 48
+     - 52 slots, 104 cycles
+     - 98 cycles
+   * - 64
+     - 40
+     - 76 slots, 152 cycles
+     - 146 cycles
 
-With all 64 queues holding cells, the burst therefore misses with any real controller. A late
-return holds the FIFO and counts a miss, with no loss or reorder, and the 392-cycle bound does
-not hold for that burst. The FIFO length and the fetch rate are fixed by the requirements.
+The bench runs below make one request to each of N queues in consecutive slots at Q = 40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Queues holding cells, N
+     - Read latency L
+     - Miss slots
+   * - ``test=round_robin +latency=2``
+     - 40
+     - 2 cycles
+     - 0
+   * - ``test=round_robin +latency=3``
+     - 40
+     - 3 cycles
+     - 2
+   * - ``test=round_robin +latency=4``
+     - 40
+     - 4 cycles
+     - 2
+   * - ``test=round_robin +active=32 +latency=50``
+     - 32
+     - 50 cycles
+     - 0
+   * - ``test=round_robin +latency=60``
+     - 40
+     - 60 cycles
+     - 84
+
+The run at 60 cycles keeps the order and the data of every cell through its misses. With all Q
+queues holding cells, the burst therefore misses with any real controller. A late return holds the
+FIFO and counts a miss, with no loss or reorder, and the request latency bound does not hold for
+that burst. The FIFO length and the fetch rate are fixed by the requirements.
 
 Head cache and pick hold
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-With no read latency, earliest critical queue first needs a head cache of Q(b-1) = 192 cells.
-The 64 further slots hold blocks that are reserved at a pick and not yet read out, 16 blocks,
-which is 128 cycles of picks. Light load can leave up to three spare cells in every queue
-(fetched for a group whose later requests have not yet come). Full rate after that can need more
-slots than the cache has, about 384 in the case of design review finding R2. A pick therefore
-waits while fewer than four slots are free, and since the free count includes reservations, no
-slot is ever written while still in use. The cost is delayed picks and counted misses.
+With no read latency, earliest critical queue first needs a head cache of Q(b-1) cells, 120 at
+Q = 40 (192 at Q = 64). The further slots, 64 at Q = 64, hold blocks that are reserved at a pick and
+not yet read out, 16 blocks, which is 128 cycles of picks. Light load can leave up to three spare
+cells in every queue (fetched for a group whose later requests have not yet come). Full rate after
+that can need more slots than the cache has, about 384 at Q = 64 in the case of design review
+finding R2. A pick therefore waits while fewer than four slots are free, and since the free count
+includes reservations, no slot is ever written while still in use. The cost is delayed picks and
+counted misses.
 
-The hold cannot deadlock. When the entry at the head of the FIFO waits for its own pick, every
-older request has left. Each other queue then holds at most three cells, the rest of its last
-block, and the waiting queue holds none. At most 3(Q - 1) = 189 slots are then used or reserved,
-so ``head_room`` is 1 and only ``fetch_ready`` can delay that pick.
+The hold cannot deadlock. When the entry at the head of the FIFO waits for its own pick, every older
+request has left. Each other queue then holds at most three cells, the rest of its last block, and
+the waiting queue holds none. At most 3(Q - 1) slots, 117 at Q = 40 (189 at Q = 64), are then used
+or reserved, so ``head_room`` is 1 and only ``fetch_ready`` can delay that pick.
 
 Demand FIFO
 ~~~~~~~~~~~
@@ -348,16 +402,16 @@ Demand FIFO
 A demand is popped only by its pick, and its request cannot leave the FIFO before that. Between
 two demands of one queue there are exactly three of its requests, so a queue with d unpicked
 demands fills at least 4d - 3 FIFO entries. With D demands waiting over at most Q queues,
-4D - 3Q <= 3Q + 1, so D <= (6Q + 1) / 4, which is 96 at Q = 64. The few requests between the
-port and the FIFO add to this, well within 128 entries.
+4D - 3Q <= 3Q + 1, so D <= (6Q + 1) / 4, which is 60 at Q = 40 (96 at Q = 64). The few requests
+between the port and the FIFO add to this, well within 128 entries.
 
 Tail cache
 ~~~~~~~~~~
 
-Each queue holds at most three cells in an open block, 3Q = 192 at Q = 64, which leaves 64 slots
-for 16 closed blocks waiting for DRAM. A closed block holds four slots until its commit, so the
-full-block queue of 64 entries holds as many blocks as 256 slots allow. When writes stall, the
-tail cache fills and ``in_ready`` falls, and no cell is lost.
+Each queue holds at most three cells in an open block, 3Q cells in all, 120 at Q = 40 (192 at
+Q = 64). This leaves at least 64 slots for 16 closed blocks waiting for DRAM. A closed block holds
+four slots until its commit, so the full-block queue of 64 entries holds as many blocks as 256 slots
+allow. When writes stall, the tail cache fills and ``in_ready`` falls, and no cell is lost.
 
 Clocks and resets
 -----------------
@@ -464,7 +518,8 @@ below each gate is built by the tree builder. The SRAM clock pins are detached b
 is built and joined to the register tree of their region afterwards, so that they are balanced
 with the flops. The cfg_clk gate sits beside the root mux and ``pbm_cfg`` at the north centre.
 The ungated leaves hold only the enable flops, the slot phase flop, the divider and the reset
-synchronizers.
+synchronizers. The measured insertion delays, skew and enable slacks will be given from the first
+routed run.
 
 .. list-table::
    :header-rows: 1
@@ -539,10 +594,38 @@ Floorplan
 ---------
 
 The outline is near square (aspect within 1.2) at a starting utilization of 52%, counted as
-standard-cell and macro area over core area. Standard cells are estimated at 9,000 um2 (about
-12,000 scan flops at 0.36 um2, logic, and hold buffers on the SRAM inputs), so the core is about
-41,000 um2 and the first outline about 205 um square. Trial synthesis gives the real figure, and
-the outline is fixed at RTL freeze (TBD).
+standard-cell and macro area over core area. Standard cells were estimated at 9,000 um2 (about
+12,000 scan flops at 0.36 um2, logic, and hold buffers on the SRAM inputs), which gave a core of
+about 41,000 um2 and a first outline about 205 um square.
+
+Q was set by trial synthesis. Of the legal values, Q = 40 comes nearest the planned 50,000
+instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Q
+     - Cells
+   * - Yosys mapping of the whole RTL
+     - 64
+     - about 70,300
+   * - Yosys mapping of the whole RTL
+     - 48
+     - about 60,900
+   * - Yosys mapping of the whole RTL
+     - 40
+     - about 56,200
+   * - Flow, stage synthesis
+     - 40
+     - 69,502
+   * - Flow, stage placement
+     - 40
+     - 67,927, of which 12,384 flops
+
+The trial floorplan at Q = 40 (flow stage floorplan) has a core of 204.714 um x 204.660 um at
+52.00% utilization. This is a trial figure. The outline is fixed at RTL freeze and will be given
+from the first routed run.
 
 .. list-table::
    :header-rows: 1
@@ -591,14 +674,17 @@ The grid runs from the M1 and M2 rails through M5 and M6 straps, and over the ma
 their own grids, up to an M8 and M9 mesh whose M9 straps are the supply pins. Static IR drop is
 at most 3% per rail at the typical corner, with the workload's activity and macro powers of
 6 mW per 256x128, 2 mW per 256x32 and 1.5 mW per 64x64. The macro powers are estimates, and so is
-every figure that rests on the fakeram models, which are typical only.
+every figure that rests on the fakeram models, which are typical only. The IR drop figure will be
+given from the first routed run.
 
 Verification
 ------------
 
-The testbench is self-checking and written from this specification. Its memory model buffers
-writes, keeps the read-after-write rule, and asserts that each return equals the last data
-written to its block. Each run is named by its plusargs.
+The testbench is self-checking. It was written from this specification by an engineer who did
+not write the RTL. While writing it, that engineer saw parts of ``pbm_clocking.sv`` and
+``pbm_head.sv`` printed in passing. Its memory model buffers writes, keeps the read-after-write
+rule, and asserts that each return equals the last data written to its block. Each run is named
+by its plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -608,11 +694,12 @@ written to its block. Each run is named by its plusargs.
      - What it shows
    * - ``test=workload``
      - Sustained full-rate traffic on every queue. Ingress and egress at 2 cycles per cell or
-       better and request latency at most 392 cycles, printed as the figures of the sign-off
+       better and request latency within its bound, printed as the figures of the sign-off
        goals, and the activity for power.
    * - ``test=round_robin``
-     - One request to each of N queues holding cells in consecutive slots. At the tolerated read
-       latency of its N, no miss and latency at most 392 cycles. At 60 cycles, misses counted,
+     - One request to each of N queues holding cells in consecutive slots, run at 2 cycles of
+       read latency with all 40 queues, at 50 with 32 of them and at 60 with all. No miss and
+       latency within its bound at the tolerated read latency. At 60 cycles, misses counted,
        order and data kept.
    * - ``test=light_then_full``
      - 25% load that leaves spare cells in every queue, then full rate. Picks wait on head room,
@@ -644,18 +731,21 @@ written to its block. Each run is named by its plusargs.
    * - ``model/replenishment.m``
      - The pick pipeline cycle by cycle with its tables, the pick hold and the bypass. Run by
        ``make model``.
-   * - Scan shift simulation
+   * - Scan shift simulation (not written yet)
      - A shift through every chain.
-   * - Four-state simulation
+   * - Four-state simulation (not written yet)
      - No control output is unknown after reset (Icarus).
-   * - Floorplan check (CI)
-     - Utilization, keep-outs, M7 obstructions, pin sides, macro orientation, chains and routing
-       layers of the placed design.
-   * - Trunk report
+   * - ``scripts/check_floorplan.py`` (CI)
+     - Outline, utilization and macro placement of the floorplan, and keep-outs, pin sides,
+       routing layers, M7 obstructions and supplies of the placed design.
+   * - ``signoff run --early`` (CI)
+     - Constraints and taps of ``build/flow/3_place.odb`` before routing.
+   * - Trunk report (not written yet)
      - Insertion delay and skew per region, enable slack of each regional gate, gated share of
        flops.
-   * - SLVT share
+   * - SLVT share (not written yet)
      - SLVT instances at most 25%.
 
 The models are built at the smallest size at which requests collide, and check ownership,
-data, order and deadlock. Their state counts, run times and what each leaves out are TBD.
+data, order and deadlock. Their state counts and run times, and what each leaves out, will be
+given from the first complete run of ``make model``.
