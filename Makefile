@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 all: place
 
--include model/model.mk
+include model/model.mk
 include flow/flow.mk
 
 # design, bench and mutants

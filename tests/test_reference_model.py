@@ -1,0 +1,126 @@
+import json
+import random
+import sys
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from kersey_pbm_model import Config, KerseyPbmModel, run_case  # noqa: E402
+
+CASES = sorted((ROOT / "tests" / "cases").glob("*.json"))
+
+
+def check_common(test, result):
+    # every queue leaves in the order it was accepted
+    accepted = {}
+    for queue, cell in result.accepted:
+        accepted.setdefault(queue, []).append(cell)
+    left = {}
+    for _, queue, cell, _ in result.egress:
+        left.setdefault(queue, []).append(cell)
+    for queue, cells in left.items():
+        test.assertEqual(cells, accepted[queue][: len(cells)], f"queue {queue} out of order")
+
+    for cycle, design, rule in result.picks:
+        test.assertEqual(design, rule, f"pick at cycle {cycle} differs from the signed-count rule")
+
+    counters = result.counters
+    test.assertEqual(counters["cells_in"], len(result.accepted))
+    test.assertEqual(counters["cells_dropped"], len(result.dropped))
+    test.assertEqual(counters["cells_out"], len(result.egress))
+    test.assertEqual(counters["requests_refused"], len(result.refused))
+    test.assertEqual(counters["blocks_written"], len(result.credits))
+    test.assertEqual(counters["blocks_read"], len(result.picks))
+
+
+class CaseFiles(unittest.TestCase):
+    def test_cases(self):
+        self.assertTrue(CASES, "no case files")
+        for path in CASES:
+            with self.subTest(case=path.name):
+                case = json.loads(path.read_text())
+                result = run_case(case)
+                expect = case["expect"]
+                check_common(self, result)
+
+                if "accepted" in expect:
+                    self.assertEqual([cell[0] for _, cell in result.accepted], expect["accepted"])
+                if "dropped" in expect:
+                    self.assertEqual([cell[0] for _, cell in result.dropped], expect["dropped"])
+                if "credits" in expect:
+                    self.assertEqual([queue for _, queue in result.credits], expect["credits"])
+                if "refused" in expect:
+                    self.assertEqual([queue for _, queue in result.refused], expect["refused"])
+                if "egress" in expect:
+                    self.assertEqual([cell[0] for _, _, cell, _ in result.egress], expect["egress"])
+                if "egress_beats" in expect:
+                    self.assertEqual([list(cell) for _, _, cell, _ in result.egress], expect["egress_beats"])
+                if "picks" in expect:
+                    self.assertEqual([queue for _, queue, _ in result.picks], expect["picks"])
+                self.assertEqual(result.counters, expect["counters"])
+
+
+def burst(first_request, read_latency):
+    # one block in each of 64 queues, then one request to each in consecutive slots
+    model = KerseyPbmModel(Config(read_latency=read_latency, enabled=tuple(range(64))))
+    for queue in range(64):
+        for k in range(4):
+            model.add_beat(0, queue, 0, 4 * queue + k)
+            model.add_beat(0, queue, 1, 4 * queue + k)
+    for queue in range(64):
+        model.add_request(first_request + 2 * queue, queue)
+    return model.run()
+
+
+class RequestLatency(unittest.TestCase):
+    def test_burst_after_idle(self):
+        result = burst(2006, read_latency=2)
+        check_common(self, result)
+        self.assertEqual(result.counters["miss_slots"], 0)
+        self.assertLessEqual(max(latency for *_, latency in result.egress), 392)
+
+    def test_burst_in_any_slot(self):
+        # A pick may follow the previous one in any slot four slots later, so a
+        # burst that starts one to three slots off a multiple of four does not
+        # wait for a fixed pick slot.
+        for first_request in (2000, 2002, 2004):
+            with self.subTest(first_request=first_request):
+                result = burst(first_request, read_latency=2)
+                check_common(self, result)
+                self.assertEqual(result.counters["miss_slots"], 0)
+                self.assertLessEqual(max(latency for *_, latency in result.egress), 392)
+
+    def test_burst_beyond_the_tolerated_latency_misses(self):
+        result = burst(2000, read_latency=3)
+        check_common(self, result)
+        self.assertGreater(result.counters["miss_slots"], 0)
+        self.assertEqual(len(result.egress), 64)
+
+
+class RandomTraffic(unittest.TestCase):
+    def test_small_head_cache(self):
+        # three queues and a head cache of 3Q+2 slots, so that picks wait for room
+        for seed in range(8):
+            with self.subTest(seed=seed):
+                generator = random.Random(seed)
+                config = Config(num_queues=3, region_size=2, read_latency=generator.randint(1, 30),
+                                enabled=(0, 1, 2), head_slots=11)
+                model = KerseyPbmModel(config)
+                cycle = 0
+                for data in range(96):
+                    queue = generator.randrange(3)
+                    model.add_beat(cycle, queue, 0, data)
+                    model.add_beat(cycle + 1, queue, 1, data)
+                    cycle += 2 + generator.choice((0, 0, 2, 8))
+                for at in range(0, 3000, 2):
+                    if generator.random() < 0.6:
+                        model.add_request(at, generator.randrange(3))
+                result = model.run()
+                check_common(self, result)
+                self.assertTrue(result.picks)
+
+
+if __name__ == "__main__":
+    unittest.main()
