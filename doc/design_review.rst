@@ -163,7 +163,7 @@ plusargs.
      - serious
      - The I/O budgets named no clock reference. With up to 350 ps of insertion inside the
        block, the block and the top could each count that time as their own, and a port that
-       met both constraints would fail on silicon.
+       met both constraints would fail hold or setup once the chip is assembled.
      - Budgets count from the block's mean leaf clock arrival, the constraints set them with
        ``at_mean_arrival``, and the integration notes give the block's insertion per corner so
        that the neighbours are clocked at the same mean.

@@ -746,6 +746,42 @@ by its plusargs.
    * - SLVT share (not written yet)
      - SLVT instances at most 25%.
 
-The models are built at the smallest size at which requests collide, and check ownership,
-data, order and deadlock. Their state counts and run times, and what each leaves out, will be
-given from the first complete run of ``make model``.
+The models are built at the smallest size at which requests collide (two queues), and check
+ownership, data, order and deadlock. What each leaves out is listed in ``model/README.rst``.
+One run of ``make model`` at commit 0ed5023 with 4 threads gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - ``messages.m``
+     - 2 queues, region of 2 blocks, tail and head caches of 8 cells, FIFO of 5
+     - 4,343,452
+     - 57 s
+   * - ``replenishment.m``
+     - 2 queues, window of 7, head cache of 8, read latency 1 to 4 cycles
+     - 9,987,028
+     - 99 s
+   * - ``replenishment.m``, bound copy
+     - 1 active queue, window of 7, head cache of 16, read latency 8 cycles
+     - 6,072
+     - under 1 s
+
+The models settled these points, which the design follows:
+
+- A pick may follow the previous one in any slot four slots later. With picks only in slots
+  whose number is 0 mod 4, R1's burst that starts one slot after such a slot misses at every
+  read latency when every queue holds cells, because its first demand waits three slots.
+- The tolerated read latency is L + (L mod 2) <= 2W - 6N for a window of W entries and N
+  queues that hold cells, which is the 6(Q - N) + 2 cycles above for W = 3Q + 1. At W = 7 and
+  N = 1 the model passes at 8 cycles and misses at 9.
+- The head cache needs at least 3Q + 1 slots. With 3Q, spare cells of one queue can hold the
+  slots that another queue's pick needs, and a hold never ends.
+- ``cell_ready`` is registered from counts that already include the claim of a leave in the
+  same cycle. One cycle later, a second leave in the next slot takes a claimed cell.
+- A block counts against its region until the last beat of its read return is accepted, and
+  the controllers must forward a posted write to a later read of the same block. Each broken
+  rule was seen to fail in a copy of the model.
