@@ -38,7 +38,7 @@ module kersey_pbm_tb;
 
     typedef enum int {INGRESS_IDLE, INGRESS_RANDOM, INGRESS_ROUND_ROBIN, INGRESS_CLOSE} ingress_mode_t;
     typedef enum int {REQUEST_IDLE, REQUEST_RANDOM, REQUEST_DRAIN} request_mode_t;
-    typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM} ready_mode_t;
+    typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_STALL_BEAT} ready_mode_t;
     typedef enum int {MISS_NONE, MISS_SOME, MISS_ANY} miss_policy_t;
 
     typedef struct {
@@ -242,6 +242,8 @@ module kersey_pbm_tb;
     bit           ingress_presenting;
     beat_t        ingress_current;
     longint       ingress_last_accept;
+    longint       ingress_offer_cycle;
+    int           ingress_wait;
     int           stray_sequence;
 
     // ingress model
@@ -273,6 +275,8 @@ module kersey_pbm_tb;
     bit           request_presenting;
     int           request_queue;
     longint       request_last_accept;
+    longint       request_offer_cycle;
+    int           request_wait;
     int           requestable [MAX_QUEUES];
     int           legal_requests [MAX_QUEUES];
     int           egress_next [MAX_QUEUES];
@@ -298,11 +302,20 @@ module kersey_pbm_tb;
     int           write_beat;
     logic [23:0]  write_address;
     logic [255:0] write_buffer [8];
+    bit           write_offer_held;
+    logic [23:0]  write_offer_address;
+    logic [255:0] write_offer_data;
+    logic         write_offer_last;
+    bit           read_offer_held;
+    logic [23:0]  read_offer_address;
+    int           write_stall_beat;
+    int           write_stall_left;
     int           write_pointer [MAX_QUEUES];
     int           blocks_committed [MAX_QUEUES];
     int           reads_requested [MAX_QUEUES];
     read_t        reads [$];
     int           return_beat;
+    longint       return_start;
     bit           return_presenting;
     longint       return_gap_until;
 
@@ -322,6 +335,14 @@ module kersey_pbm_tb;
     bit           axi_ar_done;
     int           axi_w_delay;
     bit           axi_random_ready;
+    bit           axi_split;
+    axi_command_t axi_address_queue [$];
+    axi_command_t axi_data_queue [$];
+    int           axi_addresses_taken;
+    int           axi_data_taken;
+    int           axi_responses_taken;
+    int           axi_response_hold;
+    longint       axi_bvalid_since;
     int           axi_next_id;
     bit           axi_done [int];
     logic [31:0]  axi_result [int];
@@ -443,7 +464,10 @@ module kersey_pbm_tb;
         reads.delete();
         return_presenting = 1'b0;
         return_beat = 0;
+        return_start = -1;
         write_beat = 0;
+        write_offer_held = 1'b0;
+        read_offer_held = 1'b0;
         latencies.delete();
         latency_min = 1 << 30;
         miss_base = 0;
@@ -472,6 +496,12 @@ module kersey_pbm_tb;
     function automatic void reset_cfg_side();
         axi_write_state = 0;
         axi_read_state = 0;
+        axi_address_queue.delete();
+        axi_data_queue.delete();
+        axi_addresses_taken = 0;
+        axi_data_taken = 0;
+        axi_responses_taken = 0;
+        axi_bvalid_since = -1;
         region_size_register = 18'h3FFFF;
     endfunction
 
@@ -507,6 +537,12 @@ module kersey_pbm_tb;
         frame_block_all = 1'b0;
         frame_block = '0;
         ingress_last_accept = -100;
+        ingress_offer_cycle = 0;
+        ingress_wait = 0;
+        request_offer_cycle = 0;
+        request_wait = 0;
+        write_stall_beat = 0;
+        write_stall_left = 0;
         stray_sequence = 0;
         enable_model = '0;
         enable_uncertain = '0;
@@ -527,6 +563,12 @@ module kersey_pbm_tb;
         return_hold_last = 1'b0;
         return_gap_until = 0;
         axi_random_ready = 1'b0;
+        axi_split = 1'b0;
+        axi_addresses_taken = 0;
+        axi_data_taken = 0;
+        axi_responses_taken = 0;
+        axi_response_hold = 0;
+        axi_bvalid_since = -1;
         axi_next_id = 0;
         axi_aw_done = 1'b0;
         axi_w_done = 1'b0;
@@ -792,6 +834,7 @@ module kersey_pbm_tb;
                 if (ingress_pending[0].not_before <= cycle && cycle > ingress_last_accept + ingress_pending[0].gap) begin
                     ingress_current = ingress_pending.pop_front();
                     ingress_presenting = 1'b1;
+                    ingress_offer_cycle = cycle;
                 end
             end
         end
@@ -818,6 +861,7 @@ module kersey_pbm_tb;
                 if (request_script[0].not_before <= cycle && cycle >= request_last_accept + spacing) begin
                     request_queue = request_script[0].queue;
                     request_presenting = 1'b1;
+                    request_offer_cycle = cycle;
                     void'(request_script.pop_front());
                 end
             end else if (request_mode != REQUEST_IDLE && cycle >= request_last_accept + request_min_gap) begin
@@ -830,6 +874,7 @@ module kersey_pbm_tb;
                     if (queue >= 0) begin
                         request_queue = queue;
                         request_presenting = 1'b1;
+                        request_offer_cycle = cycle;
                     end
                 end
             end
@@ -853,7 +898,11 @@ module kersey_pbm_tb;
             dram_rd_last = 1'b0;
             return;
         end
-        dram_wr_ready = ready_value(write_ready_mode, write_ready_pct);
+        if (write_ready_mode == READY_STALL_BEAT) begin
+            dram_wr_ready = !(write_beat == write_stall_beat && write_stall_left > 0);
+        end else begin
+            dram_wr_ready = ready_value(write_ready_mode, write_ready_pct);
+        end
         dram_rd_req_ready = ready_value(read_request_ready_mode, read_request_ready_pct);
         if (!return_presenting && reads.size() != 0 && cycle >= reads[0].due && cycle >= return_gap_until) begin
             if (!(return_hold_last && return_beat == 7)) begin
@@ -872,6 +921,16 @@ module kersey_pbm_tb;
         end
     endfunction
 
+    // write channels driven apart, in any order and overlapping
+    function automatic void drive_axi_split();
+        axi_awvalid = axi_address_queue.size() != 0 && axi_address_queue[0].not_before <= cycle;
+        axi_wvalid = axi_data_queue.size() != 0 && axi_data_queue[0].not_before <= cycle;
+        axi_awaddr = axi_awvalid ? axi_address_queue[0].address : 12'(random_word());
+        axi_wdata = axi_wvalid ? axi_data_queue[0].data : random_word();
+        axi_wstrb = axi_wvalid ? axi_data_queue[0].strobe : 4'(random_word());
+        axi_bready = axi_response_hold == 0 || (axi_bvalid_since >= 0 && cycle >= axi_bvalid_since + axi_response_hold);
+    endfunction
+
     function automatic void drive_axi();
         if (!cfg_rst_n) begin
             axi_awvalid = 1'b0;
@@ -881,27 +940,31 @@ module kersey_pbm_tb;
             axi_rready = 1'b0;
             return;
         end
-        if (axi_write_state == 0 && axi_write_queue.size() != 0) begin
-            if (axi_write_queue[0].not_before <= cycle) begin
-                axi_write_current = axi_write_queue.pop_front();
-                axi_write_state = 1;
-                axi_aw_done = 1'b0;
-                axi_w_done = 1'b0;
-                axi_w_delay = axi_random_ready ? random_below(3) : 0;
-                axi_request_cycle[axi_write_current.id] = cycle;
-            end
-        end
-        axi_awvalid = (axi_write_state == 1) && !axi_aw_done;
-        if (axi_write_state == 1 && !axi_w_done && axi_w_delay > 0 && !axi_wvalid) begin
-            axi_w_delay--;
-            axi_wvalid = 1'b0;
+        if (axi_split) begin
+            drive_axi_split();
         end else begin
-            axi_wvalid = (axi_write_state == 1) && !axi_w_done;
+            if (axi_write_state == 0 && axi_write_queue.size() != 0) begin
+                if (axi_write_queue[0].not_before <= cycle) begin
+                    axi_write_current = axi_write_queue.pop_front();
+                    axi_write_state = 1;
+                    axi_aw_done = 1'b0;
+                    axi_w_done = 1'b0;
+                    axi_w_delay = axi_random_ready ? random_below(3) : 0;
+                    axi_request_cycle[axi_write_current.id] = cycle;
+                end
+            end
+            axi_awvalid = (axi_write_state == 1) && !axi_aw_done;
+            if (axi_write_state == 1 && !axi_w_done && axi_w_delay > 0 && !axi_wvalid) begin
+                axi_w_delay--;
+                axi_wvalid = 1'b0;
+            end else begin
+                axi_wvalid = (axi_write_state == 1) && !axi_w_done;
+            end
+            axi_awaddr = axi_awvalid ? axi_write_current.address : 12'(random_word());
+            axi_wdata = axi_wvalid ? axi_write_current.data : random_word();
+            axi_wstrb = axi_wvalid ? axi_write_current.strobe : 4'(random_word());
+            axi_bready = axi_random_ready ? chance(60) : 1'b1;
         end
-        axi_awaddr = axi_awvalid ? axi_write_current.address : 12'(random_word());
-        axi_wdata = axi_wvalid ? axi_write_current.data : random_word();
-        axi_wstrb = axi_wvalid ? axi_write_current.strobe : 4'(random_word());
-        axi_bready = axi_random_ready ? chance(60) : 1'b1;
 
         if (axi_read_state == 0 && axi_read_queue.size() != 0) begin
             if (axi_read_queue[0].not_before <= cycle) begin
@@ -1122,6 +1185,7 @@ module kersey_pbm_tb;
         end
         ingress_presenting = 1'b0;
         ingress_last_accept = cycle;
+        ingress_wait = int'(cycle - ingress_offer_cycle);
         queue = int'(in_queue);
         if (!in_last) begin
             if (!port_position) begin
@@ -1152,6 +1216,7 @@ module kersey_pbm_tb;
         end
         request_presenting = 1'b0;
         request_last_accept = cycle;
+        request_wait = int'(cycle - request_offer_cycle);
         queue = int'(dq_queue);
         if (queue < num_queues && requestable[queue] > 0) begin
             requestable[queue]--;
@@ -1224,6 +1289,20 @@ module kersey_pbm_tb;
     endfunction
 
     function automatic void observe_writes();
+        if (write_offer_held) begin
+            if (dram_wr_valid !== 1'b1) begin
+                fail($sformatf("dram_wr_valid fell before beat %0d of block %06h was accepted", write_beat, write_offer_address));
+            end else if (dram_wr_addr !== write_offer_address || dram_wr_last !== write_offer_last || dram_wr_data !== write_offer_data) begin
+                fail($sformatf("write beat %0d changed while waiting for dram_wr_ready: address %06h then %06h, last %b then %b", write_beat, write_offer_address, dram_wr_addr, write_offer_last, dram_wr_last));
+            end
+        end
+        write_offer_held = dram_wr_valid === 1'b1 && !dram_wr_ready;
+        write_offer_address = dram_wr_addr;
+        write_offer_data = dram_wr_data;
+        write_offer_last = dram_wr_last;
+        if (write_ready_mode == READY_STALL_BEAT && write_offer_held && write_beat == write_stall_beat && write_stall_left > 0) begin
+            write_stall_left--;
+        end
         if (!(dram_wr_valid === 1'b1 && dram_wr_ready)) begin
             return;
         end
@@ -1242,6 +1321,8 @@ module kersey_pbm_tb;
                 commit_block();
             end
             write_beat = 0;
+            write_stall_beat = (write_stall_beat + 3) % 8;
+            write_stall_left = 1 + int'(counter_model[BLOCKS_WRITTEN] % 3);
         end
     endfunction
 
@@ -1251,6 +1332,11 @@ module kersey_pbm_tb;
         int key;
         int index;
         read_t entry;
+        if (read_offer_held && (dram_rd_req_valid !== 1'b1 || dram_rd_req_addr !== read_offer_address)) begin
+            fail($sformatf("read request %06h changed or withdrawn while waiting for dram_rd_req_ready", read_offer_address));
+        end
+        read_offer_held = dram_rd_req_valid === 1'b1 && !dram_rd_req_ready;
+        read_offer_address = dram_rd_req_addr;
         if (!(dram_rd_req_valid === 1'b1 && dram_rd_req_ready)) begin
             return;
         end
@@ -1297,6 +1383,9 @@ module kersey_pbm_tb;
         end
         return_presenting = 1'b0;
         return_gap_until = (return_gap_pct > 0 && chance(return_gap_pct)) ? cycle + 1 + random_below(4) : cycle + 1;
+        if (return_beat == 0) begin
+            return_start = cycle;
+        end
         if (return_beat < 7) begin
             return_beat++;
             return;
@@ -1323,11 +1412,45 @@ module kersey_pbm_tb;
         end
     endfunction
 
+    function automatic void observe_axi_split();
+        bit waiting;
+        waiting = axi_addresses_taken > axi_responses_taken && axi_data_taken > axi_responses_taken;
+        if (axi_bvalid === 1'b1 && !waiting) begin
+            fail($sformatf("axi_bvalid with %0d write addresses and %0d data taken and %0d responses", axi_addresses_taken, axi_data_taken, axi_responses_taken));
+        end
+        if (waiting && (axi_awready !== 1'b0 || axi_wready !== 1'b0)) begin
+            fail($sformatf("axi_awready %b axi_wready %b while write %0d waits for its response", axi_awready, axi_wready, axi_responses_taken));
+        end
+        if (axi_awvalid && axi_awready === 1'b1) begin
+            if (axi_addresses_taken != axi_responses_taken) begin
+                fail($sformatf("write address %03h taken while write %0d is under way", axi_awaddr, axi_responses_taken));
+            end
+            void'(axi_address_queue.pop_front());
+            axi_addresses_taken++;
+        end
+        if (axi_wvalid && axi_wready === 1'b1) begin
+            if (axi_data_taken != axi_responses_taken) begin
+                fail($sformatf("write data %08h taken while write %0d is under way", axi_wdata, axi_responses_taken));
+            end
+            void'(axi_data_queue.pop_front());
+            axi_data_taken++;
+        end
+        if (axi_bvalid === 1'b1 && axi_bready) begin
+            if (axi_bresp !== 2'b00) begin
+                fail($sformatf("axi_bresp %b for write %0d", axi_bresp, axi_responses_taken));
+            end
+            axi_responses_taken++;
+            axi_bvalid_since = -1;
+        end else if (axi_bvalid === 1'b1 && axi_bvalid_since < 0) begin
+            axi_bvalid_since = cycle;
+        end
+    endfunction
+
     function automatic void observe_axi();
         if (!cfg_rst_n) begin
             return;
         end
-        if (axi_bvalid === 1'b1 && axi_write_state != 2) begin
+        if (axi_bvalid === 1'b1 && !axi_split && axi_write_state != 2) begin
             fail("axi_bvalid with no write waiting for its response");
         end
         if (axi_rvalid === 1'b1 && axi_read_state != 2) begin
@@ -1336,7 +1459,18 @@ module kersey_pbm_tb;
         if (cfg_phase !== 1'b1) begin
             return;
         end
-        if (axi_write_state == 1) begin
+
+        // ready low from the taking of a write or read until its response is taken
+        if (axi_write_state == 2 && (axi_awready !== 1'b0 || axi_wready !== 1'b0)) begin
+            fail($sformatf("axi_awready %b axi_wready %b while the write to %03h waits for its response", axi_awready, axi_wready, axi_write_current.address));
+        end
+        if (axi_read_state == 2 && axi_arready !== 1'b0) begin
+            fail($sformatf("axi_arready %b while the read of %03h waits for its data", axi_arready, axi_read_current.address));
+        end
+
+        if (axi_split) begin
+            observe_axi_split();
+        end else if (axi_write_state == 1) begin
             if (axi_awvalid && axi_awready === 1'b1) begin
                 axi_aw_done = 1'b1;
             end
@@ -1431,6 +1565,26 @@ module kersey_pbm_tb;
         command.not_before = not_before;
         axi_write_queue.push_back(command);
         return command.id;
+    endfunction
+
+    function automatic void axi_split_address(logic [11:0] address, longint not_before);
+        axi_command_t command;
+        command.id = -1;
+        command.address = address;
+        command.data = 32'd0;
+        command.strobe = 4'd0;
+        command.not_before = not_before;
+        axi_address_queue.push_back(command);
+    endfunction
+
+    function automatic void axi_split_data(logic [31:0] data, logic [3:0] strobe, longint not_before);
+        axi_command_t command;
+        command.id = -1;
+        command.address = 12'd0;
+        command.data = data;
+        command.strobe = strobe;
+        command.not_before = not_before;
+        axi_data_queue.push_back(command);
     endfunction
 
     function automatic int axi_read_start(logic [11:0] address, longint not_before);
@@ -1627,6 +1781,14 @@ module kersey_pbm_tb;
         end
     endtask
 
+    task automatic expect_counter(int index, string when);
+        logic [31:0] value;
+        axi_read(ADDR_COUNTER + 12'(4 * index), value);
+        if (value !== 32'(counter_model[index])) begin
+            fail($sformatf("COUNTER_%0d reads %0d %s, expected %0d", index, value, when, 32'(counter_model[index])));
+        end
+    endtask
+
     task automatic check_counters();
         logic [31:0] value;
         string names [8];
@@ -1754,8 +1916,13 @@ module kersey_pbm_tb;
 
     // a quarter of the request rate for 256 slots, then full rate in groups of four
     task automatic test_light_then_full();
+        int queue;
+        int demand;
+        int center;
+        logic [31:0] misses_before;
+        logic [31:0] misses_after;
         start_run();
-        max_cycles = 20000;
+        max_cycles = 40000;
         miss_policy = MISS_ANY;
         set_enables(queue_mask);
         for (int round = 0; round < 12; round++) begin
@@ -1776,6 +1943,41 @@ module kersey_pbm_tb;
             end
         end
         wait_requests_done();
+        finish_traffic();
+        check_counters();
+
+        // queue 0 and the last queue alone at full rate with the shortest read latency
+        // The gap between groups of four requests is swept across the point at which a block's
+        // first cell is appended in the cycle in which the last cell before it is read out.
+        latency = 1;
+        send_frames(0, 26);
+        send_frames(num_queues - 1, 26);
+        wait_cells_credited();
+        step(50);
+        axi_read(ADDR_COUNTER + 12'(4 * MISS_SLOTS), misses_before);
+        for (int k = 0; k < 2; k++) begin
+            queue = (k == 0) ? 0 : num_queues - 1;
+            push_request(queue, 2, 0);
+            `WAIT_FOR(request_script.size() == 0 && !request_presenting, 100, "the first request of the edge queue was not taken")
+            demand = int'(request_last_accept);
+            for (int i = 0; i < 3; i++) begin
+                push_request(queue, 2, 0);
+            end
+            wait_requests_done();
+            center = latencies[latencies.size() - 1] - int'(return_start - demand);
+            $display("queue %0d: fill %0d cycles after the demand, groups %0d to %0d cycles apart", queue, return_start - demand, center - 16, center + 8);
+            for (int gap = center - 16; gap <= center + 8; gap++) begin
+                push_request(queue, gap, 0);
+                for (int i = 0; i < 3; i++) begin
+                    push_request(queue, 2, 0);
+                end
+            end
+            wait_requests_done();
+        end
+        axi_read(ADDR_COUNTER + 12'(4 * MISS_SLOTS), misses_after);
+        if (misses_after != misses_before) begin
+            fail($sformatf("%0d misses with two queues at the shortest read latency", misses_after - misses_before));
+        end
         finish_traffic();
         check_counters();
     endtask
@@ -1835,8 +2037,13 @@ module kersey_pbm_tb;
         int queue;
         int other;
         int dropped_before;
+        int credited;
+        int other_credited;
+        int id;
+        longint offer;
+        logic [31:0] value;
         start_run();
-        max_cycles = 20000;
+        max_cycles = 40000;
         miss_policy = MISS_ANY;
         set_enables(queue_mask);
         expect_register(ADDR_REGION_SIZE, 32'h3FFFF, "REGION_SIZE after reset");
@@ -1914,6 +2121,116 @@ module kersey_pbm_tb;
             fail($sformatf("bench: %0d cells predicted dropped, expected 24", counter_model[CELLS_DROPPED]));
         end
         expect_register(ADDR_REGION_ACTIVE, 32'd3, "REGION_ACTIVE during traffic");
+        finish_traffic();
+        check_counters();
+
+        // leave credits, stored blocks, an open frame and counts behind, with a new size written
+        credited = credits[queue];
+        other_credited = credits[other];
+        send_frames(queue, 2);
+        send_cell(queue);
+        send_cell(queue);
+        send_frames(other, 1);
+        `WAIT_FOR(ingress_pending.size() == 0 && !ingress_presenting && credits[queue] == credited + 2 && credits[other] == other_credited + 1, 2000, "the blocks left behind were not credited")
+        for (int i = 0; i < 4; i++) begin
+            push_request(queue, 2, 0);
+        end
+        wait_requests_done();
+        `WAIT_FOR(reads.size() == 0, 2000, "read returns did not complete")
+        if (region_blocks[queue] != 2 || requestable[queue] != 4 || requestable[other] != 4) begin
+            fail($sformatf("bench: %0d blocks and %0d requests left to queue %0d, expected 2 and 4", region_blocks[queue], requestable[queue], queue));
+        end
+        axi_write(ADDR_REGION_SIZE, 32'd8);
+        region_size_register = 18'd8;
+        for (int i = 0; i < 8; i++) begin
+            axi_read(ADDR_COUNTER + 12'(4 * i), value);
+            if (value == 32'd0) begin
+                write_counter(i, 32'h100 + 32'(i));
+            end
+        end
+
+        // every region asleep, so each ready rises two cycles after its valid, in either cycle of a slot
+        // dq_ready also waits for the slot boundary at which the request enters the lookahead FIFO,
+        // so it may rise one cycle later.
+        for (int parity = 0; parity < 2; parity++) begin
+            step(300);
+            if (last_activity > cycle - 250) begin
+                fail("the ports are still active before the idle core reset");
+            end
+            offer = cycle + 2 + ((cycle + 2 - core_release_cycle) % 2 != parity);
+            push_stray(1'b1, offer);
+            `WAIT_FOR(ingress_pending.size() == 0 && !ingress_presenting, 20, "a beat offered to the idle block was not taken")
+            if (ingress_wait != 2) begin
+                fail($sformatf("in_ready rose %0d cycles after in_valid at the idle block, expected 2", ingress_wait));
+            end
+            step(300);
+            offer = cycle + 2 + ((cycle + 2 - core_release_cycle) % 2 != parity);
+            push_request(num_queues - 1, 2, offer);
+            wait_requests_done();
+            if (request_wait != 2 && request_wait != 3) begin
+                fail($sformatf("dq_ready rose %0d cycles after dq_valid at the idle block, expected 2 or 3", request_wait));
+            end
+        end
+        step(300);
+
+        // core reset while idle clears every count and credit, ignores a counter write, and loads the new size
+        pulse_core_reset(40);
+        id = axi_write_start(ADDR_COUNTER + 12'(4 * CELLS_OUT), 32'h0000_1234, 4'hF, core_assert_cycle + 8);
+        axi_wait(id);
+        if (axi_response_cycle[id] > core_release_cycle - 4) begin
+            fail("stimulus: the counter write did not complete inside the core reset");
+        end
+        step(int'(core_release_cycle + 80 - cycle));
+        expect_register(ADDR_REGION_ACTIVE, 32'd8, "REGION_ACTIVE after an idle core reset");
+        for (int i = 0; i < 8; i++) begin
+            expect_register(ADDR_COUNTER + 12'(4 * i), 32'd0, $sformatf("COUNTER_%0d after an idle core reset", i));
+        end
+        push_request(queue, 2, 0);
+        push_request(other, 2, 0);
+        wait_requests_done();
+        if (counter_model[REQUESTS_REFUSED] != 2) begin
+            fail("bench: requests on credits from before the core reset were not predicted refused");
+        end
+        expect_counter(REQUESTS_REFUSED, "after requests on credits from before the core reset");
+
+        // every region takes exactly nine frames
+        for (int q = 0; q < num_queues; q++) begin
+            send_frames(q, 10);
+        end
+        `WAIT_FOR(ingress_idle() && all_credited(), 8000, $sformatf("nine frames per region were not credited after the idle core reset: %s", credit_state()))
+        for (int q = 0; q < num_queues; q++) begin
+            if (accepted_count[q] != 36) begin
+                fail($sformatf("bench: %0d cells of queue %0d predicted kept, expected 36", accepted_count[q], q));
+            end
+        end
+        if (counter_model[CELLS_DROPPED] != 4 * num_queues) begin
+            fail("bench: the tenth frame of each region was not predicted dropped");
+        end
+        expect_counter(CELLS_IN, "after the regions filled again");
+        expect_counter(CELLS_DROPPED, "after the regions filled again");
+
+        // three blocks read back make room for exactly three frames
+        for (int q = 0; q < num_queues; q++) begin
+            for (int i = 0; i < 12; i++) begin
+                push_request(q, 2, 0);
+            end
+        end
+        wait_requests_done();
+        `WAIT_FOR(reads.size() == 0, 2000, "read returns did not complete")
+        step(20);
+        for (int q = 0; q < num_queues; q++) begin
+            send_frames(q, 4);
+        end
+        `WAIT_FOR(ingress_idle() && all_credited(), 6000, $sformatf("the frames after the read-back were not credited: %s", credit_state()))
+        for (int q = 0; q < num_queues; q++) begin
+            if (accepted_count[q] != 48) begin
+                fail($sformatf("bench: %0d cells of queue %0d predicted kept after the read-back, expected 48", accepted_count[q], q));
+            end
+        end
+        if (counter_model[CELLS_DROPPED] != 8 * num_queues) begin
+            fail("bench: the fourth frame after the read-back was not predicted dropped");
+        end
+        expect_counter(CELLS_DROPPED, "after the regions filled a second time");
         finish_traffic();
         check_counters();
     endtask
@@ -2098,6 +2415,35 @@ module kersey_pbm_tb;
         expect_register(ADDR_ENABLE_1, 32'd0, "QUEUE_ENABLE_1 after an idle cfg reset");
     endtask
 
+    // two cells of one queue's frame, the other queue's first cell, the rest of both frames
+    task automatic interleave(int open_queue, int other_queue, bit open_kept, bit other_kept);
+        longint kept_before;
+        longint dropped_before;
+        int open_before;
+        int other_before;
+        kept_before = counter_model[CELLS_IN];
+        dropped_before = counter_model[CELLS_DROPPED];
+        open_before = accepted_count[open_queue];
+        other_before = accepted_count[other_queue];
+        send_cell(open_queue);
+        send_cell(open_queue);
+        send_cell(other_queue);
+        send_cell(open_queue);
+        send_cell(open_queue);
+        send_cell(other_queue);
+        send_cell(other_queue);
+        send_cell(other_queue);
+        `WAIT_FOR(ingress_idle(), 2000, "interleaved frames did not drain")
+        if (accepted_count[open_queue] != open_before + (open_kept ? 4 : 0) || accepted_count[other_queue] != other_before + (other_kept ? 4 : 0)) begin
+            fail($sformatf("bench: interleaved frames of queues %0d and %0d predicted %0d and %0d cells kept", open_queue, other_queue, accepted_count[open_queue] - open_before, accepted_count[other_queue] - other_before));
+        end
+        if (counter_model[CELLS_IN] + counter_model[CELLS_DROPPED] != kept_before + dropped_before + 8) begin
+            fail("bench: interleaved frames not all counted");
+        end
+        expect_counter(CELLS_IN, $sformatf("after interleaved frames of queues %0d and %0d", open_queue, other_queue));
+        expect_counter(CELLS_DROPPED, $sformatf("after interleaved frames of queues %0d and %0d", open_queue, other_queue));
+    endtask
+
     // protocol errors, disabled queues, refused requests, counter writes
     task automatic test_protocol();
         logic [31:0] value;
@@ -2109,8 +2455,12 @@ module kersey_pbm_tb;
         longint handshake;
         longint response;
         longint record [longint];
+        int first;
+        int second;
+        longint kept_before;
+        longint dropped_before;
         start_run();
-        max_cycles = 20000;
+        max_cycles = 40000;
         miss_policy = MISS_NONE;
 
         // register map after reset
@@ -2147,6 +2497,50 @@ module kersey_pbm_tb;
         axi_write(ADDR_ENABLE_0, 32'd0);
         axi_write(ADDR_ENABLE_1, 32'd0);
         step(16);
+
+        // write address long before its data, with a read of the same register in between
+        axi_split = 1'b1;
+        axi_split_address(ADDR_REGION_SIZE, cycle);
+        axi_split_data(32'h0001_2345, 4'hF, cycle + 80);
+        id = axi_read_start(ADDR_REGION_SIZE, cycle + 10);
+        `WAIT_FOR(axi_done.exists(id), 60, "a read was held up by a write waiting for its data")
+        expect_result(id, 32'h3FFFF, "REGION_SIZE while its write waits for data");
+        `WAIT_FOR(axi_responses_taken == 1, 200, "the write with late data did not complete")
+        expect_register(ADDR_REGION_SIZE, 32'h12345, "REGION_SIZE after a write with late data");
+
+        // write data long before its address
+        axi_split_data(32'h0002_ABCD, 4'hF, cycle);
+        axi_split_address(ADDR_REGION_SIZE, cycle + 80);
+        id = axi_read_start(ADDR_REGION_SIZE, cycle + 10);
+        `WAIT_FOR(axi_done.exists(id), 60, "a read was held up by a write waiting for its address")
+        expect_result(id, 32'h12345, "REGION_SIZE while its write waits for the address");
+        `WAIT_FOR(axi_responses_taken == 2, 200, "the write with a late address did not complete")
+        expect_register(ADDR_REGION_SIZE, 32'h2ABCD, "REGION_SIZE after a write with a late address");
+
+        // two addresses offered back to back ahead of their data, responses held
+        axi_response_hold = 8;
+        axi_split_address(ADDR_ENABLE_1, cycle);
+        axi_split_address(ADDR_COUNTER + 12'(4 * BLOCKS_READ), cycle);
+        axi_split_data(32'hFFFF_FF5A, 4'hF, cycle + 60);
+        axi_split_data(32'h7700_0007, 4'hF, cycle + 60);
+        `WAIT_FOR(axi_responses_taken == 4, 400, "two writes with addresses ahead of data did not complete")
+        counter_model[BLOCKS_READ] = 32'h7700_0007;
+        expect_register(ADDR_ENABLE_1, 32'hFFFF_FF5A & queue_mask[63:32], "QUEUE_ENABLE_1 after two overlapped writes");
+        expect_counter(BLOCKS_READ, "after two overlapped writes");
+
+        // two data offered back to back ahead of their addresses
+        axi_split_data(32'd0, 4'hF, cycle);
+        axi_split_data(32'h6600_0006, 4'hF, cycle);
+        axi_split_address(ADDR_ENABLE_1, cycle + 60);
+        axi_split_address(ADDR_COUNTER + 12'(4 * BLOCKS_WRITTEN), cycle + 60);
+        `WAIT_FOR(axi_responses_taken == 6, 400, "two writes with data ahead of addresses did not complete")
+        counter_model[BLOCKS_WRITTEN] = 32'h6600_0006;
+        expect_register(ADDR_ENABLE_1, 32'd0, "QUEUE_ENABLE_1 after two overlapped writes");
+        expect_counter(BLOCKS_WRITTEN, "after two overlapped writes");
+        expect_counter(BLOCKS_READ, "after two overlapped writes");
+        axi_response_hold = 0;
+        axi_split = 1'b0;
+        axi_write(ADDR_REGION_SIZE, 32'h3FFFF);
 
         // queue 2 disabled, the rest enabled
         enables = queue_mask & ~64'd4;
@@ -2185,6 +2579,45 @@ module kersey_pbm_tb;
         `WAIT_FOR(ingress_idle(), 2000, "ingress did not drain")
         set_enables(queue_mask);
 
+        // each queue starts a frame inside the frame of its neighbour, one enabled and one disabled
+        // Every queue holds cells from here on, so a drain in queue order may miss at this read latency.
+        miss_policy = MISS_ANY;
+        for (int pattern = 0; pattern < 2; pattern++) begin
+            enables = '0;
+            for (int q = pattern; q < num_queues; q += 2) begin
+                enables[q] = 1'b1;
+            end
+            set_enables(enables);
+            for (int q = 0; q < num_queues; q++) begin
+                interleave(q, (q + 1) % num_queues, enables[q], enables[(q + 1) % num_queues]);
+            end
+        end
+
+        // enables swapped while one frame is open, then a frame of each inside the other
+        first = 10;
+        second = 11;
+        set_enables(queue_mask & ~(64'd1 << first));
+        send_cell(second);
+        send_cell(second);
+        `WAIT_FOR(ingress_pending.size() == 0 && !ingress_presenting, 2000, "ingress did not drain")
+        set_enables(queue_mask & ~(64'd1 << second));
+        kept_before = counter_model[CELLS_IN];
+        dropped_before = counter_model[CELLS_DROPPED];
+        send_cell(first);
+        send_cell(second);
+        send_cell(first);
+        send_cell(second);
+        send_cell(first);
+        send_cell(first);
+        `WAIT_FOR(ingress_idle(), 2000, "ingress did not drain")
+        if (counter_model[CELLS_IN] != kept_before + 6 || counter_model[CELLS_DROPPED] != dropped_before) begin
+            fail("bench: the frame open across the enable change was not predicted kept");
+        end
+        expect_counter(CELLS_IN, "after an enable change in mid-frame");
+        expect_counter(CELLS_DROPPED, "after an enable change in mid-frame");
+        interleave(first, second, 1'b1, 1'b0);
+        set_enables(queue_mask);
+
         // requests beyond credit and beyond NUM_QUEUES
         send_frames(0, 1);
         wait_cells_credited();
@@ -2200,6 +2633,26 @@ module kersey_pbm_tb;
         step(20);
         push_request(0, 2, 0);
         wait_requests_done();
+
+        // every bit of every counter written both ways, and a wrap from all ones
+        step(50);
+        for (int pattern = 0; pattern < 2; pattern++) begin
+            for (int i = 0; i < 8; i++) begin
+                write_counter(i, pattern == 0 ? 32'hAAAA_AAAA : 32'h5555_5555);
+            end
+            for (int i = 0; i < 8; i++) begin
+                expect_counter(i, "after a pattern write");
+            end
+        end
+        write_counter(PROTOCOL_ERRORS, 32'hFFFF_FFFF);
+        write_counter(REQUESTS_REFUSED, 32'hFFFF_FFFF);
+        push_stray(1'b1, 0);
+        push_request(num_queues - 1, 2, 0);
+        wait_requests_done();
+        `WAIT_FOR(ingress_pending.size() == 0 && !ingress_presenting, 100, "the stray beat was not taken")
+        step(20);
+        expect_counter(PROTOCOL_ERRORS, "after a wrap");
+        expect_counter(REQUESTS_REFUSED, "after a wrap");
 
         // counter writes while quiet
         step(50);
@@ -2243,6 +2696,36 @@ module kersey_pbm_tb;
         send_frames(1, 1);
         finish_traffic();
         check_counters();
+
+        // regions of two blocks filled on every other queue, a frame start just after each fills,
+        // and frame starts for them inside the frames of their neighbours
+        axi_write(ADDR_REGION_SIZE, 32'd1);
+        region_size_register = 18'd1;
+        pulse_core_reset(10);
+        step(int'(core_release_cycle + 80 - cycle));
+        expect_register(ADDR_REGION_ACTIVE, 32'd1, "REGION_ACTIVE after the core reset");
+        for (int q = 0; q < num_queues; q += 2) begin
+            send_frames(q, 3);
+        end
+        `WAIT_FOR(ingress_idle() && all_credited(), 3000, $sformatf("the frames that fill the regions were not credited: %s", credit_state()))
+        for (int q = 0; q < num_queues; q += 2) begin
+            if (accepted_count[q] != 8) begin
+                fail($sformatf("bench: the frame of queue %0d that follows the filling one was not predicted dropped", q));
+            end
+        end
+        for (int q = 0; q < num_queues; q++) begin
+            interleave(q, (q + 1) % num_queues, q % 2 == 1, (q + 1) % num_queues % 2 == 1);
+        end
+        for (int q = 0; q < num_queues; q++) begin
+            if (accepted_count[q] != 8) begin
+                fail($sformatf("bench: %0d cells of queue %0d predicted kept, expected 8", accepted_count[q], q));
+            end
+        end
+        if (counter_model[CELLS_DROPPED] != 12 * ((num_queues + 1) / 2)) begin
+            fail("bench: frame starts for the full regions were not predicted dropped");
+        end
+        finish_traffic();
+        check_counters();
     endtask
 
     // write port stalled under round-robin ingress
@@ -2267,6 +2750,21 @@ module kersey_pbm_tb;
         request_round_robin = 1'b0;
         request_mode = REQUEST_RANDOM;
         step(2000);
+        finish_traffic();
+        check_counters();
+
+        // blocks back to back, of one queue and of alternating queues, each held on one beat
+        write_ready_mode = READY_NEVER;
+        send_frames(0, 6);
+        send_frames(num_queues - 1, 6);
+        for (int i = 0; i < 6; i++) begin
+            send_frames(1, 1);
+            send_frames(2, 1);
+        end
+        `WAIT_FOR(ingress_pending.size() == 0 && !ingress_presenting, 2000, "ingress did not drain with the write port stalled")
+        step(50);
+        write_ready_mode = READY_STALL_BEAT;
+        wait_cells_credited();
         finish_traffic();
         check_counters();
     endtask
