@@ -33,20 +33,27 @@ Figures come from the named run at the named commit. Nothing is signed off yet.
 | SLVT share | at most 25% | 0% (LVT only) | `trial_placement`, aeec93d |
 | Static IR drop | at most 3% per rail | not run | |
 | Tolerated read latency, every queue active | a few cycles | 2 cycles | bench `test=round_robin`, c9e0157 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 90% (18 of 20) | `lead_mut2`, 2fffe4b |
 
 ## Status
 
-Closed: the specification and review table, the RTL of every unit, the testbench with twelve
-runs that pass on the RTL, constraints for both modes, and the flow through detailed placement
+Closed (issue of the trial netlist): the specification and review table, the Murphi models
+of the message protocol and the replenishment pipeline (`make model`), the reference model,
+the RTL of every unit, the testbench with twelve runs that pass on the RTL, the mutant check
+(28 of 30 drawn mutants caught over all modules, 18 of 20 in control logic, run `lead_mut2`
+at commit 2fffe4b), constraints for both modes, and the flow through detailed placement
 with placed setup slack inside the target.
 
 Open:
-- The mutant check: the benches catch 26 of 30 drawn mutants over all modules but too few of
-  the control-logic draw (see `signoff/pending`).
-- The Murphi models of the message protocol and the replenishment pipeline (`make model`).
-- Clock tree and trunk, scan stitching, routing, GDS, the trunk report and a whole sign-off
-  run in both modes at both corners. None has been run.
+- Clock trunk and trees, scan stitching, routing, GDS, the trunk report, the four-state and
+  scan-shift simulations, and a whole sign-off run in both modes at both corners. None has
+  been run, so hold, insertion delay, skew, IR drop, DRC and LVS are unmeasured.
 - Coverage in CI, which joins at RTL freeze. RTL freeze has not been declared.
+- The placed block has about 68,000 instances at the smallest accepted queue count, above the
+  planned 50,000.
+- With every queue holding cells, the memory controllers may take only 2 cycles of read
+  latency without a head-cache miss (6 more per queue that holds none). A slower controller
+  causes counted misses, with no loss or reordering.
 
 ## Using it
 
