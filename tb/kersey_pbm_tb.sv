@@ -1460,7 +1460,7 @@ module kersey_pbm_tb;
             return;
         end
 
-        // ready low from the taking of a write or read until its response is taken
+        // ready low until the response
         if (axi_write_state == 2 && (axi_awready !== 1'b0 || axi_wready !== 1'b0)) begin
             fail($sformatf("axi_awready %b axi_wready %b while the write to %03h waits for its response", axi_awready, axi_wready, axi_write_current.address));
         end
@@ -2124,7 +2124,7 @@ module kersey_pbm_tb;
         finish_traffic();
         check_counters();
 
-        // leave credits, stored blocks, an open frame and counts behind, with a new size written
+        // traffic left behind and a new size
         credited = credits[queue];
         other_credited = credits[other];
         send_frames(queue, 2);
@@ -2149,9 +2149,9 @@ module kersey_pbm_tb;
             end
         end
 
-        // every region asleep, so each ready rises two cycles after its valid, in either cycle of a slot
-        // dq_ready also waits for the slot boundary at which the request enters the lookahead FIFO,
-        // so it may rise one cycle later.
+        // ready after valid at the idle block
+        // dq_ready may rise one cycle later than in_ready, because it also waits for the slot boundary
+        // at which the request enters the lookahead FIFO.
         for (int parity = 0; parity < 2; parity++) begin
             step(300);
             if (last_activity > cycle - 250) begin
@@ -2173,7 +2173,7 @@ module kersey_pbm_tb;
         end
         step(300);
 
-        // core reset while idle clears every count and credit, ignores a counter write, and loads the new size
+        // core reset while idle
         pulse_core_reset(40);
         id = axi_write_start(ADDR_COUNTER + 12'(4 * CELLS_OUT), 32'h0000_1234, 4'hF, core_assert_cycle + 8);
         axi_wait(id);
@@ -2193,7 +2193,7 @@ module kersey_pbm_tb;
         end
         expect_counter(REQUESTS_REFUSED, "after requests on credits from before the core reset");
 
-        // every region takes exactly nine frames
+        // nine frames per region
         for (int q = 0; q < num_queues; q++) begin
             send_frames(q, 10);
         end
@@ -2209,7 +2209,7 @@ module kersey_pbm_tb;
         expect_counter(CELLS_IN, "after the regions filled again");
         expect_counter(CELLS_DROPPED, "after the regions filled again");
 
-        // three blocks read back make room for exactly three frames
+        // three blocks read back, three frames more
         for (int q = 0; q < num_queues; q++) begin
             for (int i = 0; i < 12; i++) begin
                 push_request(q, 2, 0);
@@ -2580,7 +2580,7 @@ module kersey_pbm_tb;
         set_enables(queue_mask);
 
         // each queue starts a frame inside the frame of its neighbour, one enabled and one disabled
-        // Every queue holds cells from here on, so a drain in queue order may miss at this read latency.
+        // A drain in queue order may miss at this read latency once every queue holds cells.
         miss_policy = MISS_ANY;
         for (int pattern = 0; pattern < 2; pattern++) begin
             enables = '0;
@@ -2634,7 +2634,7 @@ module kersey_pbm_tb;
         push_request(0, 2, 0);
         wait_requests_done();
 
-        // every bit of every counter written both ways, and a wrap from all ones
+        // counter bit patterns and wrap
         step(50);
         for (int pattern = 0; pattern < 2; pattern++) begin
             for (int i = 0; i < 8; i++) begin
@@ -2697,31 +2697,42 @@ module kersey_pbm_tb;
         finish_traffic();
         check_counters();
 
-        // regions of two blocks filled on every other queue, a frame start just after each fills,
-        // and frame starts for them inside the frames of their neighbours
+        // regions of two blocks filled, with a frame start just after each fills
         axi_write(ADDR_REGION_SIZE, 32'd1);
         region_size_register = 18'd1;
         pulse_core_reset(10);
         step(int'(core_release_cycle + 80 - cycle));
         expect_register(ADDR_REGION_ACTIVE, 32'd1, "REGION_ACTIVE after the core reset");
-        for (int q = 0; q < num_queues; q += 2) begin
+        for (int q = 0; q < num_queues; q++) begin
             send_frames(q, 3);
         end
-        `WAIT_FOR(ingress_idle() && all_credited(), 3000, $sformatf("the frames that fill the regions were not credited: %s", credit_state()))
-        for (int q = 0; q < num_queues; q += 2) begin
+        `WAIT_FOR(ingress_idle() && all_credited(), 4000, $sformatf("the frames that fill the regions were not credited: %s", credit_state()))
+        for (int q = 0; q < num_queues; q++) begin
             if (accepted_count[q] != 8) begin
                 fail($sformatf("bench: the frame of queue %0d that follows the filling one was not predicted dropped", q));
             end
         end
+        expect_counter(CELLS_IN, "after the regions filled");
+        expect_counter(CELLS_DROPPED, "after the regions filled");
+
+        // odd regions emptied, then frame starts for the full even regions inside their neighbours' frames
+        for (int q = 1; q < num_queues; q += 2) begin
+            for (int i = 0; i < 8; i++) begin
+                push_request(q, 2, 0);
+            end
+        end
+        wait_requests_done();
+        `WAIT_FOR(reads.size() == 0, 2000, "read returns did not complete")
+        step(20);
         for (int q = 0; q < num_queues; q++) begin
             interleave(q, (q + 1) % num_queues, q % 2 == 1, (q + 1) % num_queues % 2 == 1);
         end
         for (int q = 0; q < num_queues; q++) begin
-            if (accepted_count[q] != 8) begin
-                fail($sformatf("bench: %0d cells of queue %0d predicted kept, expected 8", accepted_count[q], q));
+            if (accepted_count[q] != 8 + 8 * (q % 2)) begin
+                fail($sformatf("bench: %0d cells of queue %0d predicted kept, expected %0d", accepted_count[q], q, 8 + 8 * (q % 2)));
             end
         end
-        if (counter_model[CELLS_DROPPED] != 12 * ((num_queues + 1) / 2)) begin
+        if (counter_model[CELLS_DROPPED] != 4 * num_queues + 8 * ((num_queues + 1) / 2)) begin
             fail("bench: frame starts for the full regions were not predicted dropped");
         end
         finish_traffic();
