@@ -703,13 +703,17 @@ by its plusargs.
        order and data kept.
    * - ``test=light_then_full``
      - 25% load that leaves spare cells in every queue, then full rate. Picks wait on head room,
-       misses are counted, no slot is overwritten and order is kept.
+       misses are counted, no slot is overwritten and order is kept. Then queue 0 and the last
+       queue alone at a read latency of 1 cycle, with the gap between groups of four requests
+       swept so that a head list drains in the cycle a cell is appended.
    * - ``test=open_block``
      - A partial block earns no credit until its fourth cell, then drains in order.
    * - ``test=small_region``
      - A small region set before a core reset. Whole frames are dropped from the right frame on,
        no unread block is overwritten, and a size written during traffic changes nothing until
-       the next core reset.
+       the next core reset. A core reset of the idle block then clears every counter and
+       credit, and every queue's region takes exactly its size in frames. The wake time of
+       ``in_ready`` and ``dq_ready`` at the idle block is checked.
    * - ``test=idle_gaps``
      - Long idle gaps between bursts, with every credit and counter checked, and a two-request
        burst followed by idle with ``eg_valid`` checked every cycle.
@@ -719,10 +723,13 @@ by its plusargs.
        complete, and the active region size and the DRAM addresses stay as they were.
    * - ``test=protocol``
      - Beats with a wrong ``in_last``, dropped and counted, and requests beyond credit, refused
-       and counted.
+       and counted. Frames of enabled and disabled queues interleaved in mid-frame, and frames
+       behind a full region, for every queue pair. AXI address and data channels in either
+       order, overlapping, and a read while a write waits.
    * - ``test=write_stall``
      - Write port stalled under round-robin ingress. The full-block queue fills, ``in_ready``
-       falls, and no cell is lost.
+       falls, and no cell is lost. A stall at every beat position of back-to-back blocks, with
+       the port's valid, address, data and last held while waiting.
    * - ``test=random``
      - Random traffic, requests, enables and controller latencies.
    * - ``model/messages.m``
