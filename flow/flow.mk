@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
-FLOW_CORES ?= 4
+FLOW_CORES ?= 8
 FLOW_PLACED ?= $(FLOW_BUILD)/3_place.odb
 
 flow_build := $(abspath $(FLOW_BUILD))
@@ -37,7 +37,7 @@ endef
 $(eval $(call content_stamp,synth,$(flow_config) flow/scripts/synth_report.tcl))
 $(eval $(call content_stamp,floorplan,$(flow_common) flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl))
 $(eval $(call content_stamp,place_global,$(flow_common) flow/scripts/place_global.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl))
-$(eval $(call content_stamp,place,$(flow_common) flow/scripts/place.tcl))
+$(eval $(call content_stamp,place,$(flow_common) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/macros.tcl))
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb

@@ -21,6 +21,10 @@ export MESH_M9_OFFSET = 2.0
 export MESH_M9_SPACING = 3.8
 export MESH_LANDING_STEP = 2.5
 
+# scan, one region for each chain, stitched along strips
+export SCAN_CHAIN_REGIONS = tail tail dram dram head sched sched cfg
+export SCAN_STRIP = 4.32
+
 # placement
 export PLACE_DENSITY = 0.55
 export SETUP_SLACK_MARGIN = 0

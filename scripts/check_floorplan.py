@@ -1,4 +1,5 @@
 import argparse
+import bisect
 import fnmatch
 import os
 import re
@@ -15,6 +16,9 @@ except ImportError:
 
 PHYSICAL = ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER")
 SUPPLY = ("POWER", "GROUND")
+CHAINS = 8
+REGIONS = {"u_tail": "tail", "u_dram": "dram", "u_head": "head", "u_sched": "sched", "u_cfg": "cfg", "u_clocking": "cfg"}
+SYNCHRONISERS = ("u_core_reset_sync", "u_cfg_reset_sync")
 
 # planned pin sides, first match binds
 SIDES = [
@@ -51,11 +55,13 @@ class Checker:
     def __init__(self):
         self.failures = []
         self.passes = 0
+        self.stage = ""
 
     def expect(self, condition, message):
         if condition:
             self.passes += 1
         else:
+            message = self.stage + message
             self.failures.append(message)
             print("FAIL " + message)
 
@@ -76,6 +82,27 @@ def box_tuple(box):
 
 def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def wire_shapes(net):
+    # segments as they are, vias split into their layer boxes
+    wire = net.getWire()
+    if wire is None:
+        return
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            if not shape.isVia():
+                yield shape.getTechLayer(), box_tuple(shape)
+                continue
+            via = shape.getTechVia() or shape.getVia()
+            x, y = shape.getViaXY()
+            for box in via.getBoxes():
+                yield box.getTechLayer(), (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
 
 
 def pin_edge(inst):
@@ -262,26 +289,24 @@ def check_layers(check, block, settings):
                 check.expect(layer.getRoutingLevel() <= limit.getRoutingLevel(), f"port {bterm.getName()} pin on {layer.getName()}")
     high = 0
     for net in block.getNets():
-        if net.getSigType() in SUPPLY or net.getWire() is None:
+        if net.getSigType() in SUPPLY:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(net.getWire())
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getRoutingLevel() > limit.getRoutingLevel():
+        for layer, box in wire_shapes(net):
+            if layer.getRoutingLevel() > limit.getRoutingLevel():
                 high += 1
     check.expect(high == 0, f"{high} signal wire shapes above M7")
 
 
-def check_reserved_tracks(check, block, settings):
-    tech = block.getDataBase().getTech()
-    layer = tech.findLayer("M7")
-    die = box_tuple(block.getDieArea())
-    period = int(settings["RESERVED_M7_PERIOD"])
-    half = layer.getWidth() // 2
+def reserved_tracks(block, settings):
+    layer = block.getDataBase().getTech().findLayer("M7")
     tracks = block.findTrackGrid(layer).getGridX()
-    planned = {tracks[index] for index in range(0, len(tracks), period)}
+    period = int(settings["RESERVED_M7_PERIOD"])
+    return layer, layer.getWidth() // 2, sorted(tracks[index] for index in range(0, len(tracks), period))
+
+
+def check_reserved_tracks(check, block, settings):
+    layer, half, planned = reserved_tracks(block, settings)
+    die = box_tuple(block.getDieArea())
     found = {}
     for obstruction in block.getObstructions():
         box = obstruction.getBBox()
@@ -291,7 +316,7 @@ def check_reserved_tracks(check, block, settings):
         full = box.yMin() <= die[1] and box.yMax() >= die[3] and box.xMax() - box.xMin() == 2 * half
         found[centre] = found.get(centre, False) or full
     missing = [x for x in planned if not found.get(x)]
-    stray = [x for x in found if x not in planned]
+    stray = set(found) - set(planned)
     check.expect(not missing, f"{len(missing)} reserved M7 tracks without a full-height obstruction")
     check.expect(not stray, f"{len(stray)} M7 obstructions off the reserved tracks")
 
@@ -314,6 +339,26 @@ def check_reserved_tracks(check, block, settings):
         check.expect(blocked == 0, f"{blocked} {name} shapes on reserved M7 tracks")
 
 
+def check_track_wires(check, block, settings):
+    layer, half, planned = reserved_tracks(block, settings)
+    blocked = 0
+    nets = []
+    for net in block.getNets():
+        if net.getSigType() in SUPPLY:
+            continue
+        count = 0
+        for shape_layer, box in wire_shapes(net):
+            if shape_layer != layer:
+                continue
+            index = bisect.bisect_right(planned, box[0] - half)
+            if index < len(planned) and planned[index] < box[2] + half:
+                count += 1
+        if count:
+            blocked += count
+            nets.append(net.getName())
+    check.expect(blocked == 0, f"{blocked} signal wire shapes of {len(nets)} nets on reserved M7 tracks, such as {', '.join(nets[:3])}")
+
+
 def check_supplies(check, block):
     for name, kind in (("VDD", "POWER"), ("VSS", "GROUND")):
         net = block.findNet(name)
@@ -331,6 +376,141 @@ def check_supplies(check, block):
                 if net is None or net.getSigType() != iterm.getSigType():
                     floating += 1
     check.expect(floating == 0, f"{floating} supply pins unconnected")
+
+
+def check_slvt(check, block):
+    # standard cells only, so macros, taps, end caps and fill (decaps included) are not counted
+    cells = [inst for inst in block.getInsts() if is_standard_cell(inst)]
+    slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_ASAP7_75t_SL"))
+    share = 100.0 * slvt / len(cells) if cells else 100.0
+    print(f"{check.stage}slvt {slvt} of {len(cells)} cells, {share:.3f}%")
+    check.expect(cells and 4 * slvt <= len(cells), f"{slvt} of {len(cells)} cells are SLVT, limit {len(cells) // 4} (25%)")
+
+
+def is_scan_flop(inst):
+    return inst.getMaster().getName().startswith("SDFH")
+
+
+def is_buffer(inst):
+    return re.match(r"(BUF|HB)\w*_ASAP7_75t_", inst.getMaster().getName()) is not None
+
+
+def buffer_pin(inst, output):
+    for iterm in inst.getITerms():
+        if (iterm.isOutputSignal() if output else iterm.isInputSignal()):
+            return iterm
+    return None
+
+
+def region_of(inst):
+    top = re.split(r"[/.]", inst.getName().replace("\\", ""), maxsplit=1)[0]
+    return REGIONS.get(top)
+
+
+def scan_loads(net):
+    # SI pins and scan outputs that a net reaches through buffers
+    loads = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        loads += [bterm for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if is_scan_flop(inst) and iterm.getMTerm().getName() == "SI":
+                loads.append(iterm)
+            elif is_buffer(inst) and iterm.isInputSignal() and buffer_pin(inst, True):
+                pending.append(buffer_pin(inst, True).getNet())
+    return loads
+
+
+def trace_chain(block, index):
+    flops = []
+    port = block.findBTerm(f"scan_in[{index}]")
+    net = port.getNet() if port else None
+    if net is None:
+        return flops, "unconnected input"
+    seen = set()
+    while True:
+        loads = scan_loads(net)
+        if not loads:
+            return flops, f"dead end at net {net.getName()}"
+        if len(loads) > 1:
+            return flops, f"fork at net {net.getName()} into {len(loads)} loads"
+        if isinstance(loads[0], odb.dbBTerm):
+            return flops, f"reaches {loads[0].getName()}"
+        inst = loads[0].getInst()
+        if inst.getId() in seen:
+            return flops, f"loop back to {inst.getName()}"
+        seen.add(inst.getId())
+        flops.append(inst)
+        net = inst.findITerm("QN").getNet()
+        if net is None:
+            return flops, f"open QN on {inst.getName()}"
+
+
+def scan_enable_sources(flops):
+    # walk back through buffers from each SE net, once per net
+    sources = {}
+    for inst in flops:
+        net = inst.findITerm("SE").getNet()
+        path = []
+        while net is not None and net.getId() not in sources and net.getId() not in path:
+            path.append(net.getId())
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) != 1 or not is_buffer(drivers[0].getInst()) or not buffer_pin(drivers[0].getInst(), False):
+                break
+            net = buffer_pin(drivers[0].getInst(), False).getNet()
+        source = sources.get(net.getId(), net.getId()) if net is not None else None
+        for step in path:
+            sources[step] = source
+        yield inst, source
+
+
+def check_scan(check, block, settings):
+    regions = settings.get("SCAN_CHAIN_REGIONS", "").split()
+    names = sorted(set(REGIONS.values()))
+    check.expect(len(regions) == CHAINS and set(regions) <= set(names),
+                 f"SCAN_CHAIN_REGIONS '{' '.join(regions)}' does not name {CHAINS} regions of {' '.join(names)}")
+    ports = [bterm.getName() for bterm in block.getBTerms() if re.fullmatch(r"scan_(in|out)\[\d+\]", bterm.getName())]
+    check.expect(len(ports) == 2 * CHAINS, f"{len(ports)} scan_in and scan_out ports, planned {2 * CHAINS} for {CHAINS} chains")
+
+    insts = list(block.getInsts())
+    flops = [inst for inst in insts if is_scan_flop(inst)]
+    plain = [inst.getName() for inst in insts if re.match(r"(DFF|SDFL)", inst.getMaster().getName())]
+    check.expect(flops, "no SDFH scan flops")
+    check.expect(not plain, f"{len(plain)} flops without scan, such as {', '.join(plain[:3])}")
+
+    # chains from scan_in to scan_out
+    chained = {}
+    for index in range(CHAINS):
+        members, end = trace_chain(block, index)
+        region = regions[index] if index < len(regions) else None
+        print(f"{check.stage}scan chain {index} ({region}): {len(members)} flops, {end}")
+        check.expect(end == f"reaches scan_out[{index}]", f"scan chain {index} does not reach scan_out[{index}], {end} after {len(members)} flops")
+        check.expect(members, f"scan chain {index} holds no flops")
+        for inst in members:
+            chained[inst.getId()] = chained.get(inst.getId(), 0) + 1
+        if region is not None:
+            strays = [inst.getName() for inst in members if region_of(inst) != region]
+            check.expect(not strays, f"{len(strays)} flops of scan chain {index} outside region {region}, such as {', '.join(strays[:3])}")
+        last = members[-1].getName() if members else ""
+        check.expect(not (any(sync in last for sync in SYNCHRONISERS) and "stage_1" in last),
+                     f"scan chain {index} ends on the synchroniser stage {last}")
+    missing = sum(1 for inst in flops if inst.getId() not in chained)
+    shared = sum(1 for count in chained.values() if count > 1)
+    check.expect(missing == 0, f"{missing} of {len(flops)} scan flops on no chain")
+    check.expect(shared == 0, f"{shared} scan flops on more than one chain")
+
+    # scan enable
+    port = block.findBTerm("scan_en")
+    enable = port.getNet() if port else None
+    check.expect(enable is not None, "no scan_en net")
+    loose = [inst.getName() for inst, source in scan_enable_sources(flops) if enable is None or source != enable.getId()]
+    check.expect(not loose, f"{len(loose)} SE pins off scan_en, such as {', '.join(loose[:3])}")
 
 
 def check_grid(check, path):
@@ -353,6 +533,7 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--routed")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -370,6 +551,17 @@ def main():
     check_reserved_tracks(check, block, settings)
     check_supplies(check, block)
     check_grid(check, os.path.abspath(arguments.placed))
+    check_slvt(check, block)
+    check_scan(check, block, settings)
+
+    if arguments.routed:
+        database, block = read_block(arguments.routed)
+        check.stage = "routed: "
+        check_layers(check, block, settings)
+        check_reserved_tracks(check, block, settings)
+        check_track_wires(check, block, settings)
+        check_slvt(check, block)
+        check_scan(check, block, settings)
 
     if check.failures:
         print(f"FLOORPLAN CHECK FAILED: {len(check.failures)} of {len(check.failures) + check.passes} checks")

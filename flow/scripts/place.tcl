@@ -1,7 +1,13 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/macros.tcl
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 
 flow_load 3_global_place.odb
 set_dont_use $::env(DONT_USE_CELLS)
+
+# chains by location
+scan_stitch
+
 estimate_parasitics -placement
 
 # repair at the slow corner

@@ -1,0 +1,149 @@
+# Chains are stitched on the placed database. Each region's flops are ordered
+# along horizontal strips, alternating direction from strip to strip, and the
+# order is cut into that region's chains. SDFH has only QN, so every stage
+# inverts the shifted data.
+
+proc scan_region {name} {
+    if {![regexp {^\\?u_([a-z]+)[./]} $name -> unit]} {
+        return ""
+    }
+    if {$unit eq "clocking"} {
+        return cfg
+    }
+    return $unit
+}
+
+proc scan_order {flops strip} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $strip}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $inst]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend order [lindex $item 2]
+    }
+    return $order
+}
+
+proc scan_is_sync_input {inst} {
+    set name [$inst getName]
+    return [expr {[string match *reset_sync* $name] && [string match *stage_1* $name]}]
+}
+
+proc scan_stitch {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set regions $::env(SCAN_CHAIN_REGIONS)
+    set buffer_master [$db findMaster $::env(PORT_BUFFER_CELL)]
+    set strip [flow_um $::env(SCAN_STRIP)]
+
+    # flops by region
+    set flops [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set region [scan_region [$inst getName]]
+        if {$region ni $regions} {
+            error "scan_stitch: flop [$inst getName] is in no chained region"
+        }
+        dict lappend flops $region $inst
+    }
+
+    # the swap's ties on SI
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[string match scan_tie_* [$inst getName]]} { lappend ties $inst }
+    }
+
+    set chain 0
+    foreach region [lsort -unique $regions] {
+        set count [llength [lsearch -all $regions $region]]
+        set order [scan_order [dict get $flops $region] $strip]
+        set total [llength $order]
+        for {set part 0} {$part < $count} {incr part} {
+            set first [expr {$part * $total / $count}]
+            set last [expr {($part + 1) * $total / $count - 1}]
+            set members [lrange $order $first $last]
+
+            # a chain never ends on a synchroniser's first stage
+            while {[scan_is_sync_input [lindex $members end]]} {
+                set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+            }
+
+            # chain number follows the region list
+            set index [lsearch -all $regions $region]
+            set number [lindex $index $part]
+            scan_connect_chain $block $buffer_master $number $members
+            puts [format "scan chain %d: %s, %d flops" $number $region [llength $members]]
+            incr chain
+        }
+    }
+
+    foreach tie $ties {
+        set net [[$tie findITerm [lindex $::env(TIELO_CELL_AND_PORT) 1]] getNet]
+        odb::dbInst_destroy $tie
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+    }
+    return $chain
+}
+
+proc scan_connect_chain {block buffer_master number members} {
+    set scan_in [$block findBTerm "scan_in\[$number\]"]
+    set scan_out [$block findBTerm "scan_out\[$number\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        error "scan_stitch: no scan ports for chain $number"
+    }
+
+    # scan_in through a port buffer to the first flop
+    set input_net [$scan_in getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$number"]
+    set previous [odb::dbNet_create $block "scan_in_buffer_${number}_net"]
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $previous
+    scan_place_at_port $buffer $scan_in
+
+    foreach inst $members {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    # the RTL ties scan_out low until the chains exist, so the port leaves
+    # the tie's net, and a tie left without loads goes
+    set tie_net [$scan_out getNet]
+    set output_net [odb::dbNet_create $block "scan_out_$number"]
+    $scan_out connect $output_net
+    scan_remove_unloaded $tie_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$number"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output_net
+    scan_place_at_port $buffer $scan_out
+}
+
+proc scan_place_at_port {buffer bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] - [flow_um 2]}]
+    $buffer setPlacementStatus PLACED
+}
+
+# a port buffer or tie that drives nothing goes, and so does its own driver
+proc scan_remove_unloaded {net} {
+    while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        if {[llength $inputs] != 1} break
+        set net [lindex $inputs 0]
+    }
+}
