@@ -77,7 +77,7 @@ Ports
      - scan_clk
      - north
      - 20%
-     - chain outputs, low until the chains are stitched
+     - chain outputs, held low while ``scan_mode`` is 0
    * - ``in_valid``
      - in
      - 1

@@ -402,6 +402,29 @@ def buffer_pin(inst, output):
     return None
 
 
+def driving_port(net):
+    # the block pin that drives a net through buffers, if any
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not is_buffer(drivers[0].getInst()):
+            return None
+        net = buffer_pin(drivers[0].getInst(), False).getNet()
+    return None
+
+
+def is_scan_out_gate(inst, iterm):
+    # the AND2 that holds a scan output low outside scan mode
+    if not inst.getMaster().getName().startswith("AND2") or not iterm.isInputSignal():
+        return False
+    others = [other for other in inst.getITerms() if other.isInputSignal() and other.getMTerm().getName() != iterm.getMTerm().getName()]
+    return len(others) == 1 and driving_port(others[0].getNet()) == "scan_mode"
+
+
 def region_of(inst):
     top = re.split(r"[/.]", inst.getName().replace("\\", ""), maxsplit=1)[0]
     return REGIONS.get(top)
@@ -424,6 +447,8 @@ def scan_loads(net):
                 loads.append(iterm)
             elif is_buffer(inst) and iterm.isInputSignal() and buffer_pin(inst, True):
                 pending.append(buffer_pin(inst, True).getNet())
+            elif is_scan_out_gate(inst, iterm):
+                pending.append(inst.findITerm("Y").getNet())
     return loads
 
 

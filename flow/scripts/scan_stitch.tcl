@@ -121,10 +121,29 @@ proc scan_connect_chain {block buffer_master number members} {
     set output_net [odb::dbNet_create $block "scan_out_$number"]
     $scan_out connect $output_net
     scan_remove_unloaded $tie_net
+    # Outside scan mode each scan output is held low, so that it is known
+    # after reset and doesn't toggle with the last flop of its chain.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$number"]
+    set gated [odb::dbNet_create $block "scan_out_gate_${number}_net"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [scan_mode_net $block]
+    [$gate findITerm Y] connect $gated
+    scan_place_at_port $gate $scan_out
+
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$number"]
-    [$buffer findITerm A] connect $previous
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $output_net
     scan_place_at_port $buffer $scan_out
+}
+
+# scan_mode behind its port buffer
+proc scan_mode_net {block} {
+    set net [[$block findBTerm scan_mode] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    return $net
 }
 
 proc scan_place_at_port {buffer bterm} {
