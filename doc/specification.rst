@@ -707,13 +707,18 @@ by its plusargs.
        queue alone at a read latency of 1 cycle, with the gap between groups of four requests
        swept so that a head list drains in the cycle a cell is appended.
    * - ``test=open_block``
-     - A partial block earns no credit until its fourth cell, then drains in order.
+     - A partial block earns no credit until its fourth cell, then drains in order. Requests
+       timed against their own queue's credit: one cycle before it with no count left
+       (refused), in its cycle (taken), and two cycles before it with one left (taken, and the
+       credit still adds four).
    * - ``test=small_region``
      - A small region set before a core reset. Whole frames are dropped from the right frame on,
        no unread block is overwritten, and a size written during traffic changes nothing until
        the next core reset. A core reset of the idle block then clears every counter and
-       credit, and every queue's region takes exactly its size in frames. The wake time of
-       ``in_ready`` and ``dq_ready`` at the idle block is checked.
+       credit, and every queue's region takes exactly its size in frames. Counters written
+       inside a core reset, and in the cycle its release reaches the AXI response, read 0
+       afterwards. The wake time of ``in_ready`` and ``dq_ready`` at the idle block is
+       checked.
    * - ``test=idle_gaps``
      - Long idle gaps between bursts, with every credit and counter checked, and a two-request
        burst followed by idle with ``eg_valid`` checked every cycle.
@@ -729,7 +734,9 @@ by its plusargs.
    * - ``test=write_stall``
      - Write port stalled under round-robin ingress. The full-block queue fills, ``in_ready``
        falls, and no cell is lost. A stall at every beat position of back-to-back blocks, with
-       the port's valid, address, data and last held while waiting.
+       the port's valid, address, data and last held while waiting. The tail cache filled to
+       one free slot with no beat offered keeps ``in_ready`` low, and every block is written
+       and read back once the port is released.
    * - ``test=random``
      - Random traffic, requests, enables and controller latencies.
    * - ``model/messages.m``
@@ -738,20 +745,20 @@ by its plusargs.
    * - ``model/replenishment.m``
      - The pick pipeline cycle by cycle with its tables, the pick hold and the bypass. Run by
        ``make model``.
-   * - Scan shift simulation (not written yet)
-     - A shift through every chain.
-   * - Four-state simulation (not written yet)
-     - No control output is unknown after reset (Icarus).
+   * - ``scripts/scan_shift_sim.py``
+     - Traces the eight chains of a netlist and flushes a pattern through all of them in shift
+       mode (Icarus).
+   * - ``scripts/four_state_sim.py``
+     - No control output is unknown after reset, on the RTL and on the final netlist (Icarus).
    * - ``scripts/check_floorplan.py`` (CI)
      - Outline, utilization and macro placement of the floorplan, and keep-outs, pin sides,
-       routing layers, M7 obstructions and supplies of the placed design.
+       routing layers, M7 obstructions, supplies, scan chains and SLVT share of the placed
+       design. With ``--routed``, also no signal wire on a reserved M7 track.
    * - ``signoff run --early`` (CI)
      - Constraints and taps of ``build/flow/3_place.odb`` before routing.
-   * - Trunk report (not written yet)
+   * - Trunk report (``make trunk-report``)
      - Insertion delay and skew per region, enable slack of each regional gate, gated share of
-       flops.
-   * - SLVT share (not written yet)
-     - SLVT instances at most 25%.
+       flops, at SS and FF with extracted parasitics.
 
 The models are built at the smallest size at which requests collide (two queues), and check
 ownership, data, order and deadlock. What each leaves out is listed in ``model/README.rst``.

@@ -224,6 +224,8 @@ module kersey_pbm_tb;
     longint       cfg_assert_cycle;
     longint       cfg_release_cycle;
     bit           core_released_once;
+    bit           release_on_response;
+    int           release_delay;
 
     // ingress driver
     ingress_mode_t ingress_mode;
@@ -289,6 +291,17 @@ module kersey_pbm_tb;
     int           latency_max;
     int           latency_min;
     int           latencies [$];
+    int           ready_parity;
+
+    // request timed against the credit of its queue
+    int           probe_queue;
+    int           probe_offset;
+    int           probe_stage;
+    bit           probe_presenting;
+    longint       probe_release;
+    longint       probe_hold_start;
+    longint       probe_handshake;
+    longint       probe_credit;
 
     // memory controller model
     ready_mode_t  write_ready_mode;
@@ -456,6 +469,9 @@ module kersey_pbm_tb;
         port_position = 1'b0;
         request_script.delete();
         request_presenting = 1'b0;
+        probe_stage = 0;
+        probe_presenting = 1'b0;
+        probe_hold_start = -1;
         egress_expected.delete();
         egress_second = 1'b0;
         pending_credits.delete();
@@ -527,6 +543,8 @@ module kersey_pbm_tb;
         cfg_assert_cycle = 0;
         cfg_release_cycle = 0;
         core_released_once = 1'b0;
+        release_on_response = 1'b0;
+        release_delay = 0;
         ingress_rate = 100;
         ingress_gap_pct = 0;
         ingress_stray_pct = 0;
@@ -555,6 +573,10 @@ module kersey_pbm_tb;
         request_last_queue = -1;
         request_last_accept = -100;
         latency_max = 0;
+        ready_parity = -1;
+        probe_stage = 0;
+        probe_presenting = 1'b0;
+        probe_hold_start = -1;
         write_ready_mode = READY_ALWAYS;
         read_request_ready_mode = READY_ALWAYS;
         write_ready_pct = 100;
@@ -794,6 +816,11 @@ module kersey_pbm_tb;
     // Inputs change only at the falling edge and outputs are sampled a quarter period before the
     // rising edge, so the bench does not race the regional clock gates or a zero-delay netlist.
     function automatic void drive_resets();
+        if (release_on_response && axi_bvalid === 1'b1 && core_reset_left > release_delay + 1) begin
+            release_on_response = 1'b0;
+            core_reset_left = release_delay + 1;
+            core_release_cycle = cycle + release_delay;
+        end
         if (core_reset_request > 0) begin
             core_rst_n = 1'b0;
             core_reset_left = core_reset_request;
@@ -852,9 +879,46 @@ module kersey_pbm_tb;
         end
     endfunction
 
+    // The last beat of the probed block waits on the write port, and its release and the request
+    // are placed so that the handshake falls probe_offset cycles from dq_credit_valid. The request
+    // is offered two cycles into the wait, so that a sleeping scheduler does not delay dq_ready.
+    function automatic bit even_cycle();
+        return ready_parity >= 0 && int'(cycle % 2) != ready_parity;
+    endfunction
+
+    function automatic bit probe_held();
+        return dram_wr_valid === 1'b1 && write_beat == 7 && int'(dram_wr_addr[23:18]) == probe_queue;
+    endfunction
+
+    function automatic bit probe_waited();
+        return probe_held() && probe_hold_start >= 0 && cycle >= probe_hold_start + 2;
+    endfunction
+
+    function automatic bit probe_present_now();
+        if (probe_offset < 0) begin
+            return probe_stage == 1 && probe_waited() && even_cycle();
+        end
+        return probe_stage == 2 && cycle == probe_release + 1;
+    endfunction
+
+    function automatic bit probe_release_now();
+        case (probe_offset)
+            -2: return probe_stage == 2 && dq_valid && dq_ready === 1'b1 && probe_presenting;
+            -1: return probe_stage == 2 && probe_presenting && request_offer_cycle == cycle;
+            default: return probe_stage == 1 && probe_waited() && ready_parity >= 0 && !even_cycle();
+        endcase
+    endfunction
+
     function automatic void drive_requests();
         int queue;
         int spacing;
+        if (core_rst_n && !request_presenting && probe_present_now()) begin
+            request_queue = probe_queue;
+            request_presenting = 1'b1;
+            probe_presenting = 1'b1;
+            request_offer_cycle = cycle;
+            probe_stage++;
+        end
         if (core_rst_n && !request_presenting) begin
             if (request_script.size() != 0) begin
                 spacing = request_script[0].spacing > request_min_gap ? request_script[0].spacing : request_min_gap;
@@ -902,6 +966,18 @@ module kersey_pbm_tb;
             dram_wr_ready = !(write_beat == write_stall_beat && write_stall_left > 0);
         end else begin
             dram_wr_ready = ready_value(write_ready_mode, write_ready_pct);
+        end
+        if (!probe_held()) begin
+            probe_hold_start = -1;
+        end else if (probe_hold_start < 0) begin
+            probe_hold_start = cycle;
+        end
+        if ((probe_stage == 1 || probe_stage == 2) && probe_held()) begin
+            dram_wr_ready = probe_release_now();
+            if (dram_wr_ready) begin
+                probe_release = cycle;
+                probe_stage++;
+            end
         end
         dram_rd_req_ready = ready_value(read_request_ready_mode, read_request_ready_pct);
         if (!return_presenting && reads.size() != 0 && cycle >= reads[0].due && cycle >= return_gap_until) begin
@@ -1066,6 +1142,9 @@ module kersey_pbm_tb;
         end
         credits[queue]++;
         requestable[queue] += 4;
+        if (probe_stage == 3 && queue == probe_queue && probe_credit < 0) begin
+            probe_credit = cycle;
+        end
         foreach (pending_credits[i]) begin
             if (pending_credits[i].queue == queue) begin
                 pending_credits.delete(i);
@@ -1211,8 +1290,15 @@ module kersey_pbm_tb;
     function automatic void observe_requests();
         int queue;
         expected_t expected;
+        if (dq_ready === 1'b1) begin
+            ready_parity = int'(cycle % 2);
+        end
         if (!(dq_valid && dq_ready === 1'b1)) begin
             return;
+        end
+        if (probe_presenting) begin
+            probe_presenting = 1'b0;
+            probe_handshake = cycle;
         end
         request_presenting = 1'b0;
         request_last_accept = cycle;
@@ -1982,6 +2068,41 @@ module kersey_pbm_tb;
         check_counters();
     endtask
 
+    // one frame written with a request of its queue placed against the credit
+    task automatic time_request(int queue, int offset, bit taken);
+        longint refused;
+        `WAIT_FOR(requests_idle() && ingress_idle() && all_credited(), 2000, "traffic did not settle before a timed request")
+        probe_queue = queue;
+        probe_offset = offset;
+        probe_handshake = -1;
+        probe_credit = -1;
+        probe_stage = 1;
+        refused = counter_model[REQUESTS_REFUSED];
+        send_frames(queue, 1);
+        `WAIT_FOR(probe_stage == 3 && probe_credit >= 0 && probe_handshake >= 0 && requests_idle(), 2000, $sformatf("the request timed %0d cycles from the credit of queue %0d did not complete", offset, queue))
+        probe_stage = 0;
+        if (probe_handshake - probe_credit != offset) begin
+            fail($sformatf("stimulus: request of queue %0d taken %0d cycles from its credit, %0d intended", queue, probe_handshake - probe_credit, offset));
+        end
+        if ((counter_model[REQUESTS_REFUSED] == refused) != taken) begin
+            fail($sformatf("bench: the request %0d cycles from the credit of queue %0d was not predicted %s", offset, queue, taken ? "taken" : "refused"));
+        end
+    endtask
+
+    // requests and refusals until the queue has none left
+    task automatic drain_queue(int queue);
+        longint refused;
+        refused = counter_model[REQUESTS_REFUSED];
+        for (int i = requestable[queue]; i >= 0; i--) begin
+            push_request(queue, 2, 0);
+        end
+        `WAIT_FOR(requests_idle(), 1500, $sformatf("the drain of queue %0d did not complete: %s", queue, request_state()))
+        if (counter_model[REQUESTS_REFUSED] != refused + 1 || requestable[queue] != 0) begin
+            fail($sformatf("bench: the drain of queue %0d was not predicted to end in one refusal", queue));
+        end
+        expect_counter(REQUESTS_REFUSED, $sformatf("after the drain of queue %0d", queue));
+    endtask
+
     // an open block earns no credit until its fourth cell
     task automatic test_open_block();
         int queue;
@@ -2028,6 +2149,24 @@ module kersey_pbm_tb;
             push_request(other, 2, 0);
         end
         wait_requests_done();
+
+        // requests against the credit of their own queue
+        // With no count left, a handshake one cycle before dq_credit_valid is refused and one in
+        // its cycle is taken. With one left, a handshake two cycles before is taken on the old
+        // count, and the credit still adds four.
+        queue = 12;
+        time_request(queue, -1, 1'b0);
+        drain_queue(queue);
+        time_request(queue, 0, 1'b1);
+        drain_queue(queue);
+        send_frames(queue, 1);
+        `WAIT_FOR(ingress_idle() && all_credited(), 300, "the frame ahead of the timed requests was not credited")
+        for (int i = 0; i < 3; i++) begin
+            push_request(queue, 2, 0);
+        end
+        wait_requests_done();
+        time_request(queue, -2, 1'b1);
+        drain_queue(queue);
         finish_traffic();
         check_counters();
     endtask
@@ -2039,7 +2178,7 @@ module kersey_pbm_tb;
         int dropped_before;
         int credited;
         int other_credited;
-        int id;
+        int writes [8];
         longint offer;
         logic [31:0] value;
         start_run();
@@ -2173,17 +2312,35 @@ module kersey_pbm_tb;
         end
         step(300);
 
-        // core reset while idle
-        pulse_core_reset(40);
-        id = axi_write_start(ADDR_COUNTER + 12'(4 * CELLS_OUT), 32'h0000_1234, 4'hF, core_assert_cycle + 8);
-        axi_wait(id);
-        if (axi_response_cycle[id] > core_release_cycle - 4) begin
-            fail("stimulus: the counter write did not complete inside the core reset");
+        // core reset while idle, with a write to every counter inside it
+        pulse_core_reset(160);
+        for (int i = 0; i < 8; i++) begin
+            writes[i] = axi_write_start(ADDR_COUNTER + 12'(4 * i), 32'h0000_1230 + 32'(i), 4'hF, core_assert_cycle + 8);
+        end
+        for (int i = 0; i < 8; i++) begin
+            axi_wait(writes[i]);
+            if (axi_response_cycle[writes[i]] > core_release_cycle - 4) begin
+                fail($sformatf("stimulus: the write to COUNTER_%0d did not complete inside the core reset", i));
+            end
         end
         step(int'(core_release_cycle + 80 - cycle));
         expect_register(ADDR_REGION_ACTIVE, 32'd8, "REGION_ACTIVE after an idle core reset");
         for (int i = 0; i < 8; i++) begin
             expect_register(ADDR_COUNTER + 12'(4 * i), 32'd0, $sformatf("COUNTER_%0d after an idle core reset", i));
+        end
+
+        // counter writes whose response comes just before the core reset pin rises
+        for (int i = 0; i < 8; i++) begin
+            pulse_core_reset(400);
+            release_delay = i % 2;
+            release_on_response = 1'b1;
+            writes[0] = axi_write_start(ADDR_COUNTER + 12'(4 * i), 32'h0000_5670 + 32'(i), 4'hF, core_assert_cycle + 8);
+            axi_wait(writes[0]);
+            if (release_on_response) begin
+                fail($sformatf("stimulus: the core reset ended before the write to COUNTER_%0d was answered", i));
+            end
+            step(int'(core_release_cycle + 80 - cycle));
+            expect_register(ADDR_COUNTER + 12'(4 * i), 32'd0, $sformatf("COUNTER_%0d written at the end of a core reset", i));
         end
         push_request(queue, 2, 0);
         push_request(other, 2, 0);
@@ -2776,6 +2933,25 @@ module kersey_pbm_tb;
         step(50);
         write_ready_mode = READY_STALL_BEAT;
         wait_cells_credited();
+        finish_traffic();
+        check_counters();
+
+        // tail cache filled to one free slot with no beat offered, then the write port released
+        write_ready_mode = READY_NEVER;
+        for (int i = 0; i < 255; i++) begin
+            send_cell(5);
+        end
+        `WAIT_FOR(ingress_pending.size() == 0 && !ingress_presenting, 2000, "stimulus: 255 cells were not taken with the write port stalled")
+        step(8);
+        for (int i = 0; i < 200; i++) begin
+            step();
+            if (in_ready !== 1'b0) begin
+                fail("in_ready is high with one tail slot free");
+                break;
+            end
+        end
+        write_ready_mode = READY_ALWAYS;
+        `WAIT_FOR(credits[5] == accepted_count[5] / 4, 2000, "the blocks of the full tail cache were not credited after the write port was released")
         finish_traffic();
         check_counters();
     endtask
