@@ -518,8 +518,18 @@ below each gate is built by the tree builder. The SRAM clock pins are detached b
 is built and joined to the register tree of their region afterwards, so that they are balanced
 with the flops. The cfg_clk gate sits beside the root mux and ``pbm_cfg`` at the north centre.
 The ungated leaves hold only the enable flops, the slot phase flop, the divider and the reset
-synchronizers. The measured insertion delays, skew and enable slacks will be given from the first
-routed run.
+synchronizers.
+
+The trunk is built by ``flow/scripts/cts.tcl`` on the placed database. The clock port buffer,
+the root mux, the five gates and every trunk and tree buffer are SLVT cells, which take about
+a fifth less delay than LVT at SS. One trunk buffer beside the root mux drives the centre line,
+and five branch buffers hang on it level with what they feed: one for each regional gate and
+one for the ungated leaves. Each gate is placed at the centroid of its sinks with its enable
+flop beside it. The tree builder then builds a tree below each gate, below the cfg_clk gate and
+below the ungated branch, and every SRAM clock pin joins the leaf net of its region whose
+driver is nearest. Last, each branch gets delay buffers ahead of its branch buffer until its
+mean sink latency is within half a buffer of the latest region, so that the regions are
+balanced by their means. ``make trunk-report`` measures the result at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -666,6 +676,43 @@ Signals route on M1 to M7, and M8 and M9 carry the power mesh. One M7 track in t
 whole block is reserved for the top and entered as a routing obstruction at the floorplan,
 before the grid and the clock tree. A strap wider than the minimum cannot fit between two
 reserved tracks, so M7 carries no power straps, only minimum-width via landings on free tracks.
+
+Scan
+----
+
+Every flop is an SDFH scan flop, swapped in by ``flow/scripts/scan_swap.tcl`` at the floorplan,
+because the kit's scan replacement does not run on ASAP7. The flop has only the inverted output
+QN, so each stage inverts the shifted data, and none has an asynchronous reset. Eight chains are
+stitched by ``flow/scripts/scan_stitch.tcl`` on the globally placed database. Each region's
+flops are ordered along 4.32 um strips, alternating direction from strip to strip, and the order
+is cut into that region's chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Region
+     - Flops
+   * - 0, 1
+     - tail
+     - 2,151 each
+   * - 2, 3
+     - dram
+     - 1,376 and 1,377
+   * - 4
+     - head
+     - 2,072
+   * - 5, 6
+     - sched
+     - 1,528 each
+   * - 7
+     - cfg and the ungated flops of ``pbm_clocking``
+     - 201
+
+No chain ends on the first stage of a reset synchronizer. Each chain ends on an AND2 with
+``scan_mode`` ahead of its port buffer, so ``scan_out`` is low in func mode and known after
+reset. The shift paths are left free of case analysis in the flow, so that hold repair covers
+them.
 
 Power
 -----

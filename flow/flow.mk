@@ -7,6 +7,10 @@ FLOW_PLACED ?= $(FLOW_BUILD)/3_place.odb
 flow_build := $(abspath $(FLOW_BUILD))
 flow_config := flow/config.mk $(FLOW_RTL)
 flow_common := flow/layout.mk flow/scripts/common.tcl $(wildcard constraints/*.sdc)
+flow_late := $(flow_common) flow/clock.mk flow/route.mk flow/scripts/timing.tcl
+
+include flow/clock.mk
+include flow/route.mk
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on the
 # command line. DFFHQx4 is barred because it has no scan twin.
@@ -21,7 +25,7 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 flow_stage = $(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place_global place check-floorplan check-early flow-image clean-flow FORCE
+.PHONY: synth floorplan place_global place cts grt route eco final gds trunk-report check-floorplan check-early flow-image clean-flow FORCE
 
 # A stage is redone when the content of its inputs changes: each stamp holds
 # their checksums and is rewritten only when one of them differs.
@@ -38,11 +42,22 @@ $(eval $(call content_stamp,synth,$(flow_config) flow/scripts/synth_report.tcl))
 $(eval $(call content_stamp,floorplan,$(flow_common) flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl))
 $(eval $(call content_stamp,place_global,$(flow_common) flow/scripts/place_global.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl))
 $(eval $(call content_stamp,place,$(flow_common) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/macros.tcl))
+$(eval $(call content_stamp,cts,$(flow_late) flow/scripts/cts.tcl flow/scripts/trunk.tcl flow/scripts/macros.tcl))
+$(eval $(call content_stamp,grt,$(flow_late) flow/scripts/grt.tcl))
+$(eval $(call content_stamp,drt,$(flow_late) flow/scripts/drt.tcl))
+$(eval $(call content_stamp,eco,$(flow_late) flow/scripts/eco.tcl))
+$(eval $(call content_stamp,final,$(flow_late) flow/scripts/final.tcl))
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place_global: $(FLOW_BUILD)/3_global_place.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+grt: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/1_synth.odb: $(flow_stamps)/synth.md5
 	mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
@@ -59,6 +74,32 @@ $(FLOW_BUILD)/3_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(flow_stamps)/p
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_global_place.odb $(flow_stamps)/place.md5
 	$(call flow_stage,place,3_place)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(flow_stamps)/cts.md5
+	$(call flow_stage,cts,4_cts)
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(flow_stamps)/grt.md5
+	$(call flow_stage,grt,5_1_grt)
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(flow_stamps)/drt.md5
+	$(call flow_stage,drt,5_2_route)
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(flow_stamps)/eco.md5
+	$(call flow_stage,eco,5_3_eco)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(flow_stamps)/final.md5
+	$(call flow_stage,final,6_final)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	$(flow_orfs) do-gds
+
+# trunk report at each corner, one a session
+trunk-report: $(FLOW_BUILD)/6_final.odb
+	for corner in slow fast; do \
+		$(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/trunk_report.tcl) RUN_LOG_NAME_STEM=trunk_$$corner \
+			CORNERS=$$corner TRUNK_REPORT_DB=6_final.odb TRUNK_REPORT_SPEF=$(flow_build)/objects/6_final.spef \
+			|| status=1; \
+	done; exit $${status:-0}
 
 check-floorplan: $(FLOW_PLACED)
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_floorplan.odb \

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/flow/1_2_yosys.v"
-odb = "build/flow/3_place.odb"
+odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]

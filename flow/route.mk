@@ -1,0 +1,4 @@
+# routing
+export MIN_CLOCK_LAYER = M4
+export ROUTING_ADJUSTMENT = 0.25
+export DETAILED_ROUTE_ITERATIONS = 64

@@ -1,0 +1,24 @@
+source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/timing.tcl
+
+flow_load_built 5_3_eco.odb
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+# netlist without taps and fill
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match FILLER* [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells $physical
+
+flow_extract 6_final
+flow_report 6_final
+flow_timing_report 6_final

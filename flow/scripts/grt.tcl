@@ -1,0 +1,28 @@
+source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/timing.tcl
+
+flow_load_built 4_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+
+# layers and capacity; the reserved M7 tracks are obstructions already
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+pin_access
+global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+flow_save 5_1_grt
+flow_report 5_1_grt
+flow_timing_report 5_1_grt
