@@ -90,8 +90,10 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(flow_stamps)/eco.md5
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(flow_stamps)/final.md5
 	$(call flow_stage,final,6_final)
 
+# the clock cells' SLVT views join the merge
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
-	$(flow_orfs) do-gds
+	$(flow_orfs) do-gds ADDITIONAL_GDS=$(CLOCK_VT_GDS) \
+		SC_LEF="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(CLOCK_VT_LEF)"
 
 # trunk report at each corner, one a session
 trunk-report: $(FLOW_BUILD)/6_final.odb
