@@ -10,7 +10,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
     -output_maze $::env(REPORTS_DIR)/5_2_maze.log \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.txt
 

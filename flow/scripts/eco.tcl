@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
 }
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -37,7 +39,6 @@ puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added, $touched 
 
 if {$touched > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 }
 
