@@ -93,7 +93,7 @@ plusargs.
        skew limit.
      - No local gates below the regional gates. The SRAM clock pins are detached before the tree
        is built and joined to their region's register tree after it.
-     - Trunk report from the first routed run (skew over every core_clk sink, SRAMs included),
+     - ``make trunk-report`` (skew over every core_clk sink, SRAMs included),
        sign-off ``clocks`` check
    * - R10
      - serious
@@ -110,7 +110,7 @@ plusargs.
        is still unknown, so the divider and ``cfg_phase`` stay unknown in a four-state simulation.
      - The four-state simulation holds ``core_rst_n`` high for three cycles before asserting it,
        as the specification states.
-     - Four-state simulation script (not written yet)
+     - ``scripts/four_state_sim.py`` on the RTL and the final netlist, run by ``make signoff``
    * - R12
      - minor
      - A bank column is 168 um high. A 42 um slot memory at the channel mouth and 10 um halos
@@ -122,7 +122,7 @@ plusargs.
      - The enable budget was worded as one cycle plus 200 ps. It is one cycle less 200 ps, about
        700 ps (650 ps with the largest ICG).
      - Wording fixed.
-     - Trunk report from the first routed run, enable slack of each regional gate
+     - ``make trunk-report``, enable slack of each regional gate
    * - R14
      - minor
      - About 12,000 flops at 0.36 um2 plus SRAM hold buffers exceed the 7,000 um2 estimate.

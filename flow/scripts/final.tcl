@@ -8,13 +8,16 @@ global_connect
 
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
-# netlist without taps and fill
+
+# netlist without taps, fill and decaps
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match FILLER* [$master getName]]} {
-            lappend physical [$master getName]
+        set signals 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
         }
+        if {$signals == 0} { lappend physical [$master getName] }
     }
 }
 write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells $physical
