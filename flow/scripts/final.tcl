@@ -2,7 +2,12 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/timing.tcl
 
 flow_load_built 5_3_eco.odb
-filler_placement $::env(FILL_CELLS)
+# fill of each flavour, SLVT beside the clock cells
+set fill {}
+foreach cell $::env(FILL_CELLS) {
+    lappend fill $cell [regsub {_L$} $cell _SL]
+}
+filler_placement $fill
 check_placement -verbose
 global_connect
 
