@@ -5,6 +5,10 @@ source $::env(FLOW_SCRIPTS)/timing.tcl
 # corners. Only nets whose pins changed or whose cells moved are routed again.
 flow_load_built 5_2_route.odb
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Extraction drops the router's patches from the database in memory, so the
+# routed database is written first, and again below only after a repair.
+flow_save 5_3_eco
 flow_extract 5_3_eco_before
 flow_timing_report 5_3_eco_before
 
@@ -63,5 +67,7 @@ if {$repair} {
     }
 }
 
-flow_save 5_3_eco
+if {$repair} {
+    flow_save 5_3_eco
+}
 flow_report 5_3_eco
