@@ -2,6 +2,7 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/macros.tcl
 source $::env(FLOW_SCRIPTS)/trunk.tcl
 source $::env(FLOW_SCRIPTS)/timing.tcl
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 
 flow_load 3_place.odb
 set_dont_use $::env(DONT_USE_CELLS)
@@ -146,6 +147,9 @@ dict for {region macros} $detached {
         puts [format "%s joins %s through its own buffer, %.1f um from the leaf" $name [$parent getName] $best_distance]
     }
 }
+
+# chains follow the leaves
+scan_reorder
 
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 

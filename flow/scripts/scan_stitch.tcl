@@ -156,6 +156,7 @@ proc scan_place_at_port {buffer bterm} {
 proc scan_remove_unloaded {net} {
     while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
         set driver [[lindex [$net getITerms] 0] getInst]
+        if {[string match SDFH* [[$driver getMaster] getName]]} break
         set inputs {}
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
@@ -164,5 +165,98 @@ proc scan_remove_unloaded {net} {
         odb::dbNet_destroy $net
         if {[llength $inputs] != 1} break
         set net [lindex $inputs 0]
+    }
+}
+
+# The flop or scan_in buffer that drives a net through buffers.
+proc scan_source {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { error "scan: no driver on net [$net getName]" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] || [string match scan_in_buffer_* [$inst getName]]} {
+            return $inst
+        }
+        if {![string match BUF* $master]} { error "scan: [$inst getName] ($master) in a chain" }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# The flops of one chain, in order, from its scan_in buffer.
+proc scan_chain_flops {successors block number} {
+    set inst [$block findInst "scan_in_buffer_$number"]
+    set flops {}
+    while {[dict exists $successors [$inst getName]]} {
+        set inst [dict get $successors [$inst getName]]
+        lappend flops $inst
+    }
+    return $flops
+}
+
+# Once the trees exist, each chain is reordered so that flops on one leaf net
+# follow each other, taking the leaves in strip order. Consecutive flops then
+# share a clock arrival, and the shift paths need far fewer hold buffers.
+proc scan_reorder {} {
+    set block [ord::get_db_block]
+    set strip [flow_um $::env(SCAN_STRIP)]
+    set count [llength $::env(SCAN_CHAIN_REGIONS)]
+    set successors [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set source [scan_source [[$inst findITerm SI] getNet]]
+        if {[dict exists $successors [$source getName]]} { error "scan: fork after [$source getName]" }
+        dict set successors [$source getName] $inst
+    }
+    set old_nets {}
+    for {set number 0} {$number < $count} {incr number} {
+        set flops [scan_chain_flops $successors $block $number]
+        set leaves [dict create]
+        foreach inst $flops {
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set keyed {}
+        dict for {leaf members} $leaves {
+            set x 0
+            set y 0
+            foreach inst $members {
+                lassign [$inst getLocation] px py
+                incr x $px
+                incr y $py
+            }
+            set x [expr {$x / [llength $members]}]
+            set y [expr {$y / [llength $members]}]
+            set row [expr {$y / $strip}]
+            lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [scan_order $members $strip]]
+        }
+        set order {}
+        foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+            lappend order {*}[lindex $item 2]
+        }
+        while {[scan_is_sync_input [lindex $order end]]} {
+            set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+        }
+
+        set previous [[[$block findInst "scan_in_buffer_$number"] findITerm Y] getNet]
+        foreach inst $order {
+            set si [$inst findITerm SI]
+            lappend old_nets [$si getNet]
+            $si disconnect
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        set input [[$block findInst "scan_out_gate_$number"] findITerm A]
+        lappend old_nets [$input getNet]
+        $input disconnect
+        $input connect $previous
+        puts [format "scan chain %d: %d flops on %d leaf nets" $number [llength $order] [dict size $leaves]]
+    }
+
+    # buffers that fed only the old order
+    foreach net [lsort -unique $old_nets] {
+        if {[odb::dbNet_getNet $block [$net getId]] ne "NULL"} { scan_remove_unloaded $net }
     }
 }
