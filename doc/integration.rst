@@ -110,11 +110,26 @@ Clock and port timing
 beside it. Every port budget counts from the mean arrival of core_clk at the block's leaf
 registers, and the block's constraints set it that way at every corner. The leaf clocks inside
 the block are balanced, with the port registers near the mean. The neighbours' port registers
-must therefore be clocked at the same mean arrival as the block's leaves. The block's insertion
-delay from the ``core_clk`` pin to that mean, and that of cfg_clk, will be given per corner, slow
-(SS, 0.63 V, 100 C) and fast (FF), from the first routed run. The AXI budgets count from the
-mean arrival of cfg_clk at the registers of ``pbm_cfg`` in the same way, so the master's AXI
-registers are clocked at that arrival.
+must therefore be clocked at the same mean arrival as the block's leaves. The AXI budgets count
+from the mean arrival of cfg_clk at the registers of ``pbm_cfg`` in the same way, so the
+master's AXI registers are clocked at that arrival. In run ``first_pass`` (``make trunk-report``
+on the routed database) the mean arrivals from the ``core_clk`` pin were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (SS, 0.63 V, 100 C)
+     - Fast (FF)
+   * - core_clk, regions' means
+     - 358 to 367 ps
+     - 240 to 246 ps
+   * - cfg_clk, ``pbm_cfg``
+     - 390 ps
+     - 233 ps
+
+These figures come from a layout whose trunk misses its insertion and skew targets, and they
+will move when it is rebuilt.
 
 The limit on how far a neighbour's clock arrival may differ from the block's mean at any corner will
 be given from the same run. Any difference is taken from the neighbour's share of the cycle, never

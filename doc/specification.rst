@@ -526,8 +526,8 @@ a fifth less delay than LVT at SS. One trunk buffer beside the root mux drives t
 and five branch buffers hang on it level with what they feed: one for each regional gate and
 one for the ungated leaves. Each gate is placed at the centroid of its sinks with its enable
 flop beside it. The tree builder then builds a tree below each gate, below the cfg_clk gate and
-below the ungated branch, and every SRAM clock pin joins the leaf net of its region whose
-driver is nearest. Last, each branch gets delay buffers ahead of its branch buffer until its
+below the ungated branch, and each SRAM gets a clock buffer of its own beside its clock pins,
+driven from the net above its region's nearest leaf buffer, so that it sits at the flops' depth. Last, each branch gets delay buffers ahead of its branch buffer until its
 mean sink latency is within half a buffer of the latest region, so that the regions are
 balanced by their means. ``make trunk-report`` measures the result at SS and FF.
 
@@ -709,7 +709,10 @@ is cut into that region's chains.
      - cfg and the ungated flops of ``pbm_clocking``
      - 201
 
-No chain ends on the first stage of a reset synchronizer. Each chain ends on an AND2 with
+Once the trees exist, each chain is reordered so that the flops on one leaf net follow each
+other, with the leaves taken in strip order, because consecutive flops that share a clock
+arrival need no hold buffer on their shift path. No chain ends on the first stage of a reset
+synchronizer. Each chain ends on an AND2 with
 ``scan_mode`` ahead of its port buffer, so ``scan_out`` is low in func mode and known after
 reset. The shift paths are left free of case analysis in the flow, so that hold repair covers
 them.

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run that decided something has a record beside this table. Slack is at
-the slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 5% derates and 32 ps
-of setup uncertainty. Figures before the clock tree use ideal clocks.
+Every run that decided something has a record beside this table. Setup slack is
+at the slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 5% derates and 32 ps
+of setup uncertainty, and hold slack is the worst of both modes and corners.
+Figures before the clock tree use ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -27,4 +28,14 @@ of setup uncertainty. Figures before the clock tree use ideal clocks.
      - not run
      - not run
      - 67,927
+     - 41,897
+   * - `first_pass <first_pass.rst>`_
+     - 9a35f4b
+     - GDS, whole signoff run
+     - +8.1
+     - 0
+     - -55.9 (shift, SS); -0.3 (func, FF)
+     - 0
+     - 49,226 (router markers 31,162)
+     - 75,871
      - 41,897

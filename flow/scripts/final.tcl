@@ -2,6 +2,7 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/timing.tcl
 
 flow_load_built 5_3_eco.odb
+
 # fill of each flavour, SLVT beside the clock cells
 set fill {}
 foreach cell $::env(FILL_CELLS) {
