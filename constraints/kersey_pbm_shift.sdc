@@ -38,3 +38,14 @@ set_input_delay {*}$scan -max $outside $inputs
 set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max $outside [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
+
+# Both resets are asynchronous at their pins and reach only the first stage of
+# their synchronisers, as in func mode. Bound that wire, with the fifth of the
+# period outside, to one scan_clk period and drop its hold check.
+set_max_delay $scan_period -ignore_clock_latency -from [get_ports core_rst_n] \
+    -to [get_cells *u_clocking*u_core_reset_sync*stage_1*]
+set_max_delay $scan_period -ignore_clock_latency -from [get_ports cfg_rst_n] \
+    -to [get_cells *u_clocking*u_cfg_reset_sync*stage_1*]
+
+# no hold check on the asynchronous reset pins
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -112,8 +112,11 @@ Causes and fixes:
 - Structure: the AXI responses, always OKAY, and the ignored address bits 1:0 are now listed
   under ``[[allow]]`` with their reasons (commit 8bccf35).
 - Hold in shift mode: the reset pins reach their synchronizers' first stage with no hold
-  exception in the shift constraints, and other AXI inputs miss hold against the mean scan_clk
-  arrival by up to 23 ps. The flow repairs only func mode. Open.
+  exception in the shift constraints, and AXI inputs miss hold against the mean scan_clk
+  arrival by up to 23 ps. The flow repairs only func mode. The shift constraints now carry the
+  func mode's reset exceptions, bounded to one scan_clk period, and ``signoff --only slack`` on
+  the same database then left hold/shift at -23.2 ps (SS), -9.4 ps (TT) and -2.0 ps (FF) on
+  the AXI inputs alone. Open.
 - Hold at FF in func: one SRAM data input, 0.3 ps. The ECO repair that would fix it is held off
   (below). Open.
 - Clock slew at TT: one flop clock pin at 95 ps, over ASAP7's 60 ps. Open.

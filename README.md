@@ -64,7 +64,8 @@ Open (each is a row of `signoff/pending`):
 - In the run the ECO stage only reported, because rerouting the touched nets stopped the
   detailed router. It now repairs hold and routes the whole block again (commit 5d77d4c, tried
   on the development database, not yet in a whole run). Hold missed by 0.3 ps at FF in func and
-  by up to 56 ps in shift (reset and AXI inputs).
+  by up to 56 ps in shift. The shift constraints now give the reset pins the same exceptions as
+  func mode, and on the same database 23.2 ps of shift hold miss remains on AXI inputs.
 - The run's routed database lost the router's patches in the ECO stage (31,162 router markers,
   most of the DRC markers). Fixed at commit fb7b9c5, and routing, DRC, LVS and structure then
   passed on the rebuilt database; the whole signoff run has not been repeated.
