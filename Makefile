@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 DESIGN := kersey_pbm
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all ci signoff signoff-run check-lock check-bench check-reference check-routed check-four-state check-scan
+.PHONY: all ci signoff signoff-run check-lock check-bench check-reference check-routed check-four-state check-scan clock-wires
 
 all: place
 
@@ -39,7 +39,7 @@ check-scan: $(FLOW_BUILD)/6_final.odb
 # Whole sign-off from a clean checkout, outside CI: every stage to GDS, the
 # signoff command in full and the own checks. Each part runs even when an
 # earlier one fails, and the target fails if any did.
-signoff_parts := signoff-run trunk-report check-routed check-four-state check-scan check-views
+signoff_parts := signoff-run trunk-report worst-paths clock-wires check-routed check-four-state check-scan check-views
 
 signoff: gds
 	status=0; for part in $(signoff_parts); do \
@@ -51,3 +51,8 @@ SIGNOFF_FLAGS ?= --record
 
 signoff-run: $(FLOW_BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+# width and direction of the clock nets' wide-rule pieces on M6
+CLOCK_WIRES_DB ?= 6_final.odb
+clock-wires: $(FLOW_BUILD)/$(CLOCK_WIRES_DB)
+	python3 scripts/clock_wires.py $(FLOW_BUILD)/$(CLOCK_WIRES_DB)
