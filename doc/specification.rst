@@ -1119,16 +1119,27 @@ input that this specification allows, so no test is kept for them.
   slot that has already been searched out. A pick reserves four slots only while four are free,
   so the free slots always cover the reserved cells still to arrive, and the search finds one
   slot every two cycles, the fastest rate at which beat 0s arrive. The return skid register is
-  therefore never loaded, and coverage lists its branches as not reached.
+  therefore never loaded, and coverage lists its branches as not reached. Both invariants are
+  checked at every edge of the unit's clock outside reset by assertions that the testbench binds
+  to ``pbm_dram``. The assertion ``fill_ready_with_valid`` requires ``fill_ready`` whenever
+  ``fill_valid`` is 1, and ``return_skid_never_loaded`` requires that no read return is accepted
+  while the skid register is empty and ``fill_free`` is 0.
 - The load condition of ``tail_write_queue`` and ``tail_write_pointer`` stuck at 1
   (``pbm_dram``). Both registers then load in every cycle, but the tail pointer file writes
   them only in the cycle after ``beat_advance && beat_first``, when they hold the same values
-  as without the mutant. Only the data pins of the idle write port differ.
+  as without the mutant. Only the data pins of the idle write port differ. The assertion
+  ``tail_write_after_load`` requires that ``tail_write_enable`` is 1 only in a cycle that follows
+  a cycle with ``beat_advance && beat_first`` or with the pointer rewrite still running.
 - The core reset term of a counter's write port stuck inactive (``pbm_sched``, drawn on
   ``COUNTER_2``). A counter write that reaches the core at the first edge of a core reset then
   sets the counter for one cycle, and the next edge clears it, since a core reset lasts at least
   four cycles. The divider is forced to 0 at that first edge, so the cycle never ends on a
-  cfg_clk edge and no read can sample the value.
+  cfg_clk edge and no read can sample the value. This argument spans both clock domains and the
+  length of the reset, and no assertion checks it.
+
+The three assertions are checked in every bench run on the RTL, and a failure counts as a bench
+error. Gate-level and mutant runs compile the bench against a flat netlist, where the assertions
+have no module to bind to.
 
 The models are built at the smallest size at which requests collide (two queues), and check
 ownership, data, order and deadlock. What each leaves out is listed in ``model/README.rst``.
