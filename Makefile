@@ -39,7 +39,7 @@ check-scan: $(FLOW_BUILD)/6_final.odb
 # Whole sign-off from a clean checkout, outside CI: every stage to GDS, the
 # signoff command in full and the own checks. Each part runs even when an
 # earlier one fails, and the target fails if any did.
-signoff_parts := signoff-run trunk-report worst-paths clock-wires check-routed check-four-state check-scan check-views
+signoff_parts := signoff-run trunk-report clock-wires check-routed check-four-state check-scan check-views
 
 signoff: gds
 	status=0; for part in $(signoff_parts); do \

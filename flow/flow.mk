@@ -11,6 +11,7 @@ flow_late := $(flow_common) flow/clock.mk flow/route.mk flow/scripts/timing.tcl
 
 include flow/clock.mk
 include flow/route.mk
+include flow/spares.mk
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on the
 # command line. DFFHQx4 is barred because it has no scan twin.
@@ -40,7 +41,7 @@ endef
 
 $(eval $(call content_stamp,synth,$(flow_config) flow/scripts/synth_report.tcl))
 $(eval $(call content_stamp,floorplan,$(flow_common) flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl))
-$(eval $(call content_stamp,place_global,$(flow_common) flow/scripts/place_global.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl))
+$(eval $(call content_stamp,place_global,$(flow_common) flow/spares.mk flow/scripts/place_global.tcl flow/scripts/spares.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl))
 $(eval $(call content_stamp,place,$(flow_common) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/macros.tcl))
 $(eval $(call content_stamp,cts,$(flow_late) flow/scripts/cts.tcl flow/scripts/trunk.tcl flow/scripts/macros.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call content_stamp,grt,$(flow_late) flow/scripts/grt.tcl))

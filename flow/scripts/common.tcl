@@ -59,7 +59,7 @@ proc flow_macros {} {
     return $macros
 }
 
-proc flow_report {stage} {
+proc flow_report {stage {timing 1}} {
     set block [ord::get_db_block]
     set unit [[ord::get_db] getDbuPerMicron]
     set cells [flow_cells]
@@ -90,8 +90,10 @@ proc flow_report {stage} {
         puts $report [format "core_um %.3f x %.3f" [expr {[$core dx] / double($unit)}] [expr {[$core dy] / double($unit)}]]
         puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
     }
-    puts $report [format "setup_wns_slow_ps %.1f" [worst_slack -max -corner slow]]
-    puts $report [format "setup_tns_slow_ps %.1f" [total_negative_slack -max -corner slow]]
+    if {$timing} {
+        puts $report [format "setup_wns_slow_ps %.1f" [worst_slack -max -corner slow]]
+        puts $report [format "setup_tns_slow_ps %.1f" [total_negative_slack -max -corner slow]]
+    }
     puts $report "cell_kinds"
     foreach kind [lsort [dict keys $counts]] {
         puts $report [format "  %-16s %d" $kind [dict get $counts $kind]]

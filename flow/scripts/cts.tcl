@@ -474,13 +474,16 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# The trunk, its branches and every tree net above the leaves take twice the
-# width and spacing on M6, which halves their resistance there. M4 and M5
-# keep the default rule, because the kit allows only rectangles on them and
-# a wide wire's bends and via landings left over 400 markers that the
-# detailed router could not clear. M7 keeps it too, since a wider wire
-# doesn't fit between the tracks reserved there, and so do the leaves. The
-# rule goes on after the repairs, which stop on a clock net that carries one.
+# The trunk, its branches and every tree net above the leaves take three
+# times the width and twice the spacing on M6, which cuts their resistance
+# there to a third. The width is an odd multiple of the minimum because the
+# kit bars an even one on any M6 piece shorter than 0.64 um (M6.W.3), and the
+# router makes such pieces at jogs and via landings. M4 and M5 keep the
+# default rule, because the kit allows only rectangles on them and a wide
+# wire's bends and via landings left over 400 markers that the detailed
+# router could not clear. M7 keeps it too, since a wider wire doesn't fit
+# between the tracks reserved there, and so do the leaves. The rule goes on
+# after the repairs, which stop on a clock net that carries one.
 proc wide_nets {net} {
     set upper 0
     set nets {}
@@ -500,7 +503,7 @@ proc wide_nets {net} {
     return $nets
 }
 
-create_ndr -name clock_wide -width {M1:M5 *1 M6 *2 M7:M9 *1} -spacing {M1:M5 *1 M6 *2 M7:M9 *1}
+create_ndr -name clock_wide -width {M1:M5 *1 M6 *3 M7:M9 *1} -spacing {M1:M5 *1 M6 *2 M7:M9 *1}
 set wide [wide_nets $root_net]
 foreach net $wide {
     assign_ndr -ndr clock_wide -net [$net getName]

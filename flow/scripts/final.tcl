@@ -28,6 +28,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells $physical
 
-flow_extract 6_final
-flow_report 6_final
-flow_timing_report 6_final
+# The parasitics are written for the views, the trunk report and the worst
+# paths, which time one corner and one mode a session as signoff does. With
+# both corners in one session, cfg_clk's latency mixes them, so no timing is
+# reported here.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/6_final.spef
+flow_report 6_final 0

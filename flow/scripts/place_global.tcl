@@ -1,6 +1,7 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/macros.tcl
 source $::env(FLOW_SCRIPTS)/pins.tcl
+source $::env(FLOW_SCRIPTS)/spares.tcl
 
 flow_load 2_floorplan.odb
 set_dont_use $::env(DONT_USE_CELLS)
@@ -14,6 +15,9 @@ set arguments [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
 global_placement -skip_io {*}$arguments
 flow_place_pins
 global_placement {*}$arguments -routability_driven -timing_driven
+
+# spares for metal-only fixes
+spare_cells
 
 estimate_parasitics -placement
 flow_save 3_global_place
