@@ -104,14 +104,26 @@ trunk-report: $(FLOW_BUILD)/6_final.odb
 			|| status=1; \
 	done; exit $${status:-0}
 
-# ten worst setup and hold endpoints and the worst of each class, a mode and
-# a corner a session
-worst-paths: $(FLOW_BUILD)/6_final.odb
-	for mode in func shift; do for corner in slow fast; do \
-		$(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/worst_paths.tcl) RUN_LOG_NAME_STEM=worst_$${mode}_$$corner \
-			CORNERS=$$corner WORST_MODE=$$mode WORST_SDC=$(abspath constraints/kersey_pbm_$$mode.sdc) \
-			WORST_SPEF=$(flow_build)/objects/6_final.spef || exit 1; \
-	done; done
+# Ten worst setup and hold endpoints and the worst of each class, one
+# session a mode and corner, the four side by side on a thread each. An
+# empty WORST_SPEF times WORST_DB on placement estimates.
+WORST_DB ?= 6_final.odb
+WORST_SPEF ?= $(flow_build)/objects/6_final.spef
+
+worst-paths: $(FLOW_BUILD)/$(WORST_DB)
+	mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	pids=; for mode in func shift; do for corner in slow fast; do \
+		( start=$$(date +%s); \
+		$(flow_orfs) run NUM_CORES=1 RUN_SCRIPT=$(abspath flow/scripts/worst_paths.tcl) \
+			RUN_LOG_NAME_STEM=worst_$${mode}_$$corner CORNERS=$$corner WORST_MODE=$$mode \
+			WORST_SDC=$(abspath constraints/kersey_pbm_$$mode.sdc) WORST_DB=$(WORST_DB) WORST_SPEF=$(WORST_SPEF) \
+			> /dev/null; \
+		status=$$?; \
+		echo "worst-paths $$mode $$corner: exit $$status after $$(( $$(date +%s) - start )) s, log $(FLOW_BUILD)/logs/worst_$${mode}_$$corner.log"; \
+		exit $$status ) & \
+		pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 check-floorplan: $(FLOW_PLACED)
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_floorplan.odb \
