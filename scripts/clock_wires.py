@@ -52,6 +52,7 @@ def main():
 
     pieces = 0
     wrong_way = []
+    short_pieces = []
     widths = collections.Counter()
     short = collections.Counter()
     for net in nets:
@@ -66,6 +67,7 @@ def main():
             widths[across] += 1
             if along < 0.641 * unit:
                 short[across] += 1
+                short_pieces.append((net.getName(), x0 / unit, y0 / unit, x1 / unit, y1 / unit))
 
     print(f"nets with a non-default rule: {len(nets)}, unrouted: {len(unrouted)}")
     print(f"{layer.getName()} pieces: {pieces}, wrong-way: {len(wrong_way)}")
@@ -74,6 +76,8 @@ def main():
               f"{short[width]} shorter than 0.641 um")
     for name, x0, y0, x1, y1 in wrong_way[:20]:
         print(f"  wrong-way on {name}: ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})")
+    for name, x0, y0, x1, y1 in short_pieces[:20]:
+        print(f"  shorter than 0.641 um on {name}: ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})")
     if unrouted:
         print("CLOCK WIRES FAILED: unrouted " + " ".join(unrouted[:10]))
         sys.stdout.flush()
