@@ -22,7 +22,53 @@ check-lock:
 check-reference:
 	python3 -m unittest discover -s tests -p 'test_*.py' -v
 
-ci: check-reference check-bench place_global check-early check-floorplan
+# CI runs the bench beside the flow, at fixed thread counts, and each part
+# writes its own log under build/ci. The flow takes 4 threads and the bench 2.
+# The early run waits for both and takes 5, beside check_floorplan.py's one,
+# so no more than 6 are busy at once.
+ci_flow_cores := 4
+ci_bench_cores := 2
+ci_early_cores := 5
+ci_bench_checks := lock,design,bench,mutants,coverage
+ci_logs := build/ci
+ci_parts := ci-reference ci-bench ci-flow ci-early ci-floorplan
+
+.PHONY: $(ci_parts)
+
+ci:
+	@rm -f $(ci_logs)/*.failed
+	@$(MAKE) --no-print-directory -k -j $(words $(ci_parts)) $(ci_parts); \
+		failed="$$(cd $(ci_logs) 2>/dev/null && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
+		if [ -z "$$failed" ]; then echo "ci: every part passed"; \
+		else echo "ci: FAILED: $$failed(logs in $(ci_logs))"; exit 1; fi
+
+# A failed part leaves a marker, which fails ci at the end, and prints the
+# last lines of its log.
+ci_run = mkdir -p $(ci_logs); echo "ci: $(1) started"; start=$$(date +%s); \
+	if $(2) > $(ci_logs)/$(1).log 2>&1; then \
+		echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+		touch $(ci_logs)/$(1).failed; \
+		echo "ci: $(1) FAILED after $$(( $$(date +%s) - start )) s, last lines of $(ci_logs)/$(1).log:"; \
+		tail -n 30 $(ci_logs)/$(1).log | sed 's/^/  $(1): /'; exit 1; \
+	fi
+
+ci-reference:
+	@$(call ci_run,reference,$(MAKE) --no-print-directory check-reference)
+
+# the early run waits for the bench only for its threads, so it starts
+# whether the bench passed or not
+ci-bench:
+	@( $(call ci_run,bench,signoff run $(SIGNOFF_CONFIG) -j $(ci_bench_cores) --only $(ci_bench_checks)) ) || true
+
+ci-flow:
+	@$(call ci_run,flow,$(MAKE) --no-print-directory -j 1 place_global place FLOW_CORES=$(ci_flow_cores))
+
+ci-early: ci-flow ci-bench
+	@$(call ci_run,early,signoff run $(SIGNOFF_CONFIG) -j $(ci_early_cores) --early $(FLOW_PLACED))
+
+ci-floorplan: ci-flow
+	@$(call ci_run,floorplan,$(MAKE) --no-print-directory -j 1 check-floorplan FLOW_CORES=$(ci_flow_cores))
 
 # own checks on the final layout and netlist
 check-routed: $(FLOW_BUILD)/6_final.odb
@@ -39,7 +85,7 @@ check-scan: $(FLOW_BUILD)/6_final.odb
 # Whole sign-off from a clean checkout, outside CI: every stage to GDS, the
 # signoff command in full and the own checks. Each part runs even when an
 # earlier one fails, and the target fails if any did.
-signoff_parts := signoff-run trunk-report clock-wires check-routed check-four-state check-scan check-views
+signoff_parts := signoff-run trunk-report worst-paths clock-wires check-routed check-four-state check-scan check-views
 
 signoff: gds
 	status=0; for part in $(signoff_parts); do \
