@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 DESIGN := kersey_pbm
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all ci signoff signoff-run check-lock check-bench check-reference check-routed check-four-state check-scan clock-wires
+.PHONY: all ci signoff signoff-run check-lock check-bench check-reference check-invariants check-routed check-four-state check-scan clock-wires
 
 all: place
 
@@ -22,16 +22,20 @@ check-lock:
 check-reference:
 	python3 -m unittest discover -s tests -p 'test_*.py' -v
 
+# every bench test with the invariants of tb/kersey_pbm_invariants.sv bound in
+check-invariants:
+	python3 scripts/bench_invariants.py --jobs 2
+
 # CI runs the bench beside the flow, at fixed thread counts, and each part
-# writes its own log under build/ci. The flow takes 4 threads and the bench 2.
-# The early run waits for both and takes 5, beside check_floorplan.py's one,
-# so no more than 6 are busy at once.
+# writes its own log under build/ci. The flow takes 4 threads, the bench 2
+# and the invariant runs 2. The early run waits for the flow and the bench
+# and takes 5, beside check_floorplan.py's one.
 ci_flow_cores := 4
 ci_bench_cores := 2
 ci_early_cores := 5
 ci_bench_checks := lock,design,bench,mutants,coverage
 ci_logs := build/ci
-ci_parts := ci-reference ci-bench ci-flow ci-early ci-floorplan
+ci_parts := ci-reference ci-bench ci-invariants ci-flow ci-early ci-floorplan
 
 .PHONY: $(ci_parts)
 
@@ -55,6 +59,9 @@ ci_run = mkdir -p $(ci_logs); echo "ci: $(1) started"; start=$$(date +%s); \
 
 ci-reference:
 	@$(call ci_run,reference,$(MAKE) --no-print-directory check-reference)
+
+ci-invariants:
+	@$(call ci_run,invariants,$(MAKE) --no-print-directory check-invariants)
 
 # the early run waits for the bench only for its threads, so it starts
 # whether the bench passed or not

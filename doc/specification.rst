@@ -548,11 +548,15 @@ leaves up to 60 ps later than the rest, so the tree stage corrects them in this 
 #. Every leaf more than 50 ps earlier than the block's latest leaf takes up to four ``BUFx2``
    ahead of its driver.
 
-The trunk, its branches and every tree net above the leaves carry a non-default rule of twice
-the width and spacing on M6, which halves their resistance there. M4 and M5 keep the default
+The trunk, its branches and every tree net above the leaves carry a non-default rule of three
+times the width and twice the spacing on M6, which cuts their resistance there to a third. The
+width is an odd multiple of the minimum because the kit forbids an even multiple on any M6 piece
+shorter than 0.64 um (rule M6.W.3), and the router makes such pieces at jogs and via landings:
+the double width of run ``closing`` left two markers of that rule. M4 and M5 keep the default
 rule, because the kit allows only rectangles on them and a wide wire's bends and via landings
 break that, and M7 keeps it, because a wider wire does not fit between the tracks reserved
-there. The leaf nets keep it too. Clock nets are routed on M4 to M7. ``make trunk-report``
+there. The leaf nets keep it too. ``make clock-wires`` lists the wide-rule pieces on M6 of a
+routed database by width, direction and length. Clock nets are routed on M4 to M7. ``make trunk-report``
 measures the result at SS and FF from the clock pin, with the driving cell that the
 constraints put at the pin left to the top.
 
@@ -957,6 +961,78 @@ synchronizer. Each chain ends on an AND2 with ``scan_mode`` ahead of its port bu
 ``scan_out`` is low in func mode and known after reset. The shift paths are left free of case
 analysis in the flow, so that hold repair covers them.
 
+Spare cells
+-----------
+
+Later functional fixes are made in metal only, so the block carries spare cells.
+``flow/scripts/spares.tcl`` adds them after global placement, ahead of the chains and the
+trees. A group goes at each point of a 22 um grid that lies at least 3 um off every macro and
+within 22 um of a gated flop, and takes the unit of the nearest flop. Groups are then added at
+the flops of a unit that are still more than 30 um (Manhattan) from that unit's groups, the
+farthest first. Each group holds the following cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group
+   * - ``INVx2``, ``BUFx2``
+     - 2, 1
+     - inversions and repeaters
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - simple gates
+   * - ``AOI21x1``, ``OAI21x1``, ``AO22x1``
+     - 1 each
+     - complex gates and a mux
+   * - ``XOR2x1``
+     - 1
+     - a compare or a counter bit
+   * - ``SDFHx1``
+     - 1
+     - a register
+
+Every gate input and the flop's D pin go to the group's tie, so every spare output is constant.
+The tie and the gates carry dont_touch, so that repair and the ECO stage leave them alone. The
+flop does not, because the tree builder stops on a register that carries one. It is named into
+its group's unit, clocked from that unit's regional gate and stitched into that unit's chain, so
+that a fix which needs a register finds one on the right clock, and its clock pin is already a
+leaf of the tree. A fix then only rewires D and QN, and the chain stays whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Groups
+     - Cells
+     - Farthest flop from the unit's groups
+   * - tail
+     - 23
+     - 299
+     - 27.8 um
+   * - dram
+     - 18
+     - 234
+     - 29.7 um
+   * - head
+     - 14
+     - 182
+     - 29.4 um
+   * - sched
+     - 14
+     - 182
+     - 28.5 um
+
+The figures are those of run ``closing_2`` (``build/flow/reports/spare_cells.txt``): 69 groups
+and 897 cells, 69 of them flops, @@SHARE@@ of the block's cells. The outline is set at the
+floorplan from the synthesized netlist, before the spares exist, and is unchanged by them. The
+spares take @@AREA@@ um2, and the utilisation of the core with them is @@UTIL@@ after the final
+stage.
+
 Power
 -----
 
@@ -1120,8 +1196,8 @@ input that this specification allows, so no test is kept for them.
   so the free slots always cover the reserved cells still to arrive, and the search finds one
   slot every two cycles, the fastest rate at which beat 0s arrive. The return skid register is
   therefore never loaded, and coverage lists its branches as not reached. Both invariants are
-  checked at every edge of the unit's clock outside reset by assertions that the testbench binds
-  to ``pbm_dram``. The assertion ``fill_ready_with_valid`` requires ``fill_ready`` whenever
+  checked at every edge of the unit's clock outside reset by assertions bound to ``pbm_dram``.
+  The assertion ``fill_ready_with_valid`` requires ``fill_ready`` whenever
   ``fill_valid`` is 1, and ``return_skid_never_loaded`` requires that no read return is accepted
   while the skid register is empty and ``fill_free`` is 0.
 - The load condition of ``tail_write_queue`` and ``tail_write_pointer`` stuck at 1
@@ -1137,9 +1213,11 @@ input that this specification allows, so no test is kept for them.
   cfg_clk edge and no read can sample the value. This argument spans both clock domains and the
   length of the reset, and no assertion checks it.
 
-The three assertions are checked in every bench run on the RTL, and a failure counts as a bench
-error. Gate-level and mutant runs compile the bench against a flat netlist, where the assertions
-have no module to bind to.
+The assertions are in ``tb/kersey_pbm_invariants.sv``, apart from the testbench, because the
+sign-off bench must not reach inside the design. ``make check-invariants`` (part of ``make ci``)
+compiles the testbench with that file and runs every test of the bench list, failing on any
+assertion. With a copy of ``pbm_head`` or ``pbm_dram`` broken on purpose, each assertion was
+seen to fail. The sign-off bench, its gate-level runs and the mutant runs leave the file out.
 
 The models are built at the smallest size at which requests collide (two queues), and check
 ownership, data, order and deadlock. What each leaves out is listed in ``model/README.rst``.

@@ -43,7 +43,7 @@ proc spare_group {x y region clocks} {
 
     set prefix "u_$region/spare_$number"
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     [$tie findITerm $tie_pin] connect $tie_net
     set cells [list $tie]
     spare_count "TIELOx1 $region"
