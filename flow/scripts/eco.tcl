@@ -4,6 +4,8 @@ source $::env(FLOW_SCRIPTS)/timing.tcl
 set eco_modes {func shift}
 set eco_judged {slow typical fast}
 set eco_passes {
+    {func slow design}
+    {func fast design}
     {func fast hold}
     {func slow hold}
     {shift slow hold}
@@ -63,6 +65,8 @@ proc eco_figures {file} {
     puts $report [format "hold_wns_ps %.1f" [worst_slack -min]]
     puts $report [format "hold_tns_ps %.1f" [total_negative_slack -min]]
     puts $report [format "hold_endpoints %d" [sta::endpoint_violation_count min]]
+    puts $report [format "max_slew_violations %d" [sta::max_slew_violation_count]]
+    puts $report [format "max_capacitance_violations %d" [sta::max_capacitance_violation_count]]
     close $report
     puts [exec cat $file]
 }
@@ -161,7 +165,10 @@ proc eco_repair {} {
     }
 
     lassign [eco_netlist] cells_before nets_before
-    if {$kind eq "hold"} {
+    if {$kind eq "design"} {
+        # Slew on a long net can exceed the limit only once it is extracted.
+        repair_design -slew_margin 10 -cap_margin 10
+    } elseif {$kind eq "hold"} {
         repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     } else {
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -skip_buffer_removal
@@ -354,7 +361,33 @@ if {[llength $changed_cells] == 0 && [llength $changed_nets] == 0} {
 
     puts "eco: [dict size $rerouted] nets routed again, [dict size $aside] cells put aside"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_congestion.rpt
+
+    # The incremental router can still leave a new net without a guide
+    # (four hold-buffer outputs in a trial). Its driver goes aside and back
+    # once more, which the router then sees.
     set unguided [eco_unrouted 1]
+    if {[llength $unguided]} {
+        puts "eco: [llength $unguided] nets without a route guide, global route again: [lrange $unguided 0 9]"
+        set again [dict create]
+        foreach name $unguided {
+            set net [$block findNet $name]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} { set driver [lindex [$net getITerms] 0] }
+            set inst [$driver getInst]
+            dict set again [$inst getName] [list $inst {*}[$inst getLocation]]
+        }
+        dict for {name item} $again {
+            lassign $item inst x y
+            $inst setLocation [expr {$x + $step < [$core xMax] - $step ? $x + $step : $x - $step}] $y
+        }
+        global_route -start_incremental
+        dict for {name item} $again {
+            lassign $item inst x y
+            $inst setLocation $x $y
+        }
+        global_route -end_incremental
+        set unguided [eco_unrouted 1]
+    }
     if {[llength $unguided]} {
         error "eco: [llength $unguided] nets without wires have no route guide: [lrange $unguided 0 9]"
     }
