@@ -5,13 +5,13 @@ Kersey-PBM sits in one port slice between the packet processor (west), the egres
 the egress path (east), the memory controllers (south) and the configuration master (north). It
 is one flat block, ``kersey_pbm``, that contains its clock trunk and power mesh. The top must
 provide what follows for the block to meet its specification. ``NUM_QUEUES`` (Q) is 40 and may
-be set from 40 to 64. Measured figures are from run ``closing``, and each is given once, in
+be set from 40 to 64. Measured figures are from run ``closing_2``, and each is given once, in
 a table where possible, with its source.
 
 Outline and pins
 ----------------
 
-The die is 208.980 um square (43,672.6 um2) in run ``closing``, from 52% utilisation at the
+The die is 208.980 um square (43,672.6 um2) in run ``closing_2``, from 52% utilisation at the
 floorplan. Pins are placed by
 interface, at least two tracks apart. Spans are measured from the die's west edge.
 
@@ -63,35 +63,35 @@ the mean arrival of scan_clk.
    :header-rows: 1
    :widths: 34 22 14 14 16
 
-   * - Arrival from the clock pin (run ``closing``)
+   * - Arrival from the clock pin (run ``closing_2``)
      - Reference for
      - SS (0.63 V, 100 C)
      - FF
      - Source
    * - core_clk, mean over the registers
      - every core_clk port
-     - 307.4 ps
-     - 208.5 ps
+     - 307.8 ps
+     - 210.2 ps
      - sign-off, func
    * - cfg_clk, mean over ``pbm_cfg``
      - ``axi_`` ports
-     - 329.9 ps
+     - 330.0 ps
      - 197.5 ps
      - sign-off, func
    * - scan_clk, mean over the registers
      - every port in shift mode
-     - 333.9 ps
-     - 221.4 ps
+     - 333.0 ps
+     - 222.4 ps
      - sign-off, shift
    * - core_clk port registers, farthest from the mean
      -
-     - 18.4 ps
-     - 21.2 ps
+     - 22.8 ps
+     - 23.9 ps
      - sign-off, func
    * - core_clk, region means of late arrivals
      -
-     - 305.7 to 317.0 ps
-     - 205.5 to 222.3 ps
+     - 306.2 to 318.9 ps
+     - 206.8 to 221.6 ps
      - ``make trunk-report``
 
 The trunk report reads late arrivals with the 5% derate and counts the SRAM clock pins, and its
@@ -231,7 +231,7 @@ default, the top's share is 2%.
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop (run ``closing``, sign-off, TT)
+   * - Static IR drop (run ``closing_2``, sign-off, TT)
      - Drop
      - Worst at
    * - ``VDD``
@@ -255,18 +255,18 @@ Liberty files give, so it and the total are estimates.
 .. list-table::
    :header-rows: 1
 
-   * - Power at the workload (run ``first_pass``, sign-off, TT; run ``closing`` read 121.7 mW in all)
+   * - Power at the workload (run ``closing_2``, sign-off, TT)
      - mW
    * - Macros, estimate
      - 89.7
    * - Clock network
-     - 8.7
+     - 9.2
    * - Registers
-     - 15.4
+     - 15.6
    * - Other logic
-     - 7.7
+     - 7.2
    * - Total, estimate
-     - 121.5
+     - 121.6
 
 Scan
 ----
@@ -284,27 +284,39 @@ scan_clk period outside the block.
 
    * - Chain
      - Region
-     - Flops (run ``closing``)
+     - Flops (run ``closing_2``)
    * - 0, 1
      - tail
-     - 2,155 and 2,156
+     - 2,167 each
    * - 2, 3
      - dram
-     - 1,376 and 1,377
+     - 1,385 and 1,386
    * - 4
      - head
-     - 2,072
+     - 2,086
    * - 5, 6
      - sched
-     - 1,528 each
+     - 1,535 each
    * - 7
      - cfg and the block's ungated clocking flops
      - 201
 
-The lengths were traced in the final netlist by ``scripts/scan_shift_sim.py``. Hold in shift mode
-is met: in run ``closing`` the ECO stage repaired the AXI inputs, which missed by up to 26.3 ps
-at SS against the mean scan_clk arrival after routing, and signoff then read +8.1 ps at SS and
-+8.3 ps at FF.
+The lengths were traced in the final netlist by ``scripts/scan_shift_sim.py`` and include the
+69 spare flops. Hold in shift mode is met: in run ``closing_2`` the ECO stage repaired the paths
+that missed by up to 27.2 ps at SS against the mean scan_clk arrival after routing, and signoff
+then read +9.5 ps at SS and +6.1 ps at FF.
+
+Spare cells
+-----------
+
+The block carries 69 groups of spare cells for metal-only fixes after release, 897 cells in all
+(run ``closing_2``). Each group holds a ``TIELOx1``, two ``INVx2``, a ``BUFx2``, two ``NAND2x1``,
+two ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``XOR2x1``, an ``AO22x1`` and an ``SDFHx1``, all
+LVT. Group n of unit U is named ``u_U/spare_n_*``, and its tie net ``u_U/spare_n_low`` holds
+every input of the group low. The gates and ties carry dont_touch. The flop is a leaf of the
+unit's regional clock tree and a stage of the unit's scan chain, so a fix that uses it rewires
+only D and QN, and the chain keeps its length. No flop of a unit is more than 30 um (Manhattan)
+from a group of its own unit. The specification gives the count per unit.
 
 Hand-off views
 --------------

@@ -556,9 +556,9 @@ the double width of run ``closing`` left two markers of that rule. M4 and M5 kee
 rule, because the kit allows only rectangles on them and a wide wire's bends and via landings
 break that, and M7 keeps it, because a wider wire does not fit between the tracks reserved
 there. The leaf nets keep it too. ``make clock-wires`` lists the wide-rule pieces on M6 of a
-routed database by width, direction and length. Clock nets are routed on M4 to M7. ``make trunk-report``
-measures the result at SS and FF from the clock pin, with the driving cell that the
-constraints put at the pin left to the top.
+routed database by width, direction and length. Clock nets are routed on M4 to M7. ``make
+trunk-report`` measures the result at SS and FF from the clock pin, with the driving cell that
+the constraints put at the pin left to the top.
 
 .. list-table::
    :header-rows: 1
@@ -709,12 +709,12 @@ Size
 
 The block was planned at about 50,000 instances. At Q = 40, the smallest legal value, it has
 about 73,000 to 76,000. Trial synthesis counted 69,502 cells, run ``first_pass`` placed 75,871
-standard cells and 12 macros, and run ``closing`` 72,649, with tap, end-cap and fill cells not
-counted. The logic grows with Q through per-queue state (requestable counts, head and tail
-lists, region counts) and the lookahead FIFO of 3Q + 1 entries, and all 12,393 flops are scan
-flops. Hold repair is the rest of the difference: 7,798 hold buffers in run ``first_pass``, most
-on shift paths into SI, and 4,433 in run ``closing``, once the chains followed the clock leaves
-and the skew had fallen.
+standard cells and 12 macros, run ``closing`` 72,649 and run ``closing_2`` 73,218, of which 897
+are spare cells, with tap, end-cap and fill cells not counted. The logic grows with Q through
+per-queue state (requestable counts, head and tail lists, region counts) and the lookahead FIFO
+of 3Q + 1 entries, and all 12,393 flops of the logic are scan flops, as are the 69 spare flops. Hold repair is the rest of the difference: 7,798 hold buffers in run ``first_pass``, most
+on shift paths into SI, 4,433 in run ``closing``, once the chains followed the clock leaves
+and the skew had fallen, and 4,214 in run ``closing_2``.
 
 .. list-table::
    :header-rows: 1
@@ -763,6 +763,14 @@ and the skew had fallen.
      - ECO stage, final
      - 40
      - 72,649
+   * - ``closing_2``
+     - flow synthesis
+     - 40
+     - 69,047
+   * - ``closing_2``
+     - ECO stage, final, spares included
+     - 40
+     - 73,218
 
 Of the legal values of Q, 40 comes nearest the planned 50,000 instances, and the size was
 accepted at that value.
@@ -936,23 +944,23 @@ dram, head, sched, sched, cfg, and each region's flops are split evenly between 
      - Flops
    * - 0, 1
      - tail
-     - 2,151 each
+     - 2,167 each
    * - 2, 3
      - dram
-     - 1,376 and 1,377
+     - 1,385 and 1,386
    * - 4
      - head
-     - 2,072
+     - 2,086
    * - 5, 6
      - sched
-     - 1,528 each
+     - 1,535 each
    * - 7
      - cfg and the ungated flops of ``pbm_clocking``
      - 201
 
 The lengths are those that ``scripts/scan_shift_sim.py`` traced in the final netlist of run
-``first_pass``, 12,384 flops in all. They agree with the trunk report's sinks per region less
-the SRAM clock pins.
+``closing_2``, 12,462 flops in all, the 69 spare flops included. They agree with the trunk
+report's sinks per region less the SRAM clock pins.
 
 Once the trees exist, each chain is reordered so that the flops on one leaf net follow each
 other, with the leaves taken in strip order, because consecutive flops that share a clock
@@ -1006,32 +1014,96 @@ leaf of the tree. A fix then only rewires D and QN, and the chain stays whole.
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Groups
-     - Cells
-     - Farthest flop from the unit's groups
-   * - tail
+   * - Cell
+     - tail
+     - dram
+     - head
+     - sched
+     - All
+   * - ``TIELOx1``
      - 23
-     - 299
-     - 27.8 um
-   * - dram
      - 18
+     - 14
+     - 14
+     - 69
+   * - ``INVx2``
+     - 46
+     - 36
+     - 28
+     - 28
+     - 138
+   * - ``BUFx2``
+     - 23
+     - 18
+     - 14
+     - 14
+     - 69
+   * - ``NAND2x1``
+     - 46
+     - 36
+     - 28
+     - 28
+     - 138
+   * - ``NOR2x1``
+     - 46
+     - 36
+     - 28
+     - 28
+     - 138
+   * - ``AOI21x1``
+     - 23
+     - 18
+     - 14
+     - 14
+     - 69
+   * - ``OAI21x1``
+     - 23
+     - 18
+     - 14
+     - 14
+     - 69
+   * - ``XOR2x1``
+     - 23
+     - 18
+     - 14
+     - 14
+     - 69
+   * - ``AO22x1``
+     - 23
+     - 18
+     - 14
+     - 14
+     - 69
+   * - ``SDFHx1``
+     - 23
+     - 18
+     - 14
+     - 14
+     - 69
+   * - All cells
+     - 299
      - 234
+     - 182
+     - 182
+     - 897
+   * - Groups
+     - 23
+     - 18
+     - 14
+     - 14
+     - 69
+   * - Farthest flop of the unit from its groups
+     - 27.8 um
      - 29.7 um
-   * - head
-     - 14
-     - 182
      - 29.4 um
-   * - sched
-     - 14
-     - 182
      - 28.5 um
+     - 30 um allowed
 
 The figures are those of run ``closing_2`` (``build/flow/reports/spare_cells.txt``): 69 groups
-and 897 cells, 69 of them flops, @@SHARE@@ of the block's cells. The outline is set at the
-floorplan from the synthesized netlist, before the spares exist, and is unchanged by them. The
-spares take @@AREA@@ um2, and the utilisation of the core with them is @@UTIL@@ after the final
-stage.
+and 897 cells, 69 of them flops, 1.2% of the 73,218 cells after the ECO stage. The outline is
+set at the floorplan from the synthesized netlist, before the spares exist, and is unchanged by
+them. The spares take 102.6 um2, and the core's utilisation after the ECO stage is 54.29% with
+them and 54.04% without them.
 
 Power
 -----
@@ -1185,6 +1257,14 @@ by its plusargs.
    * - Trunk report (``make trunk-report``)
      - Insertion delay and skew per region, enable slack of each regional gate, gated share of
        flops, at SS and FF with extracted parasitics.
+   * - ``make check-invariants`` (CI)
+     - Every bench test with the assertions of ``tb/kersey_pbm_invariants.sv`` bound into
+       ``pbm_dram``.
+   * - ``make worst-paths``
+     - Ten worst setup and hold endpoints and the worst of each class, per mode at SS and FF,
+       with extracted parasitics.
+   * - ``make clock-wires``
+     - Width, direction and length of every wide-rule clock piece on M6.
 
 Three mutants of the sign-off mutants check survive every run. Each changes no output under any
 input that this specification allows, so no test is kept for them.

@@ -59,3 +59,13 @@ Figures before the clock tree use ideal clocks.
      - 0 router markers; 2 DRC markers (M6.W.3)
      - 72,649
      - 41,885
+   * - `closing_2 <closing_2.rst>`_
+     - 5669618
+     - GDS, whole signoff run, views
+     - +13.2
+     - 0
+     - +6.1 (FF, both modes); +9.5 (shift, SS)
+     - 0
+     - 0 router markers; 0 DRC markers
+     - 73,218
+     - 41,885
