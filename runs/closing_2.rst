@@ -160,8 +160,15 @@ was added to them.
 
 The fix (commit 77adcc9) adds a design-rule pass to the ECO stage, ahead of hold repair:
 ``repair_design`` with 10% slew and capacitance margins, at SS and then at FF in func mode, on
-the extracted parasitics. The fix needs a new uninterrupted run, which has not
-been made.
+the extracted parasitics. A first trial of it on this run's routed database (8 threads,
+outside a whole run) stopped on four new hold-buffer nets that incremental global routing left
+without a guide, so the same commit moves their drivers aside and back for one more
+incremental round. The second trial added 2 buffers on 2 nets at SS and none at FF, then 137,
+0, 97 and 5 hold buffers, routed with no marker, and its timing sessions read no slew or
+capacitance miss in either mode at SS, TT or FF, with setup +14.0 ps at SS and hold +1.9 ps at
+FF (func and shift) and +9.7 ps in shift at SS. On that trial database, after the final stage,
+``signoff run --only electrical,slack`` passed both checks (13 of 13 and 36 of 36 items), and
+the rest of signoff was not run on it. The fix needs a new uninterrupted run, which has not been made.
 
 Signoff
 -------

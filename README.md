@@ -71,8 +71,9 @@ simulations and the floorplan, chain, SLVT and routed M7 checks.
 Open:
 - Sign-off: run `closing_2` failed electrical (slew, worst on one net of 90 loads, seen only
   on extracted wires). The ECO stage's design-rule pass of commit 77adcc9 has been tried only on
-  that run's routed database (see its record). An uninterrupted `make signoff` of a commit with
-  it, then `signoff run --release` and release 1.1, are still to be made.
+  that run's routed database, where it left no slew miss, hold +1.9 ps at FF, and `signoff run
+  --only electrical,slack` passed (see its record). An uninterrupted `make signoff` of a commit with it, then `signoff run --release`
+  and release 1.1, are still to be made.
 - Insertion is measured from the clock pin. The constraints' driving cell ahead of the pin adds
   20.0 ps at SS, and with it the latest sink reads 360.4 ps.
 - The block has about 73,000 instances at the smallest accepted queue count, above the planned
