@@ -17,7 +17,7 @@ and record failed only for that. DRC found two markers of rule M6.W.3. signoff w
 on the same database, unchanged, from a clone of commit 75d30b7, whose pending list holds only
 the M6.W.3 row, with ``--record``, which wrote ``runs/signoff.csv``. Its verdict was SIGNOFF
 OPEN, 26 checks passed, DRC open on its pending row, and lock, frozen, antenna, rebuilt, levels,
-faults and record not applicable (the clone has no ``../shared/lock``, and the record was
+faults and record not applicable (the clone had no locked limits beside it to compare, and the record was
 written rather than compared)::
 
     SIGNOFF OPEN kersey_pbm (not signed off): 26 passed; open: drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
