@@ -69,3 +69,13 @@ Figures before the clock tree use ideal clocks.
      - 0 router markers; 0 DRC markers
      - 73,218
      - 41,885
+   * - `closing_3 <closing_3.rst>`_
+     - 600342f (flow of 77adcc9)
+     - GDS, whole signoff run, views, release run
+     - +12.5
+     - 0
+     - +0.8 (FF, both modes); +8.0 (shift, SS)
+     - 0
+     - 0 router markers; 0 DRC markers
+     - 73,216
+     - 41,885
