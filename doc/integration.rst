@@ -5,13 +5,13 @@ Kersey-PBM sits in one port slice between the packet processor (west), the egres
 the egress path (east), the memory controllers (south) and the configuration master (north). It
 is one flat block, ``kersey_pbm``, that contains its clock trunk and power mesh. The top must
 provide what follows for the block to meet its specification. ``NUM_QUEUES`` (Q) is 40 and may
-be set from 40 to 64. Measured figures are from run ``closing_2``, and each is given once, in
+be set from 40 to 64. Measured figures are from run ``closing_3`` (release 1.1), and each is given once, in
 a table where possible, with its source.
 
 Outline and pins
 ----------------
 
-The die is 208.980 um square (43,672.6 um2) in run ``closing_2``, from 52% utilisation at the
+The die is 208.980 um square (43,672.6 um2) in run ``closing_3``, from 52% utilisation at the
 floorplan. Pins are placed by
 interface, at least two tracks apart. Spans are measured from the die's west edge.
 
@@ -36,11 +36,11 @@ interface, at least two tracks apart. Spans are measured from the die's west edg
      - M5
    * - North
      - ``axi_``, ``cfg_phase``, ``core_rst_n``, ``cfg_rst_n``
-     - 74.56 to 134.46
+     - 74.64 to 134.38
      - M5
    * - North centre
      - ``core_clk``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 92.52 to 116.52
+     - 92.50 to 116.42
      - M5
 
 The clock and test pins thus lie within 12 um of the die's vertical centre line, beside the root
@@ -63,40 +63,48 @@ the mean arrival of scan_clk.
    :header-rows: 1
    :widths: 34 22 14 14 16
 
-   * - Arrival from the clock pin (run ``closing_2``)
+   * - Arrival from the clock pin (run ``closing_3``)
      - Reference for
      - SS (0.63 V, 100 C)
      - FF
      - Source
    * - core_clk, mean over the registers
      - every core_clk port
-     - 307.8 ps
-     - 210.2 ps
+     - 307.7 ps
+     - 210.1 ps
      - sign-off, func
    * - cfg_clk, mean over ``pbm_cfg``
      - ``axi_`` ports
-     - 330.0 ps
+     - 329.9 ps
      - 197.5 ps
      - sign-off, func
    * - scan_clk, mean over the registers
      - every port in shift mode
-     - 333.0 ps
+     - 333.4 ps
      - 222.4 ps
      - sign-off, shift
    * - core_clk port registers, farthest from the mean
      -
-     - 22.8 ps
-     - 23.9 ps
+     - 23.5 ps
+     - 24.8 ps
      - sign-off, func
    * - core_clk, region means of late arrivals
      -
-     - 306.2 to 318.9 ps
-     - 206.8 to 221.6 ps
+     - 305.7 to 318.5 ps
+     - 206.3 to 221.9 ps
+     - ``make trunk-report``
+   * - core_clk, latest sink (insertion delay)
+     -
+     - 339.8 ps
+     - 242.9 ps
      - ``make trunk-report``
 
 The trunk report reads late arrivals with the 5% derate and counts the SRAM clock pins, and its
 means, which count from the clock pin without the driving cell ahead of it, differ from the
-reference. The spread of the block's own port registers about the mean is timed inside the
+reference. The block's insertion delay is measured in the same way, from its clock pin, against
+the budget of 350 ps. The driving cell that the constraints put ahead of the pin is the top's
+clock driver and the top's share: it adds 19.9 ps at SS and 9.9 ps at FF, so that the latest sink
+reads 359.7 ps at SS from the driver's input. The spread of the block's own port registers about the mean is timed inside the
 block.
 
 The block keeps no margin for a neighbour whose clock differs from its mean (design review case
@@ -231,7 +239,7 @@ default, the top's share is 2%.
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop (run ``closing_2``, sign-off, TT)
+   * - Static IR drop (run ``closing_3``, sign-off, TT)
      - Drop
      - Worst at
    * - ``VDD``
@@ -255,7 +263,7 @@ Liberty files give, so it and the total are estimates.
 .. list-table::
    :header-rows: 1
 
-   * - Power at the workload (run ``closing_2``, sign-off, TT)
+   * - Power at the workload (run ``closing_3``, sign-off, TT)
      - mW
    * - Macros, estimate
      - 89.7
@@ -284,7 +292,7 @@ scan_clk period outside the block.
 
    * - Chain
      - Region
-     - Flops (run ``closing_2``)
+     - Flops (run ``closing_3``)
    * - 0, 1
      - tail
      - 2,167 each
@@ -302,15 +310,15 @@ scan_clk period outside the block.
      - 201
 
 The lengths were traced in the final netlist by ``scripts/scan_shift_sim.py`` and include the
-69 spare flops. Hold in shift mode is met: in run ``closing_2`` the ECO stage repaired the paths
-that missed by up to 27.2 ps at SS against the mean scan_clk arrival after routing, and signoff
-then read +9.5 ps at SS and +6.1 ps at FF.
+69 spare flops. Hold in shift mode is met: in run ``closing_3`` the ECO stage repaired the paths
+that missed by up to 26.3 ps at SS against the mean scan_clk arrival after routing, and signoff
+then read +8.0 ps at SS and +0.8 ps at FF.
 
 Spare cells
 -----------
 
 The block carries 69 groups of spare cells for metal-only fixes after release, 897 cells in all
-(run ``closing_2``). Each group holds a ``TIELOx1``, two ``INVx2``, a ``BUFx2``, two ``NAND2x1``,
+(run ``closing_3``). Each group holds a ``TIELOx1``, two ``INVx2``, a ``BUFx2``, two ``NAND2x1``,
 two ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``XOR2x1``, an ``AO22x1`` and an ``SDFHx1``, all
 LVT. Group n of unit U is named ``u_U/spare_n_*``, and its tie net ``u_U/spare_n_low`` holds
 every input of the group low. The gates and ties carry dont_touch. The flop is a leaf of the

@@ -665,11 +665,8 @@ Outline
 
 The floorplan stage sizes the core from a utilization of 52%, counted as standard-cell and
 macro area over core area. The core is made as near square as whole rows (0.270 um) and sites
-(0.054 um) allow, and a margin of 2.16 um, eight rows, surrounds it. The outline below is from
-run ``first_pass``. The fix of review case S5 took 2 um2 of cells off the floorplan's figure,
-and run ``closing`` had a core of 204.660 um square (758 rows of 3,790 sites, 41,886 um2) and a
-die of 208.980 um square (43,673 um2), one site narrower, inside the specification's 43,600 to
-43,700 um2.
+(0.054 um) allow, and a margin of 2.16 um, eight rows, surrounds it. The figures below are those
+of run ``closing_3`` (``build/flow/reports/2_floorplan.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -679,42 +676,43 @@ die of 208.980 um square (43,673 um2), one site narrower, inside the specificati
      - Size
      - Derivation
    * - Standard cells at the floorplan
-     - 9,379 um2
-     - after the netlist clean-up and the scan swap, before taps
+     - 9,377 um2
+     - after the netlist clean-up and the scan swap, before taps and spares
    * - Macros
      - 12,406 um2
      - 12 macros, see below
    * - Core area needed
-     - 41,895 um2
-     - (9,379 + 12,406) / 0.52
+     - 41,891 um2
+     - (9,377 + 12,406) / 0.52
    * - Core
-     - 204.714 um x 204.660 um, 41,897 um2
-     - 758 rows of 3,791 sites
+     - 204.660 um square, 41,886 um2
+     - 758 rows of 3,790 sites
    * - Utilization at the floorplan
-     - 52.00%
+     - 52.01%
      -
    * - Die
-     - 209.034 um x 208.980 um, 43,684 um2
+     - 208.980 um square, 43,673 um2
      - core plus 2 x 2.16 um each way
    * - Aspect
-     - 1.0003
+     - 1.0
      - at most 1.2
 
 The plan's estimate of 9,000 um2 of standard cells (design review R14) fell 4% short of the
-floorplan's figure. After trees, hold repair and routing, run ``first_pass`` had 55.1% of the
-core in standard cells, taps and macros.
+floorplan's figure. After spares, trees, hold repair, routing and the ECO stage, 54.85% of the
+core is in standard cells, taps and macros (signoff's utilisation in run ``closing_3``).
 
 Size
 ~~~~
 
 The block was planned at about 50,000 instances. At Q = 40, the smallest legal value, it has
-about 73,000 to 76,000. Trial synthesis counted 69,502 cells, run ``first_pass`` placed 75,871
-standard cells and 12 macros, run ``closing`` 72,649 and run ``closing_2`` 73,218, of which 897
-are spare cells, with tap, end-cap and fill cells not counted. The logic grows with Q through
+about 73,000: run ``closing_3`` placed 73,216 standard cells, of which 897 are spare cells, and
+12 macros, with tap, end-cap and fill cells not counted. The logic grows with Q through
 per-queue state (requestable counts, head and tail lists, region counts) and the lookahead FIFO
-of 3Q + 1 entries, and all 12,393 flops of the logic are scan flops, as are the 69 spare flops. Hold repair is the rest of the difference: 7,798 hold buffers in run ``first_pass``, most
-on shift paths into SI, 4,433 in run ``closing``, once the chains followed the clock leaves
-and the skew had fallen, and 4,214 in run ``closing_2``.
+of 3Q + 1 entries, and all 12,393 flops of the logic are scan flops, as are the 69 spare flops.
+Hold repair is the rest of the difference: 4,208 hold buffers in run ``closing_3``, most of them
+placed with the trees. Earlier runs give the history of the figure: 7,798 hold buffers in run
+``first_pass``, most on shift paths into SI, and 4,433 in run ``closing``, once the chains
+followed the clock leaves and the skew had fallen.
 
 .. list-table::
    :header-rows: 1
@@ -771,6 +769,14 @@ and the skew had fallen, and 4,214 in run ``closing_2``.
      - ECO stage, final, spares included
      - 40
      - 73,218
+   * - ``closing_3``
+     - flow synthesis
+     - 40
+     - 69,047
+   * - ``closing_3``
+     - ECO stage, final, spares included
+     - 40
+     - 73,216
 
 Of the legal values of Q, 40 comes nearest the planned 50,000 instances, and the size was
 accepted at that value.
@@ -842,7 +848,7 @@ fences.
      - one halo, astride the centre line
      -
 
-The bank columns are placed as high as the row and track rules allow. In run ``first_pass``
+The bank columns are placed as high as the row and track rules allow. In run ``closing_3``
 the macros stood as follows, in die coordinates.
 
 .. list-table::
@@ -867,17 +873,17 @@ the macros stood as follows, in die coordinates.
      - 105.516 to 113.876
      - 12.960 to 40.960
    * - ``u_head/u_links``
-     - 134.460 to 142.820
+     - 134.406 to 142.766
      - 36.720 to 78.720
    * - ``u_head/u_bank_2`` and ``_3`` (pair B)
-     - 144.774 to 161.494
+     - 144.720 to 161.440
      - 36.720 to 204.960
    * - ``u_head/u_bank_0`` and ``_1`` (pair A)
-     - 181.494 to 198.214
+     - 181.440 to 198.160
      - 36.720 to 204.960
 
 The columns end 1.86 um below the core's north edge and leave 34.56 um of core below them for
-the channels' south mouths. The centre between the slot memories is 59.9 um wide.
+the channels' south mouths. The centre between the slot memories is 59.8 um wide.
 
 Pins
 ~~~~
@@ -903,14 +909,15 @@ Pins
      - M5
    * - North
      - ``axi_``, ``cfg_phase``, ``core_rst_n``, ``cfg_rst_n``
-     - 74.56 to 134.46, between the slot memories
+     - 74.64 to 134.38, between the slot memories
      - M5
    * - North centre
      - ``core_clk``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 92.52 to 116.52, 24 um about the die's centre line
+     - 92.50 to 116.42, 24 um about the die's centre line
      - M5
 
-Pins stand at least two tracks apart. The spans are those of run ``first_pass``.
+Pins stand at least two tracks apart. The spans are those of run ``closing_3``, from the
+pins' outer edges.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -920,7 +927,7 @@ rails, and M8 and M9 carry the power mesh. One M7 track in three across the whol
 reserved for the top. M7 runs vertically at a 64 nm pitch from a first track 16 nm inside the
 die's west edge, and the reserved tracks are the first and every third after it, 192 nm apart.
 Each is entered as a full-height routing obstruction at the floorplan, before the grid and the
-clock tree, 1,089 of the 3,266 tracks in run ``first_pass``. A strap wider than the minimum
+clock tree, 1,089 of the 3,266 tracks in run ``closing_3``. A strap wider than the minimum
 cannot fit between two reserved tracks, so M7 carries no power straps, only minimum-width via
 landings on free tracks.
 
@@ -959,7 +966,7 @@ dram, head, sched, sched, cfg, and each region's flops are split evenly between 
      - 201
 
 The lengths are those that ``scripts/scan_shift_sim.py`` traced in the final netlist of run
-``closing_2``, 12,462 flops in all, the 69 spare flops included. They agree with the trunk
+``closing_3``, 12,462 flops in all, the 69 spare flops included. They agree with the trunk
 report's sinks per region less the SRAM clock pins.
 
 Once the trees exist, each chain is reordered so that the flops on one leaf net follow each
@@ -1099,11 +1106,11 @@ leaf of the tree. A fix then only rewires D and QN, and the chain stays whole.
      - 28.5 um
      - 30 um allowed
 
-The figures are those of run ``closing_2`` (``build/flow/reports/spare_cells.txt``): 69 groups
-and 897 cells, 69 of them flops, 1.2% of the 73,218 cells after the ECO stage. The outline is
+The figures are those of run ``closing_3`` (``build/flow/reports/spare_cells.txt``): 69 groups
+and 897 cells, 69 of them flops, 1.2% of the 73,216 cells after the ECO stage. The outline is
 set at the floorplan from the synthesized netlist, before the spares exist, and is unchanged by
 them. The spares take 102.6 um2, and the core's utilisation after the ECO stage is 54.29% with
-them and 54.04% without them.
+them and 54.04% without them (the flow's size report, cells and macros over the core).
 
 Power
 -----
@@ -1164,7 +1171,7 @@ Static IR drop must stay within 3% of the supply per rail from the M9 pins, at t
 corner with the activity of ``test=workload``. The macros' power is taken as 6 mW per 256x128,
 2 mW per 256x32 and 1.5 mW per 64x64 at full rate, added to what their fakeram Liberty files
 give. These powers are estimates, and so is every power and drop figure that rests on them. In
-run ``first_pass`` the drop was 2.25% (15.7 mV) on VDD and 2.20% (15.4 mV) on VSS, both
+run ``closing_3`` the drop was 2.25% (15.7 mV) on VDD and 2.20% (15.4 mV) on VSS, both
 estimates, worst at the pointer register files.
 
 Verification

@@ -8,40 +8,39 @@ first, and sends cells to the east edge in the order that the egress scheduler r
 It runs at 937.5 MHz on ASAP7, one cell in and one out every two cycles (240 Gb/s each way),
 with a gated clock trunk, 12 SRAM macros and `NUM_QUEUES` = 40 queues.
 
-![routed block](runs/closing_2_small.png)
+![routed block](runs/closing_3_small.png)
 
-The picture is the routed database of run `closing_2` (`make signoff` in a clean clone of
-commit 5669618 on 12 threads): tail banks on the west, head banks on the east, slot memories
-beside them, the pointer register files at the south centre.
+The picture is the routed database of run `closing_3` (`make signoff` in a clean clone of
+commit 600342f on 12 threads), which is release 1.1: tail banks on the west, head banks on the
+east, slot memories beside them, the pointer register files at the south centre.
 
 ## Targets and results
 
-Figures come from run `closing_2` (commit 5669618) unless another run is named. The block is
-not signed off. The run's own signoff gave SIGNOFF FAIL, 27 checks passed and one failed:
-electrical, where 32 pins at SS and 42 at FF exceed the Liberty slew limit on extracted wires,
-the worst of them loads of one net of 90 loads in `pbm_dram`. The ECO stage now repairs slew on extracted wires
-(commit 77adcc9), and a new run is needed to show it. The pending list is empty.
+Figures come from run `closing_3` (commit 600342f, whose flow inputs are those of commit
+77adcc9) unless another source is named. The block is signed off: the run's own signoff gave
+SIGNOFF PASS (28 checks passed, the rest not applicable), and `signoff run --release` on the
+same database gave SIGNOFF PASS (29 passed). The pending list is empty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Ingress cycles per cell | at most 2.0 | 2.0 | bench `test=workload` |
 | Egress cycles per cell | at most 2.0 | 2.0 | bench `test=workload` |
 | Dequeue latency | at most 392 cycles | 246 cycles (bound 248 at 40 queues) | bench `test=workload` |
-| Setup, func | 0 ps | +13.2 ps (SS), +111.0 ps (TT), +158.8 ps (FF) | signoff |
-| Hold, func | 0 ps | +23.5 ps (SS), +18.3 ps (TT), +6.1 ps (FF) | signoff |
-| Setup and hold, shift | 0 ps | setup +7,534 ps, hold +9.5 ps (SS), +15.5 ps (TT), +6.1 ps (FF) | signoff |
-| Insertion delay, core_clk | at most 350 ps | 340.4 ps (SS), 242.9 ps (FF) from the pin; 360.4 ps at SS with the constraints' driving cell ahead of the pin | trunk report |
-| Insertion delay, cfg_clk | at most 420 ps | 337.1 ps (SS), 204.0 ps (FF) | trunk report |
-| Skew over core_clk sinks | at most 80 ps | 50.4 ps (SS), 48.0 ps (FF) | trunk report |
-| Regional enable slack | at least 0 | 611.5 to 690.0 ps (SS) | trunk report |
+| Setup, func | 0 ps | +12.5 ps (SS), +118.9 ps (TT), +167.6 ps (FF) | signoff |
+| Hold, func | 0 ps | +22.8 ps (SS), +18.4 ps (TT), +0.8 ps (FF) | signoff |
+| Setup and hold, shift | 0 ps | setup +7,533 ps, hold +8.0 ps (SS), +14.5 ps (TT), +0.8 ps (FF) | signoff |
+| Insertion delay, core_clk | at most 350 ps | 339.8 ps (SS), 242.9 ps (FF) from the clock pin; the constraints' driving cell ahead of the pin, the top's share, adds 19.9 ps at SS (359.7 ps with it) | trunk report |
+| Insertion delay, cfg_clk | at most 420 ps | 337.3 ps (SS), 204.2 ps (FF) | trunk report |
+| Skew over core_clk sinks | at most 80 ps | 50.4 ps (SS), 48.7 ps (FF) | trunk report |
+| Regional enable slack | at least 0 | 610.2 to 689.2 ps (SS) | trunk report |
 | Flops behind a gate | at least 85% | 99.93% (12,453 of 12,462, spare flops included) | trunk report |
-| Clock slew | at most 60 ps at TT | 49.8 ps | signoff |
-| Slew, every pin | Liberty limit, 320 ps | **missed**: 32 pins up to 349 ps (SS), 42 up to 372 ps (FF), worst on one net | signoff |
-| SLVT share | at most 25% | 1.29% (944 of 73,218 cells, all clock cells) | `check_floorplan.py --routed` |
+| Clock slew | at most 60 ps at TT | 50.7 ps | signoff |
+| Slew, every pin | Liberty limit, 320 ps | 287.7 ps (SS), 296.5 ps (FF) at most | signoff |
+| SLVT share | at most 25% | 1.29% (946 of 73,216 cells, all clock cells) | `check_floorplan.py --routed` |
 | Static IR drop | at most 3% per rail | 2.25% (VDD), 2.20% (VSS), estimates | signoff |
 | Utilisation at the floorplan | 52% | 52.01% | `check_floorplan.py` |
 | Die | 43,600 to 43,700 um2, aspect within 1.2 | 208.980 um square, 43,672.6 um2 | signoff |
-| Instances | about 50,000 in the first estimate; about 76,000 at 40 queues in the corrected plan | 73,218 placed cells (897 of them spare cells) and 12 macros | flow report after the ECO stage |
+| Instances | about 50,000 in the first estimate; about 76,000 at 40 queues in the corrected plan | 73,216 placed cells (897 of them spare cells) and 12 macros | flow report after the ECO stage |
 | Spare cells | about 1% of the cells | 897 cells in 69 groups (1.2%), every flop within 30 um of its unit's spares | `build/flow/reports/spare_cells.txt` |
 | Macro area | at least 12,400 um2 | 12,406 um2 | signoff |
 | Router markers, DRC, LVS | none | no router marker; DRC and LVS passed (DRC on 89 of 441 windows, as signoff samples) | signoff |
@@ -62,27 +61,34 @@ invariants behind the three surviving mutants checked by assertions in every CI 
 for both modes; the flow from synthesis to GDS with eight scan chains stitched by location and
 reordered by clock leaf, spare cells for metal-only fixes, the planned trunk with four regional
 gates and corrected trees below them, a clock rule on M6 that the kit allows, global and
-detailed routing, and an incremental ECO stage in one-corner sessions for both modes; setup and
-hold in both modes at SS, TT and FF; the trunk targets at SS and FF (insertion, cfg_clk
-insertion, skew, enable slack, gated share); DRC (M6.W.3 fixed); the hand-off views (`make
-views`, `make check-views`); the trunk report, worst-path reports, the four-state and scan-shift
-simulations and the floorplan, chain, SLVT and routed M7 checks.
+detailed routing, and an incremental ECO stage in one-corner sessions for both modes that
+repairs slew, capacitance and hold on extracted wires; sign-off (SIGNOFF PASS, and PASS with
+`--release`, run `closing_3`); setup and hold in both modes at SS, TT and FF; the trunk targets
+at SS and FF (insertion from the clock pin, cfg_clk insertion, skew, enable slack, gated share);
+DRC; the hand-off views (`make views`, `make check-views`); the trunk report, worst-path
+reports, the four-state and scan-shift simulations and the floorplan, chain, SLVT and routed M7
+checks.
 
-Open:
-- Sign-off: run `closing_2` failed electrical (slew, worst on one net of 90 loads, seen only
-  on extracted wires). The ECO stage's design-rule pass of commit 77adcc9 has been tried only on
-  that run's routed database, where it left no slew miss, hold +1.9 ps at FF, and `signoff run
-  --only electrical,slack` passed (see its record). An uninterrupted `make signoff` of a commit with it, then `signoff run --release`
-  and release 1.1, are still to be made.
-- Insertion is measured from the clock pin. The constraints' driving cell ahead of the pin adds
-  20.0 ps at SS, and with it the latest sink reads 360.4 ps.
+Open, and noted:
+- Hold at FF has 0.8 ps of margin, in both modes, at tail bank 0's `wd_in[35]`: the ECO stage's
+  hold repair aims at 10 ps, but a hold buffer on a shared net and the reroute took the margin
+  back (`runs/closing_3.rst`, Hold margin). A top that times the block flat may read a few ps
+  less than the block alone. The cure, a second hold round on the re-extracted database after
+  the ECO route, is for the next recovery job.
+- The flow's repairs before routing have no fanout limit and no slew margin; the slew miss of run
+  `closing_2` came from that (`runs/closing_3.rst`, Slew miss of run closing_2). The ECO stage's
+  design-rule pass guards it on extracted wires; a fanout limit (50 signal nets have more than 64
+  loads) and a margin at the global-route repair are for the next recovery job.
+- Insertion is measured from the clock pin, as the integration notes define it. The
+  constraints' driving cell ahead of the pin, which belongs to the top, adds 19.9 ps at SS, and
+  with it the latest sink reads 359.7 ps.
 - The block has about 73,000 instances at the smallest accepted queue count, above the planned
-  50,000, of which 4,214 are hold buffers and 897 spare cells.
+  50,000, of which 4,208 are hold buffers and 897 spare cells.
 - With every queue holding cells, the memory controllers may take only 2 cycles of read
   latency without a head-cache miss (6 more per queue that holds none). A slower controller
   causes counted misses, with no loss or reordering.
 - Power and IR drop rest on the macros' stated power and typical-only models, and are
-  estimates.
+  estimates. The DRC deck runs on 89 of the die's 441 windows, as signoff samples it.
 
 ## Release 1.0
 
@@ -95,8 +101,16 @@ for the hand-off views.
 
 ## Release 1.1
 
-Not made. Release 1.1 needs SIGNOFF PASS from an uninterrupted run; run `closing_2` missed it on
-slew, as described above.
+Release 1.1 is commit 600342f as run `closing_3` built it: one uninterrupted `make signoff` in a
+clean clone on 12 threads, SIGNOFF PASS, and then `signoff run signoff/kersey_pbm.toml
+--release` on the same database, SIGNOFF PASS with nothing open (29 checks passed; frozen,
+antenna, rebuilt, levels and faults not applicable). The commit that records the run in
+`runs/closing_3.rst` and `runs/signoff.csv` changes only documents and run records. It is
+handed over from run `closing_3`'s routed database, which `make signoff` at that commit
+rebuilds, with `make views` for the hand-off views. The databases do not repeat exactly from the
+tree stage on, so a rebuild's figures may differ from the release's by tenths of a ps to a few
+ps, and the rebuild is signed off only by its own SIGNOFF PASS. What stays open
+is listed under Status.
 
 ## Using it
 
@@ -120,7 +134,9 @@ and the own checks: `make trunk-report` (SS and FF), `make worst-paths` (ten wor
 endpoints and the worst of each class, per mode at SS and FF, one session a mode and corner),
 `make clock-wires` (the wide-rule clock pieces on M6), `make check-routed`, `make
 check-four-state`, `make check-scan`, and `make check-views`, which builds the hand-off views
-first. It took 2 hours 57 minutes on 12 threads in run `closing_2` and runs outside CI. The stages
+first. It took 3 hours 10 minutes on 12 threads in run `closing_3` and runs outside CI;
+`signoff run signoff/kersey_pbm.toml --release --out build/signoff_release`, run after it on
+the same database, took a further 33 minutes on 8 threads. The stages
 are `make synth`, `floorplan`, `place_global`, `place`, `cts`, `grt`, `route`, `eco`, `final` and
 `gds`; `make views` writes the hand-off views into `build/views`, `make region-image` draws the
 placed flops by clock region, `make model` runs the Murphi models and `make flow-image` draws a
