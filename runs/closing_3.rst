@@ -330,9 +330,10 @@ on none of these paths. ``wd_in[35]`` of tail bank 0 shares its driver, an ``OA2
 ``u_tail/write_data[35]``, with the same pin of bank 2, and the hold repair put a buffer
 (``u_tail/u_bank_2/hold12074``) ahead of bank 2's pin. That took the driver's load from 15.8 fF
 to 8.9 fF (estimated) and 8.1 fF (extracted after the reroute), and bank 0's pin lost 5.9 ps in
-the repair and 3.1 ps more in the reroute, as its wire was extracted anew. Three more moved with the reroute alone, from the repair's estimates to extracted wires:
-``wd_in[114]`` of bank 2 by 5.7 ps, ``wd_in[123]`` by 2.0 ps and the scan input of
-``u_tail/block_queue_queue[14][1]`` by 8.4 ps. No cell changed on the path to
+the repair and 3.1 ps more in the reroute, as its wire was extracted anew. Three more lost
+margin between the repaired database and the routed one, as the repair's estimated nets met
+their extracted wires: ``wd_in[114]`` of bank 2 by 5.7 ps, ``wd_in[123]`` by 2.0 ps and the scan
+input of ``u_tail/block_queue_queue[14][1]`` by 8.4 ps. No cell changed on the path to
 ``waddr_in[4]``, which stood under the margin from the start: replayed at 2 threads (the same
 80 insertions and 137 cells as the trial), the hold session read it at +14.5 ps at its end,
 because by then the launching flop's output net ``u_dram/_01997_`` carried the placement
