@@ -574,10 +574,17 @@ the core reset or the rewrite takes effect.
      - blocks_read
      - read returns whose last beat was accepted
 
-The counters are in core_clk and are cleared by a core reset only. They wrap modulo 2^32. A
-counter read during a core reset returns 0, and a counter write during a core reset has no
-effect. A read that follows the write response of a counter write returns the written value
-plus the events since.
+The counters are in core_clk and are cleared by a core reset only. A counter read during a core
+reset returns 0, and a counter write during a core reset has no effect. A read that follows the
+write response of a counter write returns the written value plus the events since, counted as
+follows.
+
+From release 1.2 on, the two error counters, ``protocol_errors`` (``COUNTER_3``) and
+``requests_refused`` (``COUNTER_4``), saturate: once a count would pass 0xFFFFFFFF, the counter
+reads 0xFFFFFFFF until it is written or a core reset clears it, however many events follow, so
+that software that polls an error counter never reads a long burst of errors as a few. An AXI
+write still sets them to the written value. The other six counters wrap modulo 2^32, as every
+counter did in releases 1.0 and 1.1.
 
 cfg_phase
 ---------
@@ -618,7 +625,8 @@ Simultaneous events
    * - An enable write and a frame start of that queue within a few cycles
      - The frame sees the old or the new enable (the order is free).
    * - An AXI write and an event on one counter in one core cycle
-     - The counter becomes the written value plus 1.
+     - The counter becomes the written value plus 1. From release 1.2 on, an error counter
+       (``COUNTER_3``, ``COUNTER_4``) written with 0xFFFFFFFF in that cycle reads 0xFFFFFFFF.
    * - An AXI read and an event on one counter
      - The read returns the value before or after the event (the order is free).
    * - The write side and the read side of a cache bank pair or slot memory

@@ -15,6 +15,8 @@ COUNTER_NAMES = (
     "blocks_written",
     "blocks_read",
 )
+COUNTER_MAX = 0xFFFFFFFF
+SATURATING_COUNTERS = ("protocol_errors", "requests_refused")
 
 # Cycle 0 is the first cycle after the pointer rewrite and starts a slot.
 # The stage delays are those of the replenishment model: pick to
@@ -115,8 +117,13 @@ class KerseyPbmModel:
     def add_request(self, at, queue):
         self.requests.append((at, queue))
 
-    def count(self, name):
-        self.result.counters[name] += 1
+    # the error counters saturate, the others wrap modulo 2^32
+    def count(self, name, events=1):
+        total = self.result.counters[name] + events
+        if name in SATURATING_COUNTERS:
+            self.result.counters[name] = min(total, COUNTER_MAX)
+        else:
+            self.result.counters[name] = total % (COUNTER_MAX + 1)
 
     # ingress and tail cache
 

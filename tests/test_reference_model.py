@@ -7,7 +7,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from kersey_pbm_model import Config, KerseyPbmModel, run_case  # noqa: E402
+from kersey_pbm_model import COUNTER_NAMES, Config, KerseyPbmModel, run_case  # noqa: E402
 
 CASES = sorted((ROOT / "tests" / "cases").glob("*.json"))
 
@@ -137,6 +137,45 @@ class AbandonedCell(unittest.TestCase):
         result = self.run_beats(beats, [(60 + 2 * k, 7) for k in range(4)])
         self.assertEqual([cell for _, _, cell, _ in result.egress], [(10, 11), (20, 21), (30, 31), (40, 41)])
         self.assertEqual(result.counters["protocol_errors"], 2)
+
+
+class CounterLimit(unittest.TestCase):
+    def test_error_counters_saturate_and_others_wrap(self):
+        model = KerseyPbmModel(Config())
+        for name in COUNTER_NAMES:
+            model.count(name, 0xFFFFFFFE)
+        after_one = {}
+        for name in COUNTER_NAMES:
+            model.count(name)
+            after_one[name] = model.result.counters[name]
+            model.count(name, 3)
+        for name in COUNTER_NAMES:
+            with self.subTest(counter=name):
+                self.assertEqual(after_one[name], 0xFFFFFFFF)
+                if name in ("protocol_errors", "requests_refused"):
+                    self.assertEqual(model.result.counters[name], 0xFFFFFFFF)
+                else:
+                    self.assertEqual(model.result.counters[name], 2)
+
+    def test_events_past_the_limit(self):
+        # every queue disabled, so each cell is dropped and each request refused
+        model = KerseyPbmModel(Config(num_queues=4))
+        for name in ("protocol_errors", "requests_refused", "cells_dropped"):
+            model.count(name, 0xFFFFFFFD)
+        at = 0
+        for data in range(4):
+            model.add_beat(at, 2, 1, 900 + data)
+            model.add_beat(at + 1, 2, 0, data)
+            model.add_beat(at + 2, 2, 1, data)
+            at += 3
+        for request in range(10):
+            model.add_request(2 * request, 1)
+        result = model.run()
+        self.assertEqual(len(result.dropped), 4)
+        self.assertEqual(len(result.refused), 10)
+        self.assertEqual(result.counters["protocol_errors"], 0xFFFFFFFF)
+        self.assertEqual(result.counters["requests_refused"], 0xFFFFFFFF)
+        self.assertEqual(result.counters["cells_dropped"], 1)
 
 
 class RandomTraffic(unittest.TestCase):
