@@ -1,0 +1,46 @@
+# release 1.2: the metal-only change on release 1.1's routed database
+ECO_CONFIG := signoff/kersey_pbm_eco1.toml
+ECO_SPEF ?= build/signoff/kersey_pbm/parasitics/ss.spef
+
+eco_build = $(abspath $(ECO_BUILD))
+eco_rtl = $(patsubst rtl/%,$(ECO_BUILD)/src/rtl/%,$(FLOW_RTL))
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(eco_build) RESULTS_DIR=$(eco_build) LOG_DIR=$(eco_build)/logs \
+	REPORTS_DIR=$(eco_build)/reports OBJECTS_DIR=$(eco_build)/objects \
+	DONT_USE_CELLS="$(flow_dont_use)" NUM_CORES=$(FLOW_CORES)
+
+.PHONY: eco-synth eco-layout eco-gds eco-paths eco-views eco-signoff-run
+
+$(eval $(call content_stamp,eco1,$(flow_late) eco/saturating_counters.tcl))
+
+# the patched RTL through the flow's synthesis, for equivalence
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD)/flow FLOW_RTL="$(eco_rtl)"
+
+eco-layout: $(ECO_BUILD)/6_final.odb
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+$(ECO_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.odb $(flow_stamps)/eco1.md5
+	rm -f $@
+	$(eco_orfs) run RUN_SCRIPT=$(abspath eco/saturating_counters.tcl) RUN_LOG_NAME_STEM=eco1 \
+		CORNERS=slow ECO_START_DB=$(abspath $(FLOW_BUILD)/6_final.odb) \
+		ECO_SPEF=$(abspath $(ECO_SPEF)) ECO_SDC=$(abspath constraints/kersey_pbm_func.sdc)
+	test -s $@
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
+	$(eco_orfs) do-gds ADDITIONAL_GDS=$(CLOCK_VT_GDS) \
+		SC_LEF="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(CLOCK_VT_LEF)"
+
+# paths through the new nets at SS in func
+eco-paths: $(ECO_BUILD)/6_final.odb
+	$(eco_orfs) run RUN_SCRIPT=$(abspath eco/paths.tcl) RUN_LOG_NAME_STEM=eco1_paths \
+		CORNERS=slow ECO_SDC=$(abspath constraints/kersey_pbm_func.sdc)
+
+# hand-off views of release 1.2; the ECO's database is taken as built
+eco-views: $(ECO_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory check-views FLOW_BUILD=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views \
+		-o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds
+
+eco-signoff-run: $(ECO_BUILD)/6_final.gds eco-synth
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
