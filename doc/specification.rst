@@ -1112,6 +1112,96 @@ set at the floorplan from the synthesized netlist, before the spares exist, and 
 them. The spares take 102.6 um2, and the core's utilisation after the ECO stage is 54.29% with
 them and 54.04% without them (the flow's size report, cells and macros over the core).
 
+Release 1.2's change (``eco/saturating_counters.tcl``) takes 70 spare cells in 11 groups, two
+of them flops of ``pbm_sched``. The flags sit in the two ``pbm_sched`` groups nearest the bit-31
+logic of each counter, and the read-port decode and the 32 ORs on ``counter_read_data`` in the
+nine groups nearest the read multiplexer, whatever their unit, since those gates are
+combinational. The table gives the cells left after it, as the script's report
+(``build/eco1/reports/eco1_spares.txt``) lists them. Cells that a touched group still has stay
+tied and usable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - tail
+     - dram
+     - head
+     - sched
+     - All
+   * - ``TIELOx1``
+     - 23
+     - 18
+     - 14
+     - 14
+     - 69
+   * - ``INVx2``
+     - 42 of 46
+     - 30 of 36
+     - 28
+     - 19 of 28
+     - 119 of 138
+   * - ``BUFx2``
+     - 23
+     - 18
+     - 14
+     - 14
+     - 69
+   * - ``NAND2x1``
+     - 44 of 46
+     - 31 of 36
+     - 28
+     - 26 of 28
+     - 129 of 138
+   * - ``NOR2x1``
+     - 42 of 46
+     - 28 of 36
+     - 28
+     - 21 of 28
+     - 119 of 138
+   * - ``AOI21x1``
+     - 21 of 23
+     - 14 of 18
+     - 14
+     - 12 of 14
+     - 61 of 69
+   * - ``OAI21x1``
+     - 23
+     - 17 of 18
+     - 14
+     - 13 of 14
+     - 67 of 69
+   * - ``XOR2x1``
+     - 23
+     - 18
+     - 14
+     - 14
+     - 69
+   * - ``AO22x1``
+     - 21 of 23
+     - 14 of 18
+     - 14
+     - 9 of 14
+     - 58 of 69
+   * - ``SDFHx1``
+     - 23
+     - 18
+     - 14
+     - 12 of 14
+     - 67 of 69
+   * - All cells
+     - 285 of 299
+     - 206 of 234
+     - 182 of 182
+     - 154 of 182
+     - 827 of 897
+   * - Groups touched
+     - 2 of 23
+     - 4 of 18
+     - none
+     - 5 of 14
+     - 11 of 69
+
 Power
 -----
 

@@ -1,6 +1,6 @@
 # release 1.2: the metal-only change on release 1.1's routed database
 ECO_CONFIG := signoff/kersey_pbm_eco1.toml
-ECO_SPEF ?= build/signoff/kersey_pbm/parasitics/ss.spef
+ECO_SPEF ?= build/signoff/kersey_pbm/parasitics/SS.spef
 
 eco_build = $(abspath $(ECO_BUILD))
 eco_rtl = $(patsubst rtl/%,$(ECO_BUILD)/src/rtl/%,$(FLOW_RTL))
