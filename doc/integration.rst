@@ -326,6 +326,20 @@ unit's regional clock tree and a stage of the unit's scan chain, so a fix that u
 only D and QN, and the chain keeps its length. No flop of a unit is more than 30 um (Manhattan)
 from a group of its own unit. The specification gives the count per unit.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the function of two registers and nothing the top connects to.
+``COUNTER_3`` (``protocol_errors``) and ``COUNTER_4`` (``requests_refused``) saturate at
+0xFFFFFFFF, as the interface specification states, and software that reads them needs no other
+change. The change is wired in metal from the spare cells of release 1.1's layout, so the
+ports, pin shapes and order, outline, placement, clock tree and the M8 and M9 supply mesh are
+release 1.1's, and only wires and vias on M2 to M6 change. The new logic lies on the counter
+read path from core_clk to cfg_clk inside the block and on no path to or from a port, so the
+constraints are unchanged. The hand-off views are rebuilt from the ECO's database; until
+release 1.2 has its run, the figures of this document are release 1.1's, and release 1.1's
+views stand.
+
 Hand-off views
 --------------
 

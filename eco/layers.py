@@ -6,7 +6,7 @@ import re
 import sys
 from collections import defaultdict
 
-POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(\s+-?\d+)?\s*\)")
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)((?:\s+-?\d+){0,2})\s*\)")
 LAYER = re.compile(r"^(M\d|V\d)$")
 VIA = re.compile(r"^VIA(\d)(\d)", re.IGNORECASE)
 
@@ -38,7 +38,7 @@ def pieces(statement, via_layers):
     routing = re.split(r"\+ (?:ROUTED|FIXED|COVER|SHIELD \S+)\s", statement)[1:]
     for block in routing:
         for step in re.split(r"\bNEW\b", block):
-            tokens = POINT.sub(lambda m: " (" + m.group(1) + "," + m.group(2) + ") ", step).split()
+            tokens = POINT.sub(lambda m: " (" + ",".join([m.group(1), m.group(2)] + m.group(3).split()) + ") ", step).split()
             tokens = [t for t in tokens if not t.startswith("+")]
             if not tokens:
                 continue
@@ -51,7 +51,9 @@ def pieces(statement, via_layers):
                      and t not in ("RECT", "MASK", "SHAPE", "STRIPE", "FOLLOWPIN", "COREWIRE", "RING",
                                    "BLOCKWIRE", "IOWIRE", "PADRING", "BLOCKRING", "DRCFILL", "FILLWIRE",
                                    "FILLWIREOPC")]
-            by_layer[layer].add(" ".join(points) + (" w" if len(points) > 1 else ""))
+            # a lone point on a layer only places a via there
+            if len(points) > 1 or "RECT" in rest:
+                by_layer[layer].add(" ".join(points))
             for name in names:
                 cut = via_layers.get(name)
                 if cut is None:
@@ -84,6 +86,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before")
     parser.add_argument("after")
+    parser.add_argument("--nets", help="file for the names of the changed signal nets")
     args = parser.parse_args()
 
     via_layers = via_definitions(args.before)
@@ -118,6 +121,9 @@ def main():
         if section == "NETS":
             nets |= names
     print(f"signal nets changed: {len(nets)}")
+    if args.nets:
+        with open(args.nets, "w") as out:
+            out.writelines(f"{name}\n" for name in sorted(nets))
 
 
 if __name__ == "__main__":

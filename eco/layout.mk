@@ -10,7 +10,7 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(eco_build)/reports OBJECTS_DIR=$(eco_build)/objects \
 	DONT_USE_CELLS="$(flow_dont_use)" NUM_CORES=$(FLOW_CORES)
 
-.PHONY: eco-synth eco-layout eco-gds eco-paths eco-views eco-signoff-run
+.PHONY: eco-synth eco-layout eco-gds eco-paths eco-layers eco-image eco-views eco-signoff-run
 
 $(eval $(call content_stamp,eco1,$(flow_late) eco/saturating_counters.tcl))
 
@@ -37,6 +37,11 @@ eco-paths: $(ECO_BUILD)/6_final.odb
 	$(eco_orfs) run RUN_SCRIPT=$(abspath eco/paths.tcl) RUN_LOG_NAME_STEM=eco1_paths \
 		CORNERS=slow ECO_SDC=$(abspath constraints/kersey_pbm_func.sdc)
 
+# routing layers that the change touched, against release 1.1
+eco-layers: $(ECO_BUILD)/6_final.odb
+	set -o pipefail; python3 eco/layers.py $(FLOW_BUILD)/6_final.def $(ECO_BUILD)/6_final.def \
+		--nets $(ECO_BUILD)/reports/eco1_changed_nets.txt | tee $(ECO_BUILD)/reports/eco1_layers.txt
+
 # hand-off views of release 1.2; the ECO's database is taken as built
 eco-views: $(ECO_BUILD)/6_final.gds
 	$(MAKE) --no-print-directory check-views FLOW_BUILD=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views \
@@ -44,3 +49,8 @@ eco-views: $(ECO_BUILD)/6_final.gds
 
 eco-signoff-run: $(ECO_BUILD)/6_final.gds eco-synth
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+
+# the change's nets and spares on the block
+eco-image: eco-layers
+	python3 eco/eco_image.py $(ECO_BUILD)/6_final.def $(ECO_BUILD)/reports/eco1_changed_nets.txt \
+		$(ECO_BUILD)/reports/eco1_spares.txt $(ECO_BUILD)/reports/eco1_map.png

@@ -346,16 +346,42 @@ proc eco_or {group slot data saturated name} {
     eco_touch $data
 }
 
+# The select reaches 42 pins in nine groups, far more than the OAI21 can
+# drive within the slew limit (736 ps at SS in the first trial). It fans out
+# through the select group's BUFx2 and INVx2 pair, each feeding the BUFx2 of
+# four OR groups, which drives that group's own pins.
+set or_groups [eco_nearest [eco_place $read_driver] 8]
+set select_west [eco_output [eco_cell $select_group bufx2 0] eco_read_select_west]
+eco_input [eco_cell $select_group bufx2 0] A $saturated
+set select_low [eco_output [eco_cell $select_group invx2 0] eco_read_select_low]
+eco_input [eco_cell $select_group invx2 0] A $saturated
+set select_east [eco_output [eco_cell $select_group invx2 1] eco_read_select_east]
+eco_input [eco_cell $select_group invx2 1] A $select_low
+
+set by_x {}
+foreach group $or_groups {
+    lappend by_x [list [lindex [eco_place [dict get $groups $group flop]] 0] $group]
+}
+set local [dict create $select_group $select_west]
+set index 0
+foreach item [lsort -integer -index 0 $by_x] {
+    set group [lindex $item 1]
+    set driver [expr {$index < 4 ? $select_west : $select_east}]
+    set net [eco_output [eco_cell $group bufx2 0] eco_read_select_$index]
+    eco_input [eco_cell $group bufx2 0] A $driver
+    dict set local $group $net
+    incr index
+}
+
 # the read select group's AO22 takes the first bit
-set or_groups [concat [list $select_group] [eco_nearest [eco_place $read_driver] 8]]
 set slots {}
 lappend slots [list $select_group 0]
-foreach group [lrange $or_groups 1 end] {
+foreach group $or_groups {
     foreach slot {0 1 2 3} { lappend slots [list $group $slot] }
 }
 for {set bit 0} {$bit < 32} {incr bit} {
     lassign [lindex $slots $bit] group slot
-    eco_or $group $slot [lindex $read_data $bit] $saturated eco_counter_read_data_$bit
+    eco_or $group $slot [lindex $read_data $bit] [dict get $local $group] eco_counter_read_data_$bit
 }
 
 # report of the spares taken

@@ -79,3 +79,13 @@ Figures before the clock tree use ideal clocks.
      - 0 router markers; 0 DRC markers
      - 73,216
      - 41,885
+   * - `eco1_trial <eco1_trial.rst>`_
+     - 8e64098 on a rebuild of 1c69164
+     - release 1.2's ECO, whole signoff run of its configuration (FAIL on slew)
+     - +11.8
+     - 0
+     - +6.3 (FF, both modes); +9.1 (shift, SS)
+     - 0
+     - 0 router markers; 0 DRC markers
+     - 73,212
+     - 41,885

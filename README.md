@@ -67,9 +67,18 @@ repairs slew, capacitance and hold on extracted wires; sign-off (SIGNOFF PASS, a
 at SS and FF (insertion from the clock pin, cfg_clk insertion, skew, enable slack, gated share);
 DRC; the hand-off views (`make views`, `make check-views`); the trunk report, worst-path
 reports, the four-state and scan-shift simulations and the floorplan, chain, SLVT and routed M7
-checks.
+checks. For release 1.2: the interface text and the reference model of the saturating error
+counters, the RTL and bench patches in `eco/` with the patched copy's bench, mutants and coverage
+in CI and the new test seen failing on the released RTL, and the metal-only ECO script with its
+make targets and sign-off configuration.
 
 Open, and noted:
+- Release 1.2 is not released. Its change was tried on a rebuilt release 1.1 database
+  (`runs/eco1_trial.rst`): equivalence with the resynthesised patched RTL, the frozen layout and
+  every other check passed, but the read select's one OAI21 drove 42 pins over 118 um by 81 um
+  and failed slew (736 ps at SS against 320) and capacitance. The script now fans that select
+  out through spare buffers (81 spare cells in all). The one uninterrupted `make signoff` that
+  gives release 1.2 its figures has not been run.
 - Hold at FF has 0.8 ps of margin, in both modes, at tail bank 0's `wd_in[35]`: the ECO stage's
   hold repair aims at 10 ps, but a hold buffer on a shared net and the reroute took the margin
   back (`runs/closing_3.rst`, Hold margin). A top that times the block flat may read a few ps
@@ -108,9 +117,26 @@ antenna, rebuilt, levels and faults not applicable). The commit that records the
 `runs/closing_3.rst` and `runs/signoff.csv` changes only documents and run records. It is
 handed over from run `closing_3`'s routed database, which `make signoff` at that commit
 rebuilds, with `make views` for the hand-off views. The databases do not repeat exactly from the
-tree stage on, so a rebuild's figures may differ from the release's by tenths of a ps to a few
-ps, and the rebuild is signed off only by its own SIGNOFF PASS. What stays open
-is listed under Status.
+tree stage on: the stage's last mirroring flips one cell differently from run to run, at one
+thread as at twelve, and the routes then differ (`runs/eco1_trial.rst`). A rebuild's figures
+may differ from the release's by tenths of a ps to a few ps, and the rebuild is signed off only
+by its own SIGNOFF PASS; the rebuild of commit 1c69164 passed, with +11.9 ps of setup at SS and
++6.3 ps of hold at FF. What stays open is listed under Status.
+
+## Release 1.2 (in preparation)
+
+Release 1.2 makes `protocol_errors` (`COUNTER_3`) and `requests_refused` (`COUNTER_4`)
+saturate at 0xFFFFFFFF, as the interface specification states, by a metal-only change on
+release 1.1's layout. `rtl/`, `tb/` and the flow stay as released, so that `make` still
+rebuilds release 1.1. `make eco-src` applies `eco/rtl.patch` and `eco/tb.patch` to a copy in
+`build/eco1/src`, `make eco-synth` synthesises the patched copy for equivalence, and `make
+eco-layout` runs `eco/saturating_counters.tcl` on `build/flow/6_final.odb`: it wires two spare
+flops of `pbm_sched` and 79 spare gates from the netlist's own carry and select nets, reroutes
+the touched nets incrementally and writes the database, DEF, netlist and parasitics to
+`build/eco1`. `signoff/kersey_pbm_eco1.toml` signs it off with the same limits, a `[frozen]`
+table (ports, pins, pin order, outline, placement, base layers, clock tree, and V7 to M9) and
+goals of no cell added, removed, moved or resized and at most 400 nets rerouted. `make signoff`
+runs all of it after release 1.1's own parts. It is not yet released (see Status).
 
 ## Using it
 
@@ -120,12 +146,15 @@ The test command, which CI runs from a clean checkout:
 
 It runs, side by side, the reference-model tests, `signoff run signoff/kersey_pbm.toml --only
 lock,design,bench,mutants,coverage` on 2 threads, `make check-invariants` (every bench test with
-the invariants of `tb/kersey_pbm_invariants.sv` bound in, 2 jobs) and the flow through detailed
-placement on 4 threads; then `signoff run --early` on the placed database and
+the invariants of `tb/kersey_pbm_invariants.sv` bound in, 2 jobs), `make check-eco` (release
+1.2's patched copy through the same signoff checks on 2 threads, then `make
+check-eco-wrapping`, which passes only if the new test fails on the released RTL) and the flow
+through detailed placement on 4 threads; then `signoff run --early` on the placed database and
 `scripts/check_floorplan.py`. Each part logs to `build/ci`, and a failed part fails the target.
-A clean-clone `.ci/run` with an empty HOME took 18 minutes (1,077 s) at commit 5669618, while a
-12-thread flow run shared the machine, and 20.5 minutes (1,228 s) at commit 77adcc9, beside an
-8-thread ECO trial; both passed.
+A clean-clone `.ci/run` with an empty HOME took 20.6 minutes (1,237 s) at commit 0898d67, beside
+a 4-thread ECO trial and the end of a 12-thread `make signoff`, and passed; the commits after it
+change documents, run records, `.ci/run`'s install of `patch` and the ECO script and targets
+that CI does not run.
 
     make signoff
 
@@ -134,7 +163,12 @@ and the own checks: `make trunk-report` (SS and FF), `make worst-paths` (ten wor
 endpoints and the worst of each class, per mode at SS and FF, one session a mode and corner),
 `make clock-wires` (the wide-rule clock pieces on M6), `make check-routed`, `make
 check-four-state`, `make check-scan`, and `make check-views`, which builds the hand-off views
-first. It took 3 hours 10 minutes on 12 threads in run `closing_3` and runs outside CI;
+first. Then it applies release 1.2's change and runs `signoff run
+signoff/kersey_pbm_eco1.toml --record`, `make eco-paths` (paths through the new nets at SS in
+func), `make eco-image` (the layers and nets changed, and a picture of them) and `make
+eco-views` (the hand-off views of the ECO's database). Release 1.1's part took 3 hours 10
+minutes on 12 threads in run `closing_3`, and the ECO's run and sign-off took about 2 hours more
+in the trial, on fewer threads and a shared machine. It runs outside CI;
 `signoff run signoff/kersey_pbm.toml --release --out build/signoff_release`, run after it on
 the same database, took a further 33 minutes on 8 threads. The stages
 are `make synth`, `floorplan`, `place_global`, `place`, `cts`, `grt`, `route`, `eco`, `final` and
@@ -162,6 +196,7 @@ Results go under `build/`. A stage is redone only when the content of its inputs
 | `scripts/` | the project's own checks and the region picture |
 | `signoff/` | the locked limits, the sign-off configuration and the pending list |
 | `doc/` | specification, interface, integration notes, review table |
+| `eco/` | release 1.2's RTL and bench patches, the metal-only ECO script and its make targets |
 | `runs/` | the table of runs, a record of each and `signoff.csv` |
 | `tests/` | tests of the reference model and their cases |
 
@@ -173,4 +208,5 @@ Results go under `build/`. A stage is redone only when the content of its inputs
 - Verilator 5 and Icarus Verilog.
 - KLayout and ImageMagick's `convert` for pictures.
 - Python 3.11 (standard library only for the project's scripts).
+- GNU patch (Debian package), which `.ci/run` installs where it is missing.
 - rumur (Debian package) for `make model`.
