@@ -1112,11 +1112,13 @@ set at the floorplan from the synthesized netlist, before the spares exist, and 
 them. The spares take 102.6 um2, and the core's utilisation after the ECO stage is 54.29% with
 them and 54.04% without them (the flow's size report, cells and macros over the core).
 
-Release 1.2's change (``eco/saturating_counters.tcl``) takes 70 spare cells in 11 groups, two
+Release 1.2's change (``eco/saturating_counters.tcl``) takes 81 spare cells in 11 groups, two
 of them flops of ``pbm_sched``. The flags sit in the two ``pbm_sched`` groups nearest the bit-31
 logic of each counter, and the read-port decode and the 32 ORs on ``counter_read_data`` in the
 nine groups nearest the read multiplexer, whatever their unit, since those gates are
-combinational. The table gives the cells left after it, as the script's report
+combinational. The read select reaches its 42 OR inputs through the decode group's BUFx2 and
+INVx2 pair and a BUFx2 in each OR group, because one x1 gate cannot drive them within the slew
+limit. The table gives the cells left after the change, as the script's report
 (``build/eco1/reports/eco1_spares.txt``) lists them. Cells that a touched group still has stay
 tied and usable.
 
@@ -1137,16 +1139,16 @@ tied and usable.
      - 69
    * - ``INVx2``
      - 42 of 46
-     - 30 of 36
+     - 28 of 36
      - 28
      - 19 of 28
-     - 119 of 138
+     - 117 of 138
    * - ``BUFx2``
-     - 23
-     - 18
+     - 21 of 23
+     - 14 of 18
      - 14
-     - 14
-     - 69
+     - 11 of 14
+     - 60 of 69
    * - ``NAND2x1``
      - 44 of 46
      - 31 of 36
@@ -1190,11 +1192,11 @@ tied and usable.
      - 12 of 14
      - 67 of 69
    * - All cells
-     - 285 of 299
-     - 206 of 234
-     - 182 of 182
-     - 154 of 182
-     - 827 of 897
+     - 283 of 299
+     - 200 of 234
+     - 182
+     - 151 of 182
+     - 816 of 897
    * - Groups touched
      - 2 of 23
      - 4 of 18

@@ -12,8 +12,8 @@ Release 1.2's metal-only change (COUNTER_3 and COUNTER_4 saturate) tried on a re
   then ``make eco-gds``, ``make eco-paths``, ``make eco-synth`` and ``signoff run
   signoff/kersey_pbm_eco1.toml --record -j 12`` in the working tree, with ``build/flow`` a link
   to the rebuild's flow folder.
-- A second ECO run with the slew fix described below (the ECO script of the commit that adds
-  this record).
+- A second ECO run with the slew fix described below (the ECO script of commit 49080ee), and
+  signoff's electrical, slack, frozen, goals and equiv checks on its database.
 
 This is a trial and not release 1.2: the figures come from separate commands of several
 commits, not from one uninterrupted ``make signoff``.
@@ -107,7 +107,7 @@ the 125 touched and one neighbour that the router moved (``u_dram/net7499``), wi
 
 .. image:: eco1_trial_map.png
 
-The picture shows the changed nets by layer (M2 blue, M3 red, M4 yellow, M5 green, M6
+The picture (``make eco-image`` on the second run's database, below) shows the changed nets by layer (M2 blue, M3 red, M4 yellow, M5 green, M6
 magenta) and the spare cells taken (white squares) over the macro outlines. The flags lie
 beside the counters' bit-31 logic in the north centre, the decode and ORs around the read
 multiplexer and the ``pbm_cfg`` read register, and the easternmost flag group near ``u_head``'s
@@ -187,20 +187,89 @@ The fix
 
 The script now fans the select out through the decode group's BUFx2 and INVx2 pair, each
 feeding the BUFx2 of four OR groups (west and east by position), and each group's BUFx2 drives
-only that group's pins. That takes 11 more spare cells, 81 in all, and 136 touched nets. It is
-the commit's script. Its trial is reported under Second run.
+only that group's pins. That takes 11 more spare cells, 81 in all, and 136 touched nets. Its
+trial is reported under Second run.
 
 Second run
 ----------
 
-Not finished when this record was written; see the README's status for what is open.
+The fixed script (this record's commit) ran on the same rebuilt database on 9 threads in 2,350
+s: 81 spare cells, 136 touched nets, 469 markers after the first pass of the detailed route and
+none at the end. ``eco/layers.py`` read 137 changed signal nets (the touched ones and again
+``u_dram/net7499``) and 79 new nets, on M2 to M6 and V1 to V5 only, with every special net
+unchanged. A copy of the same run on 3 threads, started first, was stopped once this one had
+passed it.
+
+``signoff run signoff/kersey_pbm_eco1.toml --only electrical,slack,frozen,goals,equiv -j 13``
+on its database::
+
+    PASS  equiv        6 of 6 items passed, 169 s
+    PASS  frozen       11 of 11 items passed, 221 s
+    PASS  electrical   13 of 13 items passed, 252 s
+    PASS  slack        36 of 36 items passed, 255 s
+    ERROR goals        5 of 11 items passed, 0 s
+
+The goals error is the subset's: the six failed items are release 1.1's goals on figures that
+the left-out checks measure (bench cycles, macro and die area). The configuration's own goals
+passed, with 0 cells added, removed, moved and resized and 137 nets rerouted. The other
+checks (DRC, LVS, rtl, gatesim and the rest) were not run on this database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rebuild of release 1.1
+     - first ECO run
+     - second ECO run
+   * - Setup WNS func SS / TT / FF (ps)
+     - +11.9 / +116.6 / +165.9
+     - +11.8 / +116.0 / +165.9
+     - +12.0 / +116.0 / +165.9
+   * - Hold WNS func SS / TT / FF (ps)
+     - +23.1 / +17.4 / +6.3
+     - +27.2 / +17.4 / +6.3
+     - +27.4 / +17.4 / +6.3
+   * - Hold WNS shift SS / TT / FF (ps)
+     - +9.3 / +15.5 / +6.3
+     - +9.1 / +16.5 / +6.3
+     - +9.8 / +16.5 / +6.3
+   * - Worst setup through the new nets, SS func (ps)
+     - 512.5 (the read path)
+     - +49.0
+     - +327.9
+   * - Worst hold through the new nets, SS func (ps)
+     - not timed
+     - +263.7
+     - +266.2
+   * - Slew and capacitance misses
+     - none
+     - 42 pins, 1 pin
+     - none
+   * - Spare cells, nets rerouted
+     - none
+     - 70, 126
+     - 81, 137
+
+The worst path through the new nets now runs from counter 4's flag to ``axi_rdata[28]``::
+
+     2    3.4   83.6   30.3 1611.4 ^ u_dram/spare_44_oai21x1_8/Y (OAI21x1_ASAP7_75t_L)
+     6   15.6  100.2   74.0 1685.4 ^ u_dram/spare_44_bufx2_2/Y (BUFx2_ASAP7_75t_L)
+     5    5.4   39.3   54.9 1740.2 ^ u_dram/spare_38_bufx2_2/Y (BUFx2_ASAP7_75t_L)
+     2    2.8   49.5   25.4 1765.7 v u_dram/spare_38_aoi21x1_7/Y (AOI21x1_ASAP7_75t_L)
+     1   10.7  142.8   78.0 1843.7 ^ u_dram/spare_38_nand2x1_3/Y (NAND2x1_ASAP7_75t_L)
+    ...
+                               327.9   slack (MET)
+
+The flags' D inputs keep 298.7 ps and 357.5 ps of setup slack and 96.2 ps and 102.2 ps of
+hold slack at SS.
 
 Open
 ----
 
-- The fix needs its own run through signoff, and release 1.2 needs one uninterrupted ``make
-  signoff`` of one commit (release 1.1's rebuild, the ECO, both configurations), started early
-  in a session. At 12 threads the rebuild alone takes about 3 hours 10 minutes.
+- The fixed change has passed equiv, frozen, electrical and slack, but not yet the whole
+  configuration. Release 1.2 needs one uninterrupted ``make signoff`` of one commit (release
+  1.1's rebuild, the ECO, both configurations), started early in a session. At 12 threads the
+  rebuild alone takes about 3 hours 10 minutes.
 - ``--record`` wrote this trial's ``kersey_pbm_eco1`` figures to ``runs/signoff.csv``, but they
   were not committed, because the run failed; the release run records them.
 - The hand-off views were not rebuilt from the ECO's database in this trial.

@@ -74,11 +74,12 @@ make targets and sign-off configuration.
 
 Open, and noted:
 - Release 1.2 is not released. Its change was tried on a rebuilt release 1.1 database
-  (`runs/eco1_trial.rst`): equivalence with the resynthesised patched RTL, the frozen layout and
-  every other check passed, but the read select's one OAI21 drove 42 pins over 118 um by 81 um
-  and failed slew (736 ps at SS against 320) and capacitance. The script now fans that select
-  out through spare buffers (81 spare cells in all). The one uninterrupted `make signoff` that
-  gives release 1.2 its figures has not been run.
+  (`runs/eco1_trial.rst`). In the first run, equivalence with the resynthesised patched RTL, the
+  frozen layout and every other check passed, but the read select's one OAI21 drove 42 pins over
+  118 um by 81 um and failed slew (736 ps at SS against 320) and capacitance. The script now
+  fans that select out through spare buffers (81 spare cells in all); on its second run equiv,
+  frozen, electrical and slack passed, and the other checks were not run. The one uninterrupted
+  `make signoff` that gives release 1.2 its figures has not been run.
 - Hold at FF has 0.8 ps of margin, in both modes, at tail bank 0's `wd_in[35]`: the ECO stage's
   hold repair aims at 10 ps, but a hold buffer on a shared net and the reroute took the margin
   back (`runs/closing_3.rst`, Hold margin). A top that times the block flat may read a few ps
