@@ -115,10 +115,11 @@ Release 1.1 is commit 600342f as run `closing_3` built it: one uninterrupted `ma
 clean clone on 12 threads, SIGNOFF PASS, and then `signoff run signoff/kersey_pbm.toml
 --release` on the same database, SIGNOFF PASS with nothing open (29 checks passed; frozen,
 antenna, rebuilt, levels and faults not applicable). The commit that records the run in
-`runs/closing_3.rst` and `runs/signoff.csv` changes only documents and run records. It is
-handed over from run `closing_3`'s routed database, which `make signoff` at that commit
-rebuilds, with `make views` for the hand-off views. The databases do not repeat exactly from the
-tree stage on: the stage's last mirroring flips one cell differently from run to run, at one
+`runs/closing_3.rst` and `runs/signoff.csv` changes only documents and run records. It was
+handed over from run `closing_3`'s routed database, with `make views` for the hand-off views.
+That database is not kept, since built results are never committed and that machine has been
+replaced, and `make signoff` at the commit rebuilds it. The databases do not repeat exactly from the
+tree stage on: the stage's last legalization and mirroring orient one cell differently from run to run, at one
 thread as at twelve, and the routes then differ (`runs/eco1_trial.rst`). A rebuild's figures
 may differ from the release's by tenths of a ps to a few ps, and the rebuild is signed off only
 by its own SIGNOFF PASS; the rebuild of commit 1c69164 passed, with +11.9 ps of setup at SS and
@@ -152,10 +153,9 @@ the invariants of `tb/kersey_pbm_invariants.sv` bound in, 2 jobs), `make check-e
 check-eco-wrapping`, which passes only if the new test fails on the released RTL) and the flow
 through detailed placement on 4 threads; then `signoff run --early` on the placed database and
 `scripts/check_floorplan.py`. Each part logs to `build/ci`, and a failed part fails the target.
-A clean-clone `.ci/run` with an empty HOME took 20.6 minutes (1,237 s) at commit 0898d67, beside
-a 4-thread ECO trial and the end of a 12-thread `make signoff`, and passed; the commits after it
-change documents, run records, `.ci/run`'s install of `patch` and the ECO script and targets
-that CI does not run.
+A clean-clone `.ci/run` with an empty HOME took 19.7 minutes (1,184 s) at commit 83d5f06, with
+the machine otherwise idle, and 20.6 minutes (1,237 s) at commit 0898d67, beside a 4-thread ECO
+trial; both passed. The commit after 83d5f06 changes only this README.
 
     make signoff
 
@@ -168,8 +168,8 @@ first. Then it applies release 1.2's change and runs `signoff run
 signoff/kersey_pbm_eco1.toml --record`, `make eco-paths` (paths through the new nets at SS in
 func), `make eco-image` (the layers and nets changed, and a picture of them) and `make
 eco-views` (the hand-off views of the ECO's database). Release 1.1's part took 3 hours 10
-minutes on 12 threads in run `closing_3`, and the ECO's run and sign-off took about 2 hours more
-in the trial, on fewer threads and a shared machine. It runs outside CI;
+minutes on 12 threads in run `closing_3`. In trial `eco1_trial` the ECO took 39 minutes on 9
+threads and the ECO configuration's whole sign-off 47 minutes on 12 threads. It runs outside CI;
 `signoff run signoff/kersey_pbm.toml --release --out build/signoff_release`, run after it on
 the same database, took a further 33 minutes on 8 threads. The stages
 are `make synth`, `floorplan`, `place_global`, `place`, `cts`, `grt`, `route`, `eco`, `final` and
