@@ -105,7 +105,7 @@ check-scan: $(FLOW_BUILD)/6_final.odb
 # change on that database and its own sign-off. Each part runs even when an
 # earlier one fails, and the target fails if any did.
 signoff_parts := signoff-run trunk-report worst-paths clock-wires check-routed check-four-state check-scan check-views \
-	eco-signoff-run eco-paths eco-image eco-views
+	eco-signoff-run eco-paths eco-image eco-views eco-check-scan eco-check-four-state
 
 signoff: gds
 	status=0; for part in $(signoff_parts); do \

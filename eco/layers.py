@@ -32,36 +32,112 @@ def sections(path):
     return found
 
 
-def pieces(statement, via_layers):
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+SHAPES = {"RING", "PADRING", "BLOCKRING", "STRIPE", "FOLLOWPIN", "IOWIRE", "COREWIRE", "BLOCKWIRE",
+          "BLOCKAGEWIRE", "FILLWIRE", "FILLWIREOPC", "DRCFILL"}
+# net attributes that may follow the routing
+NET_ATTRIBUTES = {"USE", "SOURCE", "WEIGHT", "PROPERTY", "ORIGINAL", "PATTERN", "ESTCAP", "FIXEDBUMP",
+                  "FREQUENCY", "VOLTAGE", "NONDEFAULTRULE", "SHIELDNET", "SUBNET", "VPIN", "XTALK"}
+
+
+class Unparsed(Exception):
+    pass
+
+
+def tokenize(text):
+    """Words of a routing block, with each point as one token '(x,y[,ext])'."""
+    return POINT.sub(lambda m: " (" + ",".join([m.group(1), m.group(2)] + m.group(3).split()) + ") ", text).split()
+
+
+def take(tokens, position, what, test):
+    if position >= len(tokens) or not test(tokens[position]):
+        found = tokens[position] if position < len(tokens) else "end of step"
+        raise Unparsed(f"expected {what}, found '{found}'")
+    return tokens[position], position + 1
+
+
+def step_pieces(tokens, special, via_layers, by_layer):
+    """One routing step: layer, its options, then points, vias and rectangles.
+    Returns True when net attributes follow, which end the routing."""
+    layer, position = take(tokens, 0, "a layer", LAYER.match)
+    options = []
+    if special:
+        width, position = take(tokens, position, "a wire width", str.isdigit)
+        options.append(width)
+    points, rects = [], []
+    via_point = None
+    while position < len(tokens):
+        word = tokens[position]
+        position += 1
+        if word.startswith("("):
+            points.append(word)
+            via_point = word
+        elif word == "+" and special and position < len(tokens) and tokens[position] in ("SHAPE", "STYLE", "MASK"):
+            keyword = tokens[position]
+            value, position = take(tokens, position + 1, f"a value after {keyword}",
+                                   (lambda t: t in SHAPES) if keyword == "SHAPE" else str.isdigit)
+            options.append(f"{keyword}={value}")
+        elif word == "+" and position < len(tokens) and tokens[position] in NET_ATTRIBUTES:
+            record(layer, options, points, rects, by_layer)
+            return True
+        elif word == "TAPER" and not special and not points:
+            options.append(word)
+        elif word in ("TAPERRULE", "STYLE") and not points:
+            value, position = take(tokens, position, f"a value after {word}",
+                                   (lambda t: not t.startswith("(")) if word == "TAPERRULE" else str.isdigit)
+            options.append(f"{word}={value}")
+        elif word == "MASK":
+            value, position = take(tokens, position, "a mask number", str.isdigit)
+            options.append(f"MASK={value}")
+        elif word == "RECT":
+            rect, position = take(tokens, position, "a rectangle", lambda t: t.startswith("("))
+            rects.append(rect)
+        elif word == "VIRTUAL":
+            point, position = take(tokens, position, "a virtual point", lambda t: t.startswith("("))
+            points.append("VIRTUAL" + point)
+            via_point = point
+        else:
+            cut = via_layers.get(word)
+            if cut is None:
+                match = VIA.match(word)
+                if not match:
+                    raise Unparsed(f"unknown word '{word}'")
+                cut = f"V{match.group(1)}"
+            orient = ""
+            if position < len(tokens) and tokens[position] in ORIENTS:
+                orient = tokens[position]
+                position += 1
+            if position < len(tokens) and tokens[position] == "DO":
+                array = tokens[position:position + 8]
+                if len(array) < 8 or array[2] != "BY" or array[4] != "STEP":
+                    raise Unparsed(f"unparsed via array after '{word}'")
+                orient += " " + " ".join(array)
+                position += 8
+            by_layer[cut].add(f"{word} {orient} {via_point or ''}")
+    record(layer, options, points, rects, by_layer)
+    return False
+
+
+def record(layer, options, points, rects, by_layer):
+    # a lone point on a layer only places a via there
+    if len(points) > 1 or rects:
+        by_layer[layer].add(" ".join(options + points + [f"RECT{rect}" for rect in rects]))
+
+
+def pieces(statement, via_layers, special=False):
     """Routing pieces of one net by layer: wire segments and vias."""
     by_layer = defaultdict(set)
-    routing = re.split(r"\+ (?:ROUTED|FIXED|COVER|SHIELD \S+)\s", statement)[1:]
+    routing = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD|SHIELD \S+)\s", statement)[1:]
     for block in routing:
         for step in re.split(r"\bNEW\b", block):
-            tokens = POINT.sub(lambda m: " (" + ",".join([m.group(1), m.group(2)] + m.group(3).split()) + ") ", step).split()
-            tokens = [t for t in tokens if not t.startswith("+")]
+            tokens = tokenize(step)
             if not tokens:
-                continue
-            layer = tokens[0]
-            if not LAYER.match(layer):
-                sys.exit(f"layers: unparsed routing step '{step.strip()[:80]}'")
-            rest = tokens[1:]
-            points = [t for t in rest if t.startswith("(")]
-            names = [t for t in rest if not t.startswith("(") and not t.isdigit()
-                     and t not in ("RECT", "MASK", "SHAPE", "STRIPE", "FOLLOWPIN", "COREWIRE", "RING",
-                                   "BLOCKWIRE", "IOWIRE", "PADRING", "BLOCKRING", "DRCFILL", "FILLWIRE",
-                                   "FILLWIREOPC")]
-            # a lone point on a layer only places a via there
-            if len(points) > 1 or "RECT" in rest:
-                by_layer[layer].add(" ".join(points))
-            for name in names:
-                cut = via_layers.get(name)
-                if cut is None:
-                    match = VIA.match(name)
-                    if not match:
-                        sys.exit(f"layers: via '{name}' of unknown layers")
-                    cut = f"V{match.group(1)}"
-                by_layer[cut].add(f"{name} {points[-1] if points else ''}")
+                raise Unparsed("empty routing step")
+            try:
+                if step_pieces(tokens, special, via_layers, by_layer):
+                    break
+            except Unparsed as error:
+                sys.exit(f"layers: unparsed routing step '{step.strip()[:80]}': {error}")
     return by_layer
 
 
@@ -100,8 +176,9 @@ def main():
         for name in sorted(set(old) | set(new)):
             if old.get(name) == new.get(name):
                 continue
-            old_pieces = pieces(old.get(name, ""), via_layers)
-            new_pieces = pieces(new.get(name, ""), via_layers)
+            special = section == "SPECIALNETS"
+            old_pieces = pieces(old.get(name, ""), via_layers, special)
+            new_pieces = pieces(new.get(name, ""), via_layers, special)
             for layer in set(old_pieces) | set(new_pieces):
                 if old_pieces.get(layer, set()) != new_pieces.get(layer, set()):
                     changed_nets[(section, layer)].add(name)

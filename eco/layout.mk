@@ -10,7 +10,8 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(eco_build)/reports OBJECTS_DIR=$(eco_build)/objects \
 	DONT_USE_CELLS="$(flow_dont_use)" NUM_CORES=$(FLOW_CORES)
 
-.PHONY: eco-synth eco-layout eco-gds eco-paths eco-layers eco-image eco-views eco-signoff-run
+.PHONY: eco-synth eco-layout eco-gds eco-paths eco-layers eco-image eco-views eco-signoff-run \
+	eco-check-scan eco-check-four-state
 
 $(eval $(call content_stamp,eco1,$(flow_late) eco/saturating_counters.tcl))
 
@@ -49,6 +50,13 @@ eco-views: $(ECO_BUILD)/6_final.gds
 
 eco-signoff-run: $(ECO_BUILD)/6_final.gds eco-synth
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+
+# two spare flops now take functional data and the read path has new gates
+eco-check-scan: $(ECO_BUILD)/6_final.odb
+	python3 scripts/scan_shift_sim.py --netlist $(ECO_BUILD)/6_final.v
+
+eco-check-four-state: $(ECO_BUILD)/6_final.odb
+	python3 scripts/four_state_sim.py --netlist $(ECO_BUILD)/6_final.v
 
 # the change's nets and spares on the block
 eco-image: eco-layers

@@ -166,9 +166,10 @@ endpoints and the worst of each class, per mode at SS and FF, one session a mode
 check-four-state`, `make check-scan`, and `make check-views`, which builds the hand-off views
 first. Then it applies release 1.2's change and runs `signoff run
 signoff/kersey_pbm_eco1.toml --record`, `make eco-paths` (paths through the new nets at SS in
-func), `make eco-image` (the layers and nets changed, and a picture of them) and `make
-eco-views` (the hand-off views of the ECO's database). Release 1.1's part took 3 hours 10
-minutes on 12 threads in run `closing_3`. In trial `eco1_trial` the ECO took 39 minutes on 9
+func), `make eco-image` (the layers and nets changed, and a picture of them), `make
+eco-views` (the hand-off views of the ECO's database), and `make eco-check-scan` and `make
+eco-check-four-state`, the scan-shift and four-state simulations on the ECO's netlist.
+Release 1.1's part took 3 hours 10 minutes on 12 threads in run `closing_3`. In trial `eco1_trial` the ECO took 39 minutes on 9
 threads and the ECO configuration's whole sign-off 47 minutes on 12 threads. It runs outside CI;
 `signoff run signoff/kersey_pbm.toml --release --out build/signoff_release`, run after it on
 the same database, took a further 33 minutes on 8 threads. The stages
