@@ -89,3 +89,13 @@ Figures before the clock tree use ideal clocks.
      - 0 router markers; 0 DRC markers
      - 73,212
      - 41,885
+   * - `tree_repeat <tree_repeat.rst>`_
+     - 9eb08b8, tree stage alone on the placed database of a rebuild of 1c69164
+     - tree stage, eight runs at one thread
+     - +9.2 (as committed), +10.8 (changed), stage report
+     - 0
+     - +8.1 (as committed), +7.8 (changed), FF, stage report
+     - not run
+     - not run
+     - not counted
+     - 41,885
