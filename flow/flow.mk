@@ -26,7 +26,7 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 flow_stage = $(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place_global place cts grt route eco final gds trunk-report check-floorplan check-early flow-image region-image worst-paths clean-flow FORCE
+.PHONY: synth floorplan place_global place cts grt route eco final gds trunk-report check-floorplan check-early flow-image region-image worst-paths hold-buffers clean-flow FORCE
 
 # A stage is redone when the content of its inputs changes: each stamp holds
 # their checksums and is rewritten only when one of them differs.
@@ -124,6 +124,32 @@ worst-paths: $(FLOW_BUILD)/$(WORST_DB)
 		pids="$$pids $$!"; \
 	done; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+
+# Hold buffers of the routed database by stage and by the endpoint that each
+# one serves, with signoff's parasitics, one session a mode and corner.
+HOLD_SPEF_DIR ?= build/signoff/kersey_pbm/parasitics
+
+hold-buffers: $(FLOW_BUILD)/6_final.odb
+	mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	pids=; for stage in 4_cts 5_1_grt; do \
+		$(flow_orfs) run NUM_CORES=1 RUN_SCRIPT=$(abspath flow/scripts/hold_buffers.tcl) RUN_LOG_NAME_STEM=hold_names_$$stage \
+			HOLD_TASK=names HOLD_DB=$$stage.odb HOLD_OUTPUT=$(flow_build)/objects/hold_names_$$stage.txt > /dev/null & \
+		pids="$$pids $$!"; \
+	done; \
+	for mode in func shift; do for corner in slow fast; do \
+		spef=$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+		$(flow_orfs) run NUM_CORES=1 RUN_SCRIPT=$(abspath flow/scripts/hold_buffers.tcl) RUN_LOG_NAME_STEM=hold_$${mode}_$$corner \
+			HOLD_TASK=timing HOLD_DB=6_final.odb HOLD_MODE=$$mode CORNERS=$$corner \
+			HOLD_SPEF=$(abspath $(HOLD_SPEF_DIR))/$$spef HOLD_SDC=$(abspath constraints/kersey_pbm_$$mode.sdc) \
+			HOLD_OUTPUT=$(flow_build)/objects/hold_$${mode}_$$corner.txt > /dev/null & \
+		pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status = 0
+	set -o pipefail; python3 scripts/hold_buffers.py --tree $(FLOW_BUILD)/objects/hold_names_4_cts.txt \
+		--grt $(FLOW_BUILD)/objects/hold_names_5_1_grt.txt \
+		--eco-changes $(FLOW_BUILD)/objects/5_3_eco_changes.txt --eco-repair $(FLOW_BUILD)/reports/5_3_eco_repair.txt \
+		$(foreach mode,func shift,$(foreach corner,slow fast,--session $(mode)_$(corner)=$(FLOW_BUILD)/objects/hold_$(mode)_$(corner).txt)) \
+		| tee $(FLOW_BUILD)/reports/hold_buffers.txt
 
 check-floorplan: $(FLOW_PLACED)
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_floorplan.odb \

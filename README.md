@@ -175,7 +175,9 @@ threads and the ECO configuration's whole sign-off 47 minutes on 12 threads. It 
 the same database, took a further 33 minutes on 8 threads. The stages
 are `make synth`, `floorplan`, `place_global`, `place`, `cts`, `grt`, `route`, `eco`, `final` and
 `gds`; `make views` writes the hand-off views into `build/views`, `make region-image` draws the
-placed flops by clock region, `make model` runs the Murphi models and `make flow-image` draws a
+placed flops by clock region, `make hold-buffers` counts the routed database's hold buffers by
+the stage that added them, the kind of endpoint that each serves and the mode and corner with
+the least slack there, `make model` runs the Murphi models and `make flow-image` draws a
 database.
 
 The stage reports up to global routing (`build/flow/reports/*_timing.txt`) time both corners in
