@@ -33,10 +33,15 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
 	$(eco_orfs) do-gds ADDITIONAL_GDS=$(CLOCK_VT_GDS) \
 		SC_LEF="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(CLOCK_VT_LEF)"
 
-# paths through the new nets at SS in func
+# paths through the new nets, one session a mode and corner on a thread each
 eco-paths: $(ECO_BUILD)/6_final.odb
-	$(eco_orfs) run RUN_SCRIPT=$(abspath eco/paths.tcl) RUN_LOG_NAME_STEM=eco1_paths \
-		CORNERS=slow ECO_SDC=$(abspath constraints/kersey_pbm_func.sdc)
+	pids=; for mode in func shift; do for corner in slow fast; do \
+		$(eco_orfs) run NUM_CORES=1 RUN_SCRIPT=$(abspath eco/paths.tcl) RUN_LOG_NAME_STEM=eco1_paths_$${mode}_$$corner \
+			CORNERS=$$corner ECO_MODE=$$mode ECO_SDC=$(abspath constraints/kersey_pbm_$$mode.sdc) > /dev/null & \
+		pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status = 0
+	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_BUILD)/reports/eco1_paths_$(mode)_$(corner).txt))
 
 # routing layers that the change touched, against release 1.1
 eco-layers: $(ECO_BUILD)/6_final.odb

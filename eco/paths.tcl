@@ -2,6 +2,7 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/timing.tcl
 
 set corner $::env(CORNERS)
+set mode $::env(ECO_MODE)
 set spef $::env(OBJECTS_DIR)/6_final.spef
 foreach file [list $::env(RESULTS_DIR)/6_final.odb $spef $::env(ECO_SDC)] {
     if {![file exists $file]} { error "eco paths: no $file" }
@@ -14,14 +15,21 @@ flow_read_libraries
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(SET_RC_TCL)
 read_spef -corner $corner $spef
+
+# A gate whose SE is held at 1 passes no rising edge in OpenSTA, so in shift
+# mode the gates' own SE pins are held at 0, as in worst_paths.tcl.
+if {$mode eq "shift"} {
+    set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+}
 read_sdc $::env(ECO_SDC)
 read_spef -corner $corner $spef
 
 set nets [get_nets -quiet eco_*]
 if {[llength $nets] == 0} { error "eco paths: no eco_* nets in 6_final.odb" }
 
-set stem $::env(REPORTS_DIR)/eco1_paths_$corner
+set stem $::env(REPORTS_DIR)/eco1_paths_${mode}_$corner
 set summary [open $stem.txt w]
+puts $summary "mode $mode corner $corner"
 puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
 puts $summary "eco_nets [llength $nets]"
