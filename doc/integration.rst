@@ -329,16 +329,62 @@ from a group of its own unit. The specification gives the count per unit.
 Release 1.2
 -----------
 
-Release 1.2 changes the function of two registers and nothing the top connects to.
+Release 1.2 changes the function of two registers and nothing that the top connects to.
 ``COUNTER_3`` (``protocol_errors``) and ``COUNTER_4`` (``requests_refused``) saturate at
 0xFFFFFFFF, as the interface specification states, and software that reads them needs no other
-change. The change is wired in metal from the spare cells of release 1.1's layout, so the
-ports, pin shapes and order, outline, placement, clock tree and the M8 and M9 supply mesh are
-release 1.1's, and only wires and vias on M2 to M6 change. The new logic lies on the counter
-read path from core_clk to cfg_clk inside the block and on no path to or from a port, so the
-constraints are unchanged. The hand-off views are rebuilt from the ECO's database; until
-release 1.2 has its run, the figures of this document are release 1.1's, and release 1.1's
-views stand.
+change. The change is wired in metal from the spare cells of the routed database, so the ports,
+pin shapes and order, outline, placement, clock tree and the M8 and M9 supply mesh stay as they
+were, and only wires and vias on M2 to M6 change. The new logic lies on the counter read path
+from core_clk to cfg_clk inside the block and on no path to or from a port, so the constraints
+are unchanged.
+
+The database under the change is not run ``closing_3``'s. It is the rebuild of release 1.1
+that run ``release_1_2`` made from the same flow inputs, which passed signoff on its own, and
+the frozen-layout check proves the change metal-only against that rebuild. Rebuilds differ
+from run to run from the tree stage on, so the top must take release 1.2's views and
+constraints as a set and not mix them with release 1.1's. The measured figures elsewhere in
+this document are ``closing_3``'s. Those that the top balances against moved as follows
+(signoff on the ECO's database, in func, and in shift for scan_clk; the last two rows from the
+base's trunk report, since the change keeps the clock tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``closing_3`` SS / FF
+     - release 1.2 SS / FF
+   * - core_clk, mean over the registers
+     - 307.7 / 210.1 ps
+     - 308.4 / 210.7 ps
+   * - cfg_clk, mean over ``pbm_cfg``
+     - 329.9 / 197.5 ps
+     - 330.3 / 197.8 ps
+   * - scan_clk, mean over the registers
+     - 333.4 / 222.4 ps
+     - 333.8 / 222.9 ps
+   * - core_clk port registers, farthest from the mean
+     - 23.5 ps at SS
+     - 23.9 ps at SS
+   * - core_clk, latest sink from the pin
+     - 339.8 / 242.9 ps
+     - 340.4 / 242.8 ps
+   * - Skew over core_clk sinks
+     - 50.4 / 48.7 ps
+     - 50.3 / 48.1 ps
+
+``make eco-views`` rebuilds the hand-off views from the ECO's database into
+``build/eco1/views``, and ``make check-views`` passed on them as on the base's. Against the
+base's views of the same run, the LEF is identical and the netlist differs only by the spare
+cells' new connections. Of the Liberty models' 1,823 arcs, 22 at SS and 17 at FF moved by 0.5
+ps or more and the rest by less. Those lie on pins whose registers sit near the new wires:
+nine ``axi_rdata`` outputs, six ``dq_credit_queue`` outputs, ``cfg_phase``, ``core_rst_n``
+and ``scan_in[0]`` and ``scan_in[6]``. The largest are ``axi_rdata[23]``'s clock-to-output,
++2.9 ps at SS and +1.3 ps at FF, and ``scan_in[6]``'s setup and hold constraints, +2.8 and
+-2.7 ps at SS and +2.0 and -1.8 ps at FF. In the views' constraints the mean arrivals moved by
+0.2 ps or less, and the register nearest the mean, which the budgets reference, changed:
+``u_dram/free_blocks[4][109]`` for core_clk (was ``u_sched/requestable[0][109]``) and
+``u_cfg/axi_rdata[16]`` for cfg_clk (was ``u_cfg/counter_write_data[27]``). The budgets
+themselves are unchanged.
 
 Hand-off views
 --------------

@@ -1118,9 +1118,10 @@ logic of each counter, and the read-port decode and the 32 ORs on ``counter_read
 nine groups nearest the read multiplexer, whatever their unit, since those gates are
 combinational. The read select reaches its 42 OR inputs through the decode group's BUFx2 and
 INVx2 pair and a BUFx2 in each OR group, because one x1 gate cannot drive them within the slew
-limit. The table gives the cells left after the change, as the script's report
-(``build/eco1/reports/eco1_spares.txt``) lists them. Cells that a touched group still has stay
-tied and usable.
+limit. The table gives the cells left after the change in run ``release_1_2``, which is
+release 1.2, as the script's report (``build/eco1/reports/eco1_spares.txt``) lists them: 816
+of 897 cells, in tail 283 of 299, dram 200 of 234, head all 182 and sched 151 of 182. Cells
+that a touched group still has stay tied and usable.
 
 .. list-table::
    :header-rows: 1

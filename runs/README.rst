@@ -99,3 +99,13 @@ Figures before the clock tree use ideal clocks.
      - not run
      - not counted
      - 41,885
+   * - `release_1_2 <release_1_2.rst>`_
+     - 9eb08b8
+     - GDS of the base and of the ECO, both configurations' whole signoff runs, views, release run
+     - +13.5 (ECO), +17.0 (base)
+     - 0
+     - +6.6 (FF, both modes); +9.7 (shift, SS)
+     - 0
+     - 0 router markers; 0 DRC markers
+     - 73,203
+     - 41,885

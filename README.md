@@ -12,48 +12,52 @@ with a gated clock trunk, 12 SRAM macros and `NUM_QUEUES` = 40 queues.
 
 The picture is the routed database of run `closing_3` (`make signoff` in a clean clone of
 commit 600342f on 12 threads), which is release 1.1: tail banks on the west, head banks on the
-east, slot memories beside them, the pointer register files at the south centre.
+east, slot memories beside them, the pointer register files at the south centre. Release 1.2
+changes only wires on M2 to M6 of a rebuild of that layout (`runs/release_1_2_eco_map.png`).
 
 ## Targets and results
 
-Figures come from run `closing_3` (commit 600342f, whose flow inputs are those of commit
-77adcc9) unless another source is named. The block is signed off: the run's own signoff gave
-SIGNOFF PASS (28 checks passed, the rest not applicable), and `signoff run --release` on the
-same database gave SIGNOFF PASS (29 passed). The pending list is empty.
+Figures come from run `release_1_2` (`make signoff` in a clean clone of commit 9eb08b8), which
+is release 1.2: the ECO's database where the change can move them, and the run's rebuild of
+release 1.1 (the base) for the trunk figures, since the change keeps the clock tree. The block
+is signed off: the base's signoff gave SIGNOFF PASS (28 checks passed), the ECO's gave SIGNOFF
+PASS (29 passed), and `signoff run signoff/kersey_pbm_eco1.toml --release` on the same databases
+gave SIGNOFF PASS with nothing open (30 checks passed; antenna, rebuilt, levels and faults not
+applicable). The pending list is empty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Ingress cycles per cell | at most 2.0 | 2.0 | bench `test=workload` |
 | Egress cycles per cell | at most 2.0 | 2.0 | bench `test=workload` |
 | Dequeue latency | at most 392 cycles | 246 cycles (bound 248 at 40 queues) | bench `test=workload` |
-| Setup, func | 0 ps | +12.5 ps (SS), +118.9 ps (TT), +167.6 ps (FF) | signoff |
-| Hold, func | 0 ps | +22.8 ps (SS), +18.4 ps (TT), +0.8 ps (FF) | signoff |
-| Setup and hold, shift | 0 ps | setup +7,533 ps, hold +8.0 ps (SS), +14.5 ps (TT), +0.8 ps (FF) | signoff |
-| Insertion delay, core_clk | at most 350 ps | 339.8 ps (SS), 242.9 ps (FF) from the clock pin; the constraints' driving cell ahead of the pin, the top's share, adds 19.9 ps at SS (359.7 ps with it) | trunk report |
-| Insertion delay, cfg_clk | at most 420 ps | 337.3 ps (SS), 204.2 ps (FF) | trunk report |
-| Skew over core_clk sinks | at most 80 ps | 50.4 ps (SS), 48.7 ps (FF) | trunk report |
-| Regional enable slack | at least 0 | 610.2 to 689.2 ps (SS) | trunk report |
-| Flops behind a gate | at least 85% | 99.93% (12,453 of 12,462, spare flops included) | trunk report |
-| Clock slew | at most 60 ps at TT | 50.7 ps | signoff |
-| Slew, every pin | Liberty limit, 320 ps | 287.7 ps (SS), 296.5 ps (FF) at most | signoff |
-| SLVT share | at most 25% | 1.29% (946 of 73,216 cells, all clock cells) | `check_floorplan.py --routed` |
+| Setup, func | 0 ps | +13.5 ps (SS), +115.3 ps (TT), +164.8 ps (FF) | signoff |
+| Hold, func | 0 ps | +25.5 ps (SS), +17.1 ps (TT), +6.6 ps (FF) | signoff |
+| Setup and hold, shift | 0 ps | setup +7,534 ps, hold +9.7 ps (SS), +15.5 ps (TT), +6.6 ps (FF) | signoff |
+| Insertion delay, core_clk | at most 350 ps | 340.4 ps (SS), 242.8 ps (FF) from the clock pin; the constraints' driving cell ahead of the pin, the top's share, adds 20.0 ps at SS (360.4 ps with it) | trunk report, base |
+| Insertion delay, cfg_clk | at most 420 ps | 337.4 ps (SS), 204.3 ps (FF) | trunk report, base |
+| Skew over core_clk sinks | at most 80 ps | 50.3 ps (SS), 48.1 ps (FF) | trunk report, base |
+| Regional enable slack | at least 0 | 610.1 to 689.3 ps (SS) | trunk report, base |
+| Flops behind a gate | at least 85% | 99.93% (12,453 of 12,462, spare flops included) | trunk report, base |
+| Clock slew | at most 60 ps at TT | 52.4 ps | signoff |
+| Slew, every pin | Liberty limit, 320 ps | 280.9 ps (SS), 275.5 ps (FF) at most | signoff |
+| SLVT share | at most 25% | 1.29% (944 of 73,203 cells, all clock cells) | `check_floorplan.py --routed`, base |
 | Static IR drop | at most 3% per rail | 2.25% (VDD), 2.20% (VSS), estimates | signoff |
 | Utilisation at the floorplan | 52% | 52.01% | `check_floorplan.py` |
 | Die | 43,600 to 43,700 um2, aspect within 1.2 | 208.980 um square, 43,672.6 um2 | signoff |
-| Instances | about 50,000 in the first estimate; about 76,000 at 40 queues in the corrected plan | 73,216 placed cells (897 of them spare cells) and 12 macros | flow report after the ECO stage |
-| Spare cells | about 1% of the cells | 897 cells in 69 groups (1.2%), every flop within 30 um of its unit's spares | `build/flow/reports/spare_cells.txt` |
+| Instances | about 50,000 in the first estimate; about 76,000 at 40 queues in the corrected plan | 73,203 placed cells (897 of them spare cells, 81 now used by release 1.2) and 12 macros | signoff |
+| Spare cells | about 1% of the cells | 897 cells in 69 groups (1.2%), 816 left after release 1.2 | `build/eco1/reports/eco1_spares.txt` |
 | Macro area | at least 12,400 um2 | 12,406 um2 | signoff |
 | Router markers, DRC, LVS | none | no router marker; DRC and LVS passed (DRC on 89 of 441 windows, as signoff samples) | signoff |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff |
-| Coverage | 90% of lines and branches | 98.885% of lines, 97.101% of branches | signoff |
+| Coverage | 90% of lines and branches | 98.895% of lines, 97.122% of branches | signoff |
 | Tolerated read latency, every queue active | a few cycles | 2 cycles | bench `test=round_robin` |
 
 ## Status
 
 RTL freeze: the RTL is frozen as it stands at commit 0306c3c, where review case S5 changed
-`pbm_tail` (an abandoned beat 0 is discarded and counted); `rtl/` has not changed since. The
-outline follows from 52% utilisation at the floorplan, a core of 204.660 um square inside a
-2.16 um margin.
+`pbm_tail` (an abandoned beat 0 is discarded and counted); `rtl/` has not changed since. Release
+1.2's RTL change is a patch in `eco/`, applied by make to a copy. The outline follows from 52%
+utilisation at the floorplan, a core of 204.660 um square inside a 2.16 um margin.
 
 Closed: the specification, review table (R1 to R15, S1 to S5), Murphi models and reference
 model; the RTL of every unit; the testbench (12 runs) with coverage and mutants in CI, the
@@ -62,38 +66,36 @@ for both modes; the flow from synthesis to GDS with eight scan chains stitched b
 reordered by clock leaf, spare cells for metal-only fixes, the planned trunk with four regional
 gates and corrected trees below them, a clock rule on M6 that the kit allows, global and
 detailed routing, and an incremental ECO stage in one-corner sessions for both modes that
-repairs slew, capacitance and hold on extracted wires; sign-off (SIGNOFF PASS, and PASS with
-`--release`, run `closing_3`); setup and hold in both modes at SS, TT and FF; the trunk targets
-at SS and FF (insertion from the clock pin, cfg_clk insertion, skew, enable slack, gated share);
-DRC; the hand-off views (`make views`, `make check-views`); the trunk report, worst-path
-reports, the four-state and scan-shift simulations and the floorplan, chain, SLVT and routed M7
-checks. For release 1.2: the interface text and the reference model of the saturating error
-counters, the RTL and bench patches in `eco/` with the patched copy's bench, mutants and coverage
-in CI and the new test seen failing on the released RTL, and the metal-only ECO script with its
-make targets and sign-off configuration.
+repairs slew, capacitance and hold on extracted wires; sign-off of release 1.1 (run
+`closing_3`) and of release 1.2 (run `release_1_2`, both configurations and `--release`); setup
+and hold in both modes at SS, TT and FF; the trunk targets at SS and FF (insertion from the clock
+pin, cfg_clk insertion, skew, enable slack, gated share); DRC; the hand-off views of both
+releases (`make views`, `make eco-views`, with `make check-views`); the trunk report, worst-path
+reports, the four-state and scan-shift simulations of both netlists and the floorplan, chain,
+SLVT and routed M7 checks; release 1.2's saturating error counters (interface text, reference
+model, RTL and bench patches, metal-only ECO script, its own sign-off configuration).
 
 Open, and noted:
-- Release 1.2 is not released. Its change was tried on a rebuilt release 1.1 database
-  (`runs/eco1_trial.rst`). In the first run, equivalence with the resynthesised patched RTL, the
-  frozen layout and every other check passed, but the read select's one OAI21 drove 42 pins over
-  118 um by 81 um and failed slew (736 ps at SS against 320) and capacitance. The script now
-  fans that select out through spare buffers (81 spare cells in all); on its second run equiv,
-  frozen, electrical and slack passed, and the other checks were not run. The one uninterrupted
-  `make signoff` that gives release 1.2 its figures has not been run.
-- Hold at FF has 0.8 ps of margin, in both modes, at tail bank 0's `wd_in[35]`: the ECO stage's
-  hold repair aims at 10 ps, but a hold buffer on a shared net and the reroute took the margin
-  back (`runs/closing_3.rst`, Hold margin). A top that times the block flat may read a few ps
-  less than the block alone. The cure, a second hold round on the re-extracted database after
-  the ECO route, is for the next recovery job.
+- The tree stage does not repeat exactly from run to run, so no rebuild is bit for bit: one or
+  two mirror choices of `optimize_mirroring` vary (`runs/tree_repeat.rst`). A name-ordered
+  mirroring pass in its place repeated in four runs out of four, for 0.02% more wire; it is
+  recorded as a diff and waits for the next implementation job, since it would change release
+  1.1's flow. Release 1.2 therefore stands on this run's rebuild of release 1.1, not on
+  `closing_3`'s database.
+- Hold at FF has 6.6 ps of margin in both modes in release 1.2 (0.8 ps in `closing_3`, 6.6
+  ps in this run's base). A top that times the block flat may read a few ps less than the block
+  alone. The cure, a second hold round on the re-extracted database after the ECO route, is for
+  the next recovery job.
 - The flow's repairs before routing have no fanout limit and no slew margin; the slew miss of run
   `closing_2` came from that (`runs/closing_3.rst`, Slew miss of run closing_2). The ECO stage's
   design-rule pass guards it on extracted wires; a fanout limit (50 signal nets have more than 64
   loads) and a margin at the global-route repair are for the next recovery job.
 - Insertion is measured from the clock pin, as the integration notes define it. The
-  constraints' driving cell ahead of the pin, which belongs to the top, adds 19.9 ps at SS, and
-  with it the latest sink reads 359.7 ps.
+  constraints' driving cell ahead of the pin, which belongs to the top, adds 20.0 ps at SS, and
+  with it the latest sink reads 360.4 ps.
 - The block has about 73,000 instances at the smallest accepted queue count, above the planned
-  50,000, of which 4,208 are hold buffers and 897 spare cells.
+  50,000, of which 4,196 are hold buffers (`runs/release_1_2.rst`, Hold buffers of the base)
+  and 897 spare cells.
 - With every queue holding cells, the memory controllers may take only 2 cycles of read
   latency without a head-cache miss (6 more per queue that holds none). A slower controller
   causes counted misses, with no loss or reordering.
@@ -104,10 +106,10 @@ Open, and noted:
 
 Release 1.0 is the commit that records run `closing` in `runs/closing.rst`: the design of commit
 a801598 with the ECO stage of commit 2b0807a, and the documents, pending list and run records
-after it. It is not signed off: its DRC had two markers of rule M6.W.3, and `signoff run
---release` was not run, because the release bars allow nothing open. It is handed over from
-run `closing`'s routed database, which `make signoff` at that commit rebuilds, with `make views`
-for the hand-off views.
+after it. It was released without sign-off: its DRC had two markers of rule M6.W.3, and
+`signoff run --release` was not run, because the release bars allow nothing open. It was handed
+over from run `closing`'s routed database, which `make signoff` at that commit rebuilds, with
+`make views` for the hand-off views.
 
 ## Release 1.1
 
@@ -118,27 +120,35 @@ antenna, rebuilt, levels and faults not applicable). The commit that records the
 `runs/closing_3.rst` and `runs/signoff.csv` changes only documents and run records. It was
 handed over from run `closing_3`'s routed database, with `make views` for the hand-off views.
 That database is not kept, since built results are never committed and that machine has been
-replaced, and `make signoff` at the commit rebuilds it. The databases do not repeat exactly from the
-tree stage on: the stage's last legalization and mirroring orient one cell differently from run to run, at one
-thread as at twelve, and the routes then differ (`runs/eco1_trial.rst`). A rebuild's figures
-may differ from the release's by tenths of a ps to a few ps, and the rebuild is signed off only
-by its own SIGNOFF PASS; the rebuild of commit 1c69164 passed, with +11.9 ps of setup at SS and
-+6.3 ps of hold at FF. What stays open is listed under Status.
+replaced, and `make signoff` at the commit rebuilds it to within a few ps, not bit for bit
+(`runs/tree_repeat.rst`). Each rebuild is signed off only by its own SIGNOFF PASS.
 
-## Release 1.2 (in preparation)
+## Release 1.2
 
-Release 1.2 makes `protocol_errors` (`COUNTER_3`) and `requests_refused` (`COUNTER_4`)
-saturate at 0xFFFFFFFF, as the interface specification states, by a metal-only change on
-release 1.1's layout. `rtl/`, `tb/` and the flow stay as released, so that `make` still
-rebuilds release 1.1. `make eco-src` applies `eco/rtl.patch` and `eco/tb.patch` to a copy in
-`build/eco1/src`, `make eco-synth` synthesises the patched copy for equivalence, and `make
-eco-layout` runs `eco/saturating_counters.tcl` on `build/flow/6_final.odb`: it wires two spare
-flops of `pbm_sched` and 79 spare gates from the netlist's own carry and select nets, reroutes
-the touched nets incrementally and writes the database, DEF, netlist and parasitics to
-`build/eco1`. `signoff/kersey_pbm_eco1.toml` signs it off with the same limits, a `[frozen]`
-table (ports, pins, pin order, outline, placement, base layers, clock tree, and V7 to M9) and
-goals of no cell added, removed, moved or resized and at most 400 nets rerouted. `make signoff`
-runs all of it after release 1.1's own parts. It is not yet released (see Status).
+Release 1.2 is commit 9eb08b8 as run `release_1_2` built it (`runs/release_1_2.rst`). It makes
+`protocol_errors` (`COUNTER_3`) and `requests_refused` (`COUNTER_4`) saturate at 0xFFFFFFFF, as
+the interface specification states, by a metal-only change. `rtl/`, `tb/` and the flow stay as
+released, so that `make` still rebuilds release 1.1. `make eco-src` applies `eco/rtl.patch` and
+`eco/tb.patch` to a copy in `build/eco1/src`, `make eco-synth` synthesises the patched copy for
+equivalence, and `make eco-layout` runs `eco/saturating_counters.tcl` on `build/flow/6_final.odb`:
+it wires two spare flops of `pbm_sched` and 79 spare gates from the netlist's own carry and
+select nets, reroutes the touched nets incrementally and writes the database, DEF, netlist and
+parasitics to `build/eco1`. `signoff/kersey_pbm_eco1.toml` signs it off with the same limits, a
+`[frozen]` table (ports, pins, pin order, outline, placement, base layers, clock tree, and V7 to
+M9) and goals of no cell added, removed, moved or resized and at most 400 nets rerouted.
+
+The run was one uninterrupted `make signoff FLOW_CORES=12` in a clean clone, 5 hours 12 minutes
+(18,701 s), exit 0. Its base, the rebuild of release 1.1, gave SIGNOFF PASS (28 passed). The
+change on it gave SIGNOFF PASS (29 passed) with 0 cells added, removed, moved or resized and 138
+nets rerouted, and `signoff run signoff/kersey_pbm_eco1.toml --release` on the same databases
+gave SIGNOFF PASS with nothing open (30 checks passed; antenna, rebuilt, levels and faults not
+applicable). The base is this run's rebuild, not `closing_3`'s database, since rebuilds differ
+from the tree stage on: the `[frozen]` check proves the change metal-only against the rebuild.
+The base's slack lies within 5 ps of `closing_3`'s, and its hold margin at FF is 6.6 ps where
+`closing_3` had 0.8 ps. Release 1.2 is handed over from the ECO's database in `build/eco1`, with
+`make eco-views` for the hand-off views in `build/eco1/views`. The commits after 9eb08b8 add
+reports (`make hold-buffers`, `make eco-paths` in both modes at SS and FF) and documents, and
+change no stage or ECO layout input. What stays open is listed under Status.
 
 ## Using it
 
@@ -160,25 +170,26 @@ trial; both passed. The commit after 83d5f06 changes only this README.
     make signoff
 
 rebuilds every stage to GDS and runs the whole `signoff run signoff/kersey_pbm.toml --record`
-and the own checks: `make trunk-report` (SS and FF), `make worst-paths` (ten worst setup and hold
-endpoints and the worst of each class, per mode at SS and FF, one session a mode and corner),
-`make clock-wires` (the wide-rule clock pieces on M6), `make check-routed`, `make
+and the own checks: `make trunk-report` (SS and FF), `make worst-paths` (ten worst setup and
+hold endpoints and the worst of each class, per mode at SS and FF, one session a mode and
+corner), `make clock-wires` (the wide-rule clock pieces on M6), `make check-routed`, `make
 check-four-state`, `make check-scan`, and `make check-views`, which builds the hand-off views
-first. Then it applies release 1.2's change and runs `signoff run
-signoff/kersey_pbm_eco1.toml --record`, `make eco-paths` (paths through the new nets at SS in
-func), `make eco-image` (the layers and nets changed, and a picture of them), `make
-eco-views` (the hand-off views of the ECO's database), and `make eco-check-scan` and `make
-eco-check-four-state`, the scan-shift and four-state simulations on the ECO's netlist.
-Release 1.1's part took 3 hours 10 minutes on 12 threads in run `closing_3`. In trial `eco1_trial` the ECO took 39 minutes on 9
-threads and the ECO configuration's whole sign-off 47 minutes on 12 threads. It runs outside CI;
-`signoff run signoff/kersey_pbm.toml --release --out build/signoff_release`, run after it on
-the same database, took a further 33 minutes on 8 threads. The stages
-are `make synth`, `floorplan`, `place_global`, `place`, `cts`, `grt`, `route`, `eco`, `final` and
-`gds`; `make views` writes the hand-off views into `build/views`, `make region-image` draws the
-placed flops by clock region, `make hold-buffers` counts the routed database's hold buffers by
-the stage that added them, the kind of endpoint that each serves and the mode and corner with
-the least slack there, `make model` runs the Murphi models and `make flow-image` draws a
-database.
+first. Then it applies release 1.2's change and runs `signoff run signoff/kersey_pbm_eco1.toml
+--record`, `make eco-paths` (paths through the new nets in both modes at SS and FF), `make
+eco-image` (the layers and nets changed, and a picture of them), `make eco-views` (the hand-off
+views of the ECO's database), and `make eco-check-scan` and `make eco-check-four-state`, the
+scan-shift and four-state simulations on the ECO's netlist. In run `release_1_2` on 12 threads,
+release 1.1's stages to GDS took 2 hours 33 minutes, its sign-off 32 minutes and its own checks
+34 minutes, the ECO 27 minutes with its synthesis and GDS, the ECO configuration's sign-off 36
+minutes and the ECO's own checks 29 minutes, 5 hours 12 minutes (18,701 s) in all. It runs
+outside CI. `signoff run signoff/kersey_pbm_eco1.toml --release -j 12 --out
+build/signoff_release_eco1`, run beside the last own checks on the same databases, took 37.8
+minutes (2,265 s). The stages are `make synth`, `floorplan`, `place_global`, `place`, `cts`,
+`grt`, `route`, `eco`, `final` and `gds`; `make views` writes the hand-off views into
+`build/views`, `make region-image` draws the placed flops by clock region, `make hold-buffers`
+counts the routed database's hold buffers by the stage that added them, the kind of endpoint
+that each serves and the mode and corner with the least slack there, `make model` runs the
+Murphi models and `make flow-image` draws a database.
 
 The stage reports up to global routing (`build/flow/reports/*_timing.txt`) time both corners in
 one session on estimated parasitics, where the divided cfg_clk takes the other corner's latency,
