@@ -156,16 +156,16 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs, side by side, the reference-model tests, `signoff run signoff/kersey_pbm.toml --only
-lock,design,bench,mutants,coverage` on 2 threads, `make check-invariants` (every bench test with
-the invariants of `tb/kersey_pbm_invariants.sv` bound in, 2 jobs), `make check-eco` (release
-1.2's patched copy through the same signoff checks on 2 threads, then `make
-check-eco-wrapping`, which passes only if the new test fails on the released RTL) and the flow
-through detailed placement on 4 threads; then `signoff run --early` on the placed database and
-`scripts/check_floorplan.py`. Each part logs to `build/ci`, and a failed part fails the target.
-A clean-clone `.ci/run` with an empty HOME took 19.7 minutes (1,184 s) at commit 83d5f06, with
-the machine otherwise idle, and 20.6 minutes (1,237 s) at commit 0898d67, beside a 4-thread ECO
-trial; both passed. The commit after 83d5f06 changes only this README.
+It runs, side by side, the reference-model tests and `tests/test_eco_layers.py`, `signoff run
+signoff/kersey_pbm.toml --only lock,design,bench,mutants,coverage` on 2 threads, `make
+check-invariants` (every bench test with the invariants of `tb/kersey_pbm_invariants.sv` bound
+in, 2 jobs), `make check-eco` (release 1.2's patched copy through the same signoff checks on 2
+threads, then `make check-eco-wrapping`, which passes only if the new test fails on the released
+RTL) and the flow through detailed placement on 4 threads; then `signoff run --early` on the
+placed database and `scripts/check_floorplan.py`. Each part logs to `build/ci`, and a failed
+part fails the target. A clean-clone `.ci/run` with an empty HOME took 17.7 minutes (1,060 s) at
+commit 844410d, with the machine otherwise idle, and passed. The commit after 844410d changes
+only this README.
 
     make signoff
 
