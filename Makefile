@@ -4,15 +4,13 @@ export TMPDIR := /tmp
 DESIGN := kersey_pbm
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all ci signoff signoff-run check-lock check-bench check-eco check-reference check-invariants check-routed check-four-state check-scan clock-wires
+.PHONY: all ci signoff signoff-run check-lock check-bench check-reference check-invariants check-routed check-four-state check-scan clock-wires
 
 all: place
 
 include model/model.mk
 include flow/flow.mk
 include flow/views.mk
-include eco/eco.mk
-include eco/layout.mk
 
 # design, bench, mutants and coverage
 check-bench:
@@ -20,10 +18,6 @@ check-bench:
 
 check-lock:
 	signoff lock
-
-check-eco: eco-src
-	signoff run $(ECO_CONFIG) -j $(ci_bench_cores) --only $(ci_bench_checks) --out build/signoff/eco1_bench
-	$(MAKE) --no-print-directory check-eco-wrapping
 
 check-reference:
 	python3 -m unittest discover -s tests -p 'test_*.py' -v
@@ -41,7 +35,7 @@ ci_bench_cores := 2
 ci_early_cores := 5
 ci_bench_checks := lock,design,bench,mutants,coverage
 ci_logs := build/ci
-ci_parts := ci-reference ci-bench ci-invariants ci-flow ci-early ci-floorplan ci-eco
+ci_parts := ci-reference ci-bench ci-invariants ci-flow ci-early ci-floorplan
 
 .PHONY: $(ci_parts)
 
@@ -74,11 +68,6 @@ ci-invariants:
 ci-bench:
 	@( $(call ci_run,bench,signoff run $(SIGNOFF_CONFIG) -j $(ci_bench_cores) --only $(ci_bench_checks)) ) || true
 
-# release 1.2's patched copy: its bench, mutants and coverage, and the new
-# test seen to fail on the released RTL
-ci-eco:
-	@$(call ci_run,eco,$(MAKE) --no-print-directory check-eco)
-
 ci-flow:
 	@$(call ci_run,flow,$(MAKE) --no-print-directory -j 1 place_global place FLOW_CORES=$(ci_flow_cores))
 
@@ -101,11 +90,9 @@ check-scan: $(FLOW_BUILD)/6_final.odb
 	python3 scripts/scan_shift_sim.py --netlist $(FLOW_BUILD)/6_final.v
 
 # Whole sign-off from a clean checkout, outside CI: every stage to GDS, the
-# signoff command in full and the own checks, then release 1.2's metal-only
-# change on that database and its own sign-off. Each part runs even when an
+# signoff command in full and the own checks. Each part runs even when an
 # earlier one fails, and the target fails if any did.
-signoff_parts := signoff-run trunk-report worst-paths clock-wires check-routed check-four-state check-scan check-views \
-	eco-signoff-run eco-paths eco-image eco-views eco-check-scan eco-check-four-state
+signoff_parts := signoff-run trunk-report worst-paths clock-wires check-routed check-four-state check-scan check-views
 
 signoff: gds
 	status=0; for part in $(signoff_parts); do \

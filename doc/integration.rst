@@ -372,7 +372,7 @@ base's trunk report, since the change keeps the clock tree):
      - 50.4 / 48.7 ps
      - 50.3 / 48.1 ps
 
-``make eco-views`` rebuilds the hand-off views from the ECO's database into
+At commit 9eb08b8, ``make eco-views`` rebuilt the hand-off views from the ECO's database into
 ``build/eco1/views``, and ``make check-views`` passed on them as on the base's. Against the
 base's views of the same run, the LEF is identical and the netlist differs only by the spare
 cells' new connections. Of the Liberty models' 1,823 arcs, 22 at SS and 17 at FF moved by 0.5

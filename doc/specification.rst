@@ -1112,16 +1112,9 @@ set at the floorplan from the synthesized netlist, before the spares exist, and 
 them. The spares take 102.6 um2, and the core's utilisation after the ECO stage is 54.29% with
 them and 54.04% without them (the flow's size report, cells and macros over the core).
 
-Release 1.2's change (``eco/saturating_counters.tcl``) takes 81 spare cells in 11 groups, two
-of them flops of ``pbm_sched``. The flags sit in the two ``pbm_sched`` groups nearest the bit-31
-logic of each counter, and the read-port decode and the 32 ORs on ``counter_read_data`` in the
-nine groups nearest the read multiplexer, whatever their unit, since those gates are
-combinational. The read select reaches its 42 OR inputs through the decode group's BUFx2 and
-INVx2 pair and a BUFx2 in each OR group, because one x1 gate cannot drive them within the slew
-limit. The table gives the cells left after the change in run ``release_1_2``, which is
-release 1.2, as the script's report (``build/eco1/reports/eco1_spares.txt``) lists them: 816
-of 897 cells, in tail 283 of 299, dram 200 of 234, head all 182 and sched 151 of 182. Cells
-that a touched group still has stay tied and usable.
+Release 1.2 made the two error counters saturate by a metal-only change that took 81 of these
+cells in 11 groups (run ``release_1_2``). The function is in the RTL since release 2.0, so every
+spare cell is free again.
 
 .. list-table::
    :header-rows: 1

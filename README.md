@@ -55,9 +55,12 @@ applicable). The pending list is empty.
 ## Status
 
 RTL freeze: the RTL is frozen as it stands at commit 0306c3c, where review case S5 changed
-`pbm_tail` (an abandoned beat 0 is discarded and counted); `rtl/` has not changed since. Release
-1.2's RTL change is a patch in `eco/`, applied by make to a copy. The outline follows from 52%
-utilisation at the floorplan, a core of 204.660 um square inside a 2.16 um margin.
+`pbm_tail` (an abandoned beat 0 is discarded and counted), and since then it has changed once:
+the commit after f895150 folds release 1.2's change into `rtl/pbm_sched.sv` and its test into
+`tb/`, which the interface specification already states (`protocol_errors` and
+`requests_refused` saturate at 0xFFFFFFFF). That commit is the freeze of release 2.0. The
+outline follows from 52% utilisation at the floorplan, a core of 204.660 um square inside a
+2.16 um margin.
 
 Closed: the specification, review table (R1 to R15, S1 to S5), Murphi models and reference
 model; the RTL of every unit; the testbench (12 runs) with coverage and mutants in CI, the
@@ -147,8 +150,11 @@ from the tree stage on: the `[frozen]` check proves the change metal-only agains
 The base's slack lies within 5 ps of `closing_3`'s, and its hold margin at FF is 6.6 ps where
 `closing_3` had 0.8 ps. Release 1.2 is handed over from the ECO's database in `build/eco1`, with
 `make eco-views` for the hand-off views in `build/eco1/views`. The commits after 9eb08b8 add
-reports (`make hold-buffers`, `make eco-paths` in both modes at SS and FF) and documents, and
-change no stage or ECO layout input. What stays open is listed under Status.
+reports and documents, and change no stage or ECO layout input.
+
+Release 1.2's change is now part of `rtl/` and `tb/`, so its patches, its ECO script and its
+sign-off configuration are gone from main. Release 1.2 is built by `make signoff` at commit
+9eb08b8, and its run records stay in `runs/`.
 
 ## Using it
 
@@ -159,9 +165,7 @@ The test command, which CI runs from a clean checkout:
 It runs, side by side, the reference-model tests and `tests/test_eco_layers.py`, `signoff run
 signoff/kersey_pbm.toml --only lock,design,bench,mutants,coverage` on 2 threads, `make
 check-invariants` (every bench test with the invariants of `tb/kersey_pbm_invariants.sv` bound
-in, 2 jobs), `make check-eco` (release 1.2's patched copy through the same signoff checks on 2
-threads, then `make check-eco-wrapping`, which passes only if the new test fails on the released
-RTL) and the flow through detailed placement on 4 threads; then `signoff run --early` on the
+in, 2 jobs) and the flow through detailed placement on 4 threads; then `signoff run --early` on the
 placed database and `scripts/check_floorplan.py`. Each part logs to `build/ci`, and a failed
 part fails the target. A clean-clone `.ci/run` with an empty HOME took 17.7 minutes (1,060 s) at
 commit 844410d, with the machine otherwise idle, and passed. The commit after 844410d changes
@@ -174,17 +178,9 @@ and the own checks: `make trunk-report` (SS and FF), `make worst-paths` (ten wor
 hold endpoints and the worst of each class, per mode at SS and FF, one session a mode and
 corner), `make clock-wires` (the wide-rule clock pieces on M6), `make check-routed`, `make
 check-four-state`, `make check-scan`, and `make check-views`, which builds the hand-off views
-first. Then it applies release 1.2's change and runs `signoff run signoff/kersey_pbm_eco1.toml
---record`, `make eco-paths` (paths through the new nets in both modes at SS and FF), `make
-eco-image` (the layers and nets changed, and a picture of them), `make eco-views` (the hand-off
-views of the ECO's database), and `make eco-check-scan` and `make eco-check-four-state`, the
-scan-shift and four-state simulations on the ECO's netlist. In run `release_1_2` on 12 threads,
-release 1.1's stages to GDS took 2 hours 33 minutes, its sign-off 32 minutes and its own checks
-34 minutes, the ECO 27 minutes with its synthesis and GDS, the ECO configuration's sign-off 36
-minutes and the ECO's own checks 29 minutes, 5 hours 12 minutes (18,701 s) in all. It runs
-outside CI. `signoff run signoff/kersey_pbm_eco1.toml --release -j 12 --out
-build/signoff_release_eco1`, run beside the last own checks on the same databases, took 37.8
-minutes (2,265 s). The stages are `make synth`, `floorplan`, `place_global`, `place`, `cts`,
+first. In run `release_1_2` on 12 threads, which also built release 1.2's change, release
+1.1's stages to GDS took 2 hours 33 minutes, its sign-off 32 minutes and its own checks 34
+minutes. It runs outside CI. The stages are `make synth`, `floorplan`, `place_global`, `place`, `cts`,
 `grt`, `route`, `eco`, `final` and `gds`; `make views` writes the hand-off views into
 `build/views`, `make region-image` draws the placed flops by clock region, `make hold-buffers`
 counts the routed database's hold buffers by the stage that added them, the kind of endpoint
@@ -211,7 +207,7 @@ Results go under `build/`. A stage is redone only when the content of its inputs
 | `scripts/` | the project's own checks and the region picture |
 | `signoff/` | the locked limits, the sign-off configuration and the pending list |
 | `doc/` | specification, interface, integration notes, review table |
-| `eco/` | release 1.2's RTL and bench patches, the metal-only ECO script and its make targets |
+| `eco/` | tools for a metal-only change: the routing layers that a change touched (`eco/layers.py`, with its test) and the Liberty arcs that moved between two views (`eco/views_diff.py`) |
 | `runs/` | the table of runs, a record of each and `signoff.csv` |
 | `tests/` | tests of the reference model and their cases |
 
@@ -223,5 +219,4 @@ Results go under `build/`. A stage is redone only when the content of its inputs
 - Verilator 5 and Icarus Verilog.
 - KLayout and ImageMagick's `convert` for pictures.
 - Python 3.11 (standard library only for the project's scripts).
-- GNU patch (Debian package), which `.ci/run` installs where it is missing.
 - rumur (Debian package) for `make model`.
