@@ -663,10 +663,14 @@ Floorplan
 Outline
 ~~~~~~~
 
-The floorplan stage sizes the core from a utilization of 52%, counted as standard-cell and
-macro area over core area. The core is made as near square as whole rows (0.270 um) and sites
-(0.054 um) allow, and a margin of 2.16 um, eight rows, surrounds it. The figures below are those
-of run ``closing_3`` (``build/flow/reports/2_floorplan.txt``).
+The core was sized at RTL freeze from a utilization of 52%, counted as standard-cell and macro
+area over core area, as near square as whole rows (0.270 um) and sites (0.054 um) allow, and a
+margin of 2.16 um, eight rows, surrounds it. The floorplan stage now builds that outline as a
+fixed count of rows and sites (``CORE_ROWS`` and ``CORE_SITES`` in ``flow/layout.mk``), so that
+a change of the netlist cannot move it. The figures below are those of run ``closing_3``
+(``build/flow/reports/2_floorplan.txt``). Release 2.0's netlist, with the saturating error
+counters in the RTL, has 9,400.5 um2 of standard cells at the floorplan, 52.06% of the same
+core, where sizing from the utilization would have widened the core by 0.270 um.
 
 .. list-table::
    :header-rows: 1

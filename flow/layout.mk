@@ -1,5 +1,7 @@
-# floorplan
+# floorplan, outline fixed at RTL freeze from 52% utilization
 export CORE_UTILIZATION = 52
+export CORE_ROWS = 758
+export CORE_SITES = 3790
 export CORE_ASPECT_LIMIT = 1.2
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.0

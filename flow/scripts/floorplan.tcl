@@ -18,18 +18,13 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 }
 scan_swap
 
-# Core outline from the utilization: standard cells with their scan flops plus
-# macros over the core, nearly square, on whole rows and sites.
-set area [expr {[flow_area [flow_cells]] + [flow_area [flow_macros]]}]
-set core_area [expr {$area * 100.0 / $::env(CORE_UTILIZATION)}]
+# Core outline, fixed at RTL freeze in whole rows and sites
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} break
 }
-set row_height [ord::dbu_to_microns [$site getHeight]]
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set height [expr {round(sqrt($core_area) / $row_height) * $row_height}]
-set width [expr {round($core_area / $height / $site_width) * $site_width}]
+set height [expr {$::env(CORE_ROWS) * [ord::dbu_to_microns [$site getHeight]]}]
+set width [expr {$::env(CORE_SITES) * [ord::dbu_to_microns [$site getWidth]]}]
 set margin $::env(CORE_MARGIN)
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \

@@ -56,7 +56,7 @@ applicable). The pending list is empty.
 
 RTL freeze: the RTL is frozen as it stands at commit 0306c3c, where review case S5 changed
 `pbm_tail` (an abandoned beat 0 is discarded and counted), and since then it has changed once:
-the commit after f895150 folds release 1.2's change into `rtl/pbm_sched.sv` and its test into
+commit 1d97edf folds release 1.2's change into `rtl/pbm_sched.sv` and its test into
 `tb/`, which the interface specification already states (`protocol_errors` and
 `requests_refused` saturate at 0xFFFFFFFF). That commit is the freeze of release 2.0. The
 outline follows from 52% utilisation at the floorplan, a core of 204.660 um square inside a
