@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 DESIGN := kersey_pbm
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all ci signoff signoff-run check-lock check-bench check-reference check-invariants check-routed check-four-state check-scan clock-wires
+.PHONY: all ci signoff signoff-run power-breakdown check-lock check-bench check-reference check-invariants check-routed check-four-state check-scan clock-wires
 
 all: place
 
@@ -92,18 +92,27 @@ check-scan: $(FLOW_BUILD)/6_final.odb
 # Whole sign-off from a clean checkout, outside CI: every stage to GDS, the
 # signoff command in full and the own checks. Each part runs even when an
 # earlier one fails, and the target fails if any did.
-signoff_parts := signoff-run trunk-report worst-paths clock-wires check-routed check-four-state check-scan check-views
+signoff_parts := signoff-run power-breakdown hold-buffers stage-sums trunk-report worst-paths clock-wires check-routed check-four-state check-scan check-views
 
-signoff: gds
+# The whole run takes 12 threads, so that two runs of one commit give the
+# same databases.
+signoff_cores := 12
+
+signoff:
+	$(MAKE) --no-print-directory gds FLOW_CORES=$(signoff_cores)
 	status=0; for part in $(signoff_parts); do \
-		$(MAKE) --no-print-directory $$part || { status=1; echo "make signoff: $$part failed"; }; \
+		$(MAKE) --no-print-directory $$part FLOW_CORES=$(signoff_cores) || { status=1; echo "make signoff: $$part failed"; }; \
 	done; exit $$status
 
 # the whole run's figures go to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
 
 signoff-run: $(FLOW_BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) $(SIGNOFF_FLAGS)
+
+# power at TT on the workload by group, from the signoff run
+power-breakdown:
+	set -o pipefail; python3 scripts/power_breakdown.py | tee $(FLOW_BUILD)/reports/power_breakdown.txt
 
 # width and direction of the clock nets' wide-rule pieces on M6
 CLOCK_WIRES_DB ?= 6_final.odb

@@ -26,7 +26,7 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 flow_stage = $(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place_global place cts grt route eco final gds trunk-report check-floorplan check-early flow-image region-image worst-paths hold-buffers clean-flow FORCE
+.PHONY: synth floorplan place_global place cts grt route eco final gds stage-sums trunk-report check-floorplan check-early flow-image region-image worst-paths hold-buffers hold-causes clean-flow FORCE
 
 # A stage is redone when the content of its inputs changes: each stamp holds
 # their checksums and is rewritten only when one of them differs.
@@ -42,7 +42,7 @@ endef
 $(eval $(call content_stamp,synth,$(flow_config) flow/scripts/synth_report.tcl))
 $(eval $(call content_stamp,floorplan,$(flow_common) flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl))
 $(eval $(call content_stamp,place_global,$(flow_common) flow/spares.mk flow/scripts/place_global.tcl flow/scripts/spares.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl))
-$(eval $(call content_stamp,place,$(flow_common) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/macros.tcl))
+$(eval $(call content_stamp,place,$(flow_common) flow/scripts/place.tcl flow/scripts/enable_tree.tcl flow/scripts/scan_stitch.tcl flow/scripts/macros.tcl))
 $(eval $(call content_stamp,cts,$(flow_late) flow/scripts/cts.tcl flow/scripts/trunk.tcl flow/scripts/macros.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call content_stamp,grt,$(flow_late) flow/scripts/grt.tcl))
 $(eval $(call content_stamp,drt,$(flow_late) flow/scripts/drt.tcl))
@@ -96,6 +96,12 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	$(flow_orfs) do-gds ADDITIONAL_GDS=$(CLOCK_VT_GDS) \
 		SC_LEF="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(CLOCK_VT_LEF)"
 
+# sha256 of each saved stage's DEF, to compare two runs of one commit
+flow_saved_stages := 2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
+
+stage-sums: $(FLOW_BUILD)/6_final.odb
+	set -o pipefail; cd $(FLOW_BUILD) && sha256sum $(addsuffix .def,$(flow_saved_stages)) | tee reports/stage_sums.txt
+
 # trunk report at each corner, one a session
 trunk-report: $(FLOW_BUILD)/6_final.odb
 	for corner in slow fast; do \
@@ -126,8 +132,10 @@ worst-paths: $(FLOW_BUILD)/$(WORST_DB)
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 # Hold buffers of the routed database by stage and by the endpoint that each
-# one serves, with signoff's parasitics, one session a mode and corner.
+# one serves, with signoff's parasitics, one session a mode and corner, held
+# to release 2.0's limit of half of release 1.2's 4,196.
 HOLD_SPEF_DIR ?= build/signoff/kersey_pbm/parasitics
+HOLD_BUFFER_LIMIT ?= 2100
 
 hold-buffers: $(FLOW_BUILD)/6_final.odb
 	mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
@@ -149,7 +157,52 @@ hold-buffers: $(FLOW_BUILD)/6_final.odb
 		--grt $(FLOW_BUILD)/objects/hold_names_5_1_grt.txt \
 		--eco-changes $(FLOW_BUILD)/objects/5_3_eco_changes.txt --eco-repair $(FLOW_BUILD)/reports/5_3_eco_repair.txt \
 		$(foreach mode,func shift,$(foreach corner,slow fast,--session $(mode)_$(corner)=$(FLOW_BUILD)/objects/hold_$(mode)_$(corner).txt)) \
-		| tee $(FLOW_BUILD)/reports/hold_buffers.txt
+		--limit $(HOLD_BUFFER_LIMIT) | tee $(FLOW_BUILD)/reports/hold_buffers.txt
+
+# Hold need by endpoint class. The tree stage's database is timed with its
+# hold buffers removed, on placement estimates, in each mode and corner and
+# once as the tree stage times it (func constraints, scan_en free, both
+# corners in one session). The final database is timed as it stands with
+# signoff's parasitics, and at FF in func mode it follows the paths that
+# leave the port capture registers and the SRAMs that need delay. One
+# thread a session, at most four at a time.
+CAUSES_SPEF_DIR ?= build/signoff/kersey_pbm/parasitics
+CAUSES_TARGET_PS ?= 10
+CAUSES_FINAL_PS ?= 60
+
+causes_objects = $(flow_build)/objects/causes
+causes_captures = $(causes_objects)_captures.txt
+causes_spef = $(abspath $(CAUSES_SPEF_DIR))/$(if $(filter slow,$(1)),SS,FF).spef
+
+# name, corners, database, mode, parasitics, strip, slack limit, registers to follow
+causes_session = $(flow_orfs) run NUM_CORES=1 RUN_SCRIPT=$(abspath flow/scripts/hold_causes.tcl) \
+	RUN_LOG_NAME_STEM=causes_$(1) CORNERS="$(2)" CAUSES_DB=$(3) CAUSES_MODE=$(4) \
+	CAUSES_SDC=$(abspath constraints/kersey_pbm_$(if $(filter tree,$(4)),func,$(4)).sdc) \
+	CAUSES_SPEF="$(5)" CAUSES_STRIP=$(6) CAUSES_SLACK_PS=$(7) CAUSES_FROM="$(8)" CAUSES_PATHS=3 \
+	CAUSES_OUTPUT=$(causes_objects)_$(1) > /dev/null & pids="$$pids $$!";
+
+causes_wait = status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status = 0
+
+causes_stripped = $(foreach mode,func shift,$(foreach corner,fast slow, \
+	--stripped $(mode)_$(corner)=$(causes_objects)_strip_$(mode)_$(corner)))
+
+hold-causes: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/6_final.odb
+	mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects
+	pids=; $(foreach mode,func shift,$(foreach corner,fast slow,$(call causes_session,strip_$(mode)_$(corner),$(corner),4_cts.odb,$(mode),,1,$(CAUSES_TARGET_PS)))) \
+	$(causes_wait)
+	python3 scripts/hold_causes.py --target $(CAUSES_TARGET_PS) $(causes_stripped) --captures $(causes_captures) > /dev/null
+	pids=; $(call causes_session,strip_tree,slow fast,4_cts.odb,tree,,1,$(CAUSES_TARGET_PS)) \
+	$(call causes_session,final_func_fast,fast,6_final.odb,func,$(call causes_spef,fast),0,$(CAUSES_FINAL_PS),$(causes_captures)) \
+	$(call causes_session,final_shift_fast,fast,6_final.odb,shift,$(call causes_spef,fast),0,$(CAUSES_FINAL_PS)) \
+	$(call causes_session,final_func_slow,slow,6_final.odb,func,$(call causes_spef,slow),0,$(CAUSES_FINAL_PS)) \
+	$(causes_wait)
+	pids=; $(call causes_session,final_shift_slow,slow,6_final.odb,shift,$(call causes_spef,slow),0,$(CAUSES_FINAL_PS)) \
+	$(causes_wait)
+	set -o pipefail; python3 scripts/hold_causes.py --target $(CAUSES_TARGET_PS) $(causes_stripped) \
+		--stripped tree=$(causes_objects)_strip_tree \
+		$(foreach mode,func shift,$(foreach corner,fast slow,--final $(mode)_$(corner)=$(causes_objects)_final_$(mode)_$(corner))) \
+		--setup $(causes_objects)_final_func_slow --hold-cells $(causes_objects)_final_func_fast \
+		--from-paths $(causes_objects)_final_func_fast | tee $(FLOW_BUILD)/reports/hold_causes.txt
 
 check-floorplan: $(FLOW_PLACED)
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_floorplan.odb \

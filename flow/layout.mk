@@ -30,4 +30,11 @@ export SCAN_STRIP = 4.32
 # placement
 export PLACE_DENSITY = 0.55
 export SETUP_SLACK_MARGIN = 0
+
+# design-rule repair at placement, tree and global route
+export MAX_FANOUT = 32
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export ENABLE_TREE_GROUP = 24
+export ENABLE_TREE_CELLS = BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L

@@ -538,6 +538,46 @@ def check_scan(check, block, settings):
     check.expect(not loose, f"{len(loose)} SE pins off scan_en, such as {', '.join(loose[:3])}")
 
 
+def clock_nets(block):
+    # nets from the clock pins through the trunk, gates and trees
+    names = set()
+    pending = [block.findBTerm(name).getNet() for name in ("core_clk", "scan_clk") if block.findBTerm(name)]
+    while pending:
+        net = pending.pop()
+        if net is None or net.getName() in names:
+            continue
+        names.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith("ICG") and iterm.getMTerm().getName() != "CLK":
+                continue
+            if re.match(r"(BUF|HB|INV|ICG|AO22)\w*_ASAP7_75t_", master):
+                pending += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
+    return names
+
+
+def check_fanout(check, block, settings):
+    limit = int(settings["MAX_FANOUT"])
+    clocks = clock_nets(block)
+    over = []
+    largest = (0, "")
+    for net in block.getNets():
+        if net.getSigType() in SUPPLY or net.getName() in clocks:
+            continue
+        loads = sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+        loads += sum(1 for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT")
+        largest = max(largest, (loads, net.getName()))
+        if loads > limit:
+            over.append((loads, net.getName()))
+    print(f"{check.stage}largest fanout {largest[0]} ({largest[1]}), {len(clocks)} clock nets left out, limit {limit}")
+    for loads, name in sorted(over, reverse=True)[:10]:
+        print(f"{check.stage}  {name}: {loads} loads")
+    check.expect(not over, f"{len(over)} signal nets above the fanout limit of {limit}")
+
+
 def check_grid(check, path):
     # every shape of each supply net must reach its pins
     script = "\n".join([
@@ -578,6 +618,7 @@ def main():
     check_grid(check, os.path.abspath(arguments.placed))
     check_slvt(check, block)
     check_scan(check, block, settings)
+    check_fanout(check, block, settings)
 
     if arguments.routed:
         database, block = read_block(arguments.routed)
@@ -587,6 +628,7 @@ def main():
         check_track_wires(check, block, settings)
         check_slvt(check, block)
         check_scan(check, block, settings)
+        check_fanout(check, block, settings)
 
     if check.failures:
         print(f"FLOORPLAN CHECK FAILED: {len(check.failures)} of {len(check.failures) + check.passes} checks")

@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--eco-changes", required=True)
     parser.add_argument("--eco-repair", required=True)
     parser.add_argument("--session", action="append", required=True, help="MODE_CORNER=FILE")
+    parser.add_argument("--limit", type=int, help="most hold buffers that the routed database may hold")
     args = parser.parse_args()
 
     sessions = {}
@@ -128,6 +129,11 @@ def main():
         print(f"{where:<24} " + " ".join(f"{counts[key]:>11}" for key in columns))
     if "unknown" in by_stage:
         fail(f"{sum(by_stage['unknown'].values())} buffers of no known stage")
+    if args.limit is not None:
+        print()
+        if len(names) > args.limit:
+            fail(f"{len(names)} hold buffers, limit {args.limit}")
+        print(f"{len(names)} hold buffers, limit {args.limit}")
 
 
 if __name__ == "__main__":

@@ -51,3 +51,44 @@ reason = "both resets are asynchronous at their pins and pass a two-flop synchro
 
 [power]
 workload = "test=workload"
+
+# release 2.0's own figures, beside the locked limits
+[[goal]]
+figure = "placed_cells"
+max = 72000
+
+[[goal]]
+figure = "power_mw"
+max = 121.6
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005

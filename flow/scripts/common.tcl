@@ -24,6 +24,71 @@ proc flow_read_sdc {} {
 proc flow_save {name} {
     global_connect
     write_db $::env(RESULTS_DIR)/$name.odb
+    write_def $::env(RESULTS_DIR)/$name.def
+}
+
+# Signal nets take the fanout limit in the flow's own sessions only, and the
+# repairs aim under the Liberty limits by a margin, so that extracted wires
+# still meet them. The hand-off constraints carry neither.
+proc flow_repair_design {} {
+    set_max_fanout $::env(MAX_FANOUT) [current_design]
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+
+# Hold repair may use the kit's delay cells, which the platform bars with
+# every other fractional-drive cell. One HB4xp67 gives about 34 ps at FF
+# where a BUFx2 gives 16 ps, for 1.4 times the area.
+proc flow_repair_hold {margin} {
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::env(HOLD_CELLS)
+}
+
+# Cells are mirrored in name order, each where that shortens the nets on its
+# pins, in place of optimize_mirroring. That command takes nets of equal
+# length in heap address order, so a few of its choices change from run to
+# run. Nets of over 100 pins are left out, as the command does.
+proc flow_net_length {nets} {
+    set length 0
+    foreach net $nets {
+        set box [$net getTermBBox]
+        incr length [expr {[$box dx] + [$box dy]}]
+    }
+    return $length
+}
+
+proc flow_mirror {} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { lappend signal_nets $net }
+    }
+    set before [flow_net_length $signal_nets]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst isCore] && ![$inst isFixed]} { lappend cells [list [$inst getName] $inst] }
+    }
+    set flipped {R0 MY MY R0 MX R180 R180 MX}
+    set mirrored 0
+    foreach item [lsort -index 0 $cells] {
+        set inst [lindex $item 1]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getITermCount] <= 100} { lappend nets $net }
+        }
+        set length [flow_net_length $nets]
+        set orient [$inst getOrient]
+        $inst setLocationOrient [dict get $flipped $orient]
+        if {[flow_net_length $nets] < $length} {
+            incr mirrored
+        } else {
+            $inst setLocationOrient $orient
+        }
+    }
+    puts [format "mirrored %d cells, net length %.1f um before and %.1f um after" $mirrored \
+        [expr {$before / double($unit)}] [expr {[flow_net_length $signal_nets] / double($unit)}]]
 }
 
 proc flow_area {instances} {

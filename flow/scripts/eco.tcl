@@ -91,10 +91,12 @@ proc eco_netlist {} {
     return [list $cells $nets]
 }
 
+# Every round's changes go to 5_3_eco_changes.txt, and this round's alone to
+# 5_3_eco_round.txt, which the round's repairs and routing read.
 proc eco_changes {} {
     set cells {}
     set nets {}
-    set file $::env(OBJECTS_DIR)/5_3_eco_changes.txt
+    set file $::env(OBJECTS_DIR)/5_3_eco_round.txt
     if {[file exists $file]} {
         set channel [open $file]
         foreach line [split [read $channel] \n] {
@@ -167,9 +169,10 @@ proc eco_repair {} {
     lassign [eco_netlist] cells_before nets_before
     if {$kind eq "design"} {
         # Slew on a long net can exceed the limit only once it is extracted.
+        set_max_fanout $::env(MAX_FANOUT) [current_design]
         repair_design -slew_margin 10 -cap_margin 10
     } elseif {$kind eq "hold"} {
-        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+        flow_repair_hold $::env(HOLD_SLACK_MARGIN)
     } else {
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -skip_buffer_removal
     }
@@ -177,7 +180,7 @@ proc eco_repair {} {
 
     set added 0
     set resized 0
-    set changes [open $::env(OBJECTS_DIR)/5_3_eco_changes.txt a]
+    set changes [open $::env(OBJECTS_DIR)/5_3_eco_round.txt a]
     dict for {name master} $cells_after {
         if {![dict exists $cells_before $name]} {
             incr added
@@ -195,9 +198,15 @@ proc eco_repair {} {
         incr touched
     }
     close $changes
+    set round [open $::env(OBJECTS_DIR)/5_3_eco_round.txt]
+    set all [open $::env(OBJECTS_DIR)/5_3_eco_changes.txt a]
+    puts -nonewline $all [read $round]
+    close $all
+    close $round
 
     set removed [expr {[dict size $cells_before] + $added - [dict size $cells_after]}]
-    set line [format "%-6s %-8s %-6s added %d resized %d removed %d nets %d" $mode $corner $kind $added $resized $removed $touched]
+    set pass [expr {$::env(ECO_ROUND) == 1 ? $kind : "$kind$::env(ECO_ROUND)"}]
+    set line [format "%-6s %-8s %-6s added %d resized %d removed %d nets %d" $mode $corner $pass $added $resized $removed $touched]
     set report [open $::env(REPORTS_DIR)/5_3_eco_repair.txt a]
     puts $report $line
     close $report
@@ -205,96 +214,14 @@ proc eco_repair {} {
     write_db $db
 }
 
-if {[info exists ::env(ECO_TASK)]} {
-    eco_$::env(ECO_TASK)
-    exit
-}
-
-# Sessions run through pipes, at most one a core at a time, each with its
-# own log. Their settings reach them through the environment.
-set eco_script [file normalize [info script]]
-
-proc eco_sessions {tasks} {
-    set width [expr {max(1, $::env(NUM_CORES))}]
-    set failed {}
-    for {set first 0} {$first < [llength $tasks]} {incr first $width} {
-        set running {}
-        foreach task [lrange $tasks $first [expr {$first + $width - 1}]] {
-            lassign $task name settings threads
-            foreach {key value} $settings { set ::env($key) $value }
-            set log $::env(LOG_DIR)/5_3_eco_$name.log
-            lappend running $name [open "|$::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $::eco_script >& $log" w]
-            foreach {key value} $settings { unset ::env($key) }
-        }
-        foreach {name channel} $running {
-            if {[catch {close $channel}]} { lappend failed $name }
-        }
-    }
-    if {[llength $failed]} {
-        error "eco: sessions failed: $failed (logs in $::env(LOG_DIR))"
-    }
-}
-
-proc eco_step {name} {
-    set now [clock seconds]
-    if {[info exists ::eco_last]} {
-        puts [format "eco: %s took %d s" $::eco_step [expr {$now - $::eco_last}]]
-    }
-    set ::eco_step $name
-    set ::eco_last $now
-}
-
-proc eco_extraction {name db spef} {
-    eco_sessions [list [list extract_$name [list ECO_TASK extract ECO_DB $db ECO_SPEF $spef] $::env(NUM_CORES)]]
-}
-
-proc eco_timing {stem db spef {stage_report 0}} {
-    set tasks {}
-    foreach mode $::eco_modes {
-        foreach corner $::eco_judged {
-            set report [expr {$stage_report && $mode eq "func" && $corner eq "slow"}]
-            lappend tasks [list ${stem}_${mode}_$corner [list ECO_TASK time ECO_DB $db ECO_SPEF $spef \
-                ECO_CORNER $corner ECO_TIMING_MODE $mode ECO_STEM $stem ECO_STAGE_REPORT $report \
-                ECO_START $::flow_start] 1]
-        }
-    }
-    eco_sessions $tasks
-}
-
-set routed $::env(RESULTS_DIR)/5_2_route.odb
-set repaired $::env(OBJECTS_DIR)/5_3_eco_repair.odb
-set result $::env(RESULTS_DIR)/5_3_eco.odb
-set before_spef $::env(OBJECTS_DIR)/5_3_eco_before.spef
-set after_spef $::env(OBJECTS_DIR)/5_3_eco.spef
-
-# timing of the routed database
-eco_step "extraction before"
-eco_extraction before $routed $before_spef
-eco_step "timing before"
-eco_timing before $routed $before_spef
-
-# repair passes, each on the database that the one before wrote
-eco_step repair
-file copy -force $routed $repaired
-file delete $::env(OBJECTS_DIR)/5_3_eco_changes.txt $::env(REPORTS_DIR)/5_3_eco_repair.txt
-foreach pass $eco_passes {
-    lassign $pass mode corner kind
-    eco_sessions [list [list repair_${mode}_${corner}_$kind [list ECO_TASK repair ECO_SPEF $before_spef \
-        ECO_CORNER $corner ECO_TIMING_MODE $mode ECO_REPAIR $kind] $::env(NUM_CORES)]]
-}
-lassign [eco_changes] changed_cells changed_nets
-puts "eco: [llength $changed_cells] cells and [llength $changed_nets] nets changed"
-
-# Routing runs in this session, which never extracts: extract_parasitics
+# Routing runs in a session that never extracts: extract_parasitics
 # rewrites the wires of every net in memory, and the detailed router then
 # finds pins not reached on thousands of nets.
-eco_step routing
-if {[llength $changed_cells] == 0 && [llength $changed_nets] == 0} {
-    file copy -force $routed $result
-} else {
+proc eco_route {} {
+    lassign [eco_changes] changed_cells changed_nets
     flow_clock_libraries
     flow_read_libraries
-    read_db $repaired
+    read_db $::env(OBJECTS_DIR)/5_3_eco_repair.odb
     set block [ord::get_db_block]
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -397,8 +324,8 @@ if {[llength $changed_cells] == 0 && [llength $changed_nets] == 0} {
     # too and the router runs again.
     set attempts 0
     while 1 {
-        eco_step "detailed route [incr attempts]"
-        set trace $::env(LOG_DIR)/5_3_eco_drt_$attempts.log
+        puts "eco: detailed route [incr attempts]"
+        set trace $::env(LOG_DIR)/5_3_eco_drt_$::env(ECO_ROUND)_$attempts.log
         utl::teeFileBegin $trace
         set failed [catch {
             detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
@@ -429,11 +356,136 @@ if {[llength $changed_cells] == 0 && [llength $changed_nets] == 0} {
     flow_save 5_3_eco
 }
 
-# timing of the result
-eco_step "extraction after"
-eco_extraction after $result $after_spef
-eco_step "timing after"
-eco_timing after $result $after_spef 1
+if {[info exists ::env(ECO_TASK)]} {
+    eco_$::env(ECO_TASK)
+    exit
+}
+
+# Sessions run through pipes, at most one a core at a time, each with its
+# own log. Their settings reach them through the environment.
+set eco_script [file normalize [info script]]
+
+proc eco_sessions {tasks} {
+    set width [expr {max(1, $::env(NUM_CORES))}]
+    set failed {}
+    for {set first 0} {$first < [llength $tasks]} {incr first $width} {
+        set running {}
+        foreach task [lrange $tasks $first [expr {$first + $width - 1}]] {
+            lassign $task name settings threads
+            foreach {key value} $settings { set ::env($key) $value }
+            set log $::env(LOG_DIR)/5_3_eco_$name.log
+            lappend running $name [open "|$::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $::eco_script >& $log" w]
+            foreach {key value} $settings { unset ::env($key) }
+        }
+        foreach {name channel} $running {
+            if {[catch {close $channel}]} { lappend failed $name }
+        }
+    }
+    if {[llength $failed]} {
+        error "eco: sessions failed: $failed (logs in $::env(LOG_DIR))"
+    }
+}
+
+proc eco_step {name} {
+    set now [clock seconds]
+    if {[info exists ::eco_last]} {
+        puts [format "eco: %s took %d s" $::eco_step [expr {$now - $::eco_last}]]
+    }
+    set ::eco_step $name
+    set ::eco_last $now
+}
+
+proc eco_extraction {name db spef} {
+    eco_sessions [list [list extract_$name [list ECO_TASK extract ECO_DB $db ECO_SPEF $spef] $::env(NUM_CORES)]]
+}
+
+proc eco_timing {stem db spef {stage_report 0}} {
+    set tasks {}
+    foreach mode $::eco_modes {
+        foreach corner $::eco_judged {
+            set report [expr {$stage_report && $mode eq "func" && $corner eq "slow"}]
+            lappend tasks [list ${stem}_${mode}_$corner [list ECO_TASK time ECO_DB $db ECO_SPEF $spef \
+                ECO_CORNER $corner ECO_TIMING_MODE $mode ECO_STEM $stem ECO_STAGE_REPORT $report \
+                ECO_START $::flow_start] 1]
+        }
+    }
+    eco_sessions $tasks
+}
+
+set routed $::env(RESULTS_DIR)/5_2_route.odb
+set repaired $::env(OBJECTS_DIR)/5_3_eco_repair.odb
+set result $::env(RESULTS_DIR)/5_3_eco.odb
+set before_spef $::env(OBJECTS_DIR)/5_3_eco_before.spef
+set after_spef $::env(OBJECTS_DIR)/5_3_eco.spef
+
+# timing of the routed database
+eco_step "extraction before"
+eco_extraction before $routed $before_spef
+eco_step "timing before"
+eco_timing before $routed $before_spef
+
+# A round repairs on the extracted parasitics of the database that the round
+# before it routed, each pass on the database that the pass before wrote,
+# and routes the changes incrementally. The first round runs every pass.
+# Rerouting moves the wires around the new buffers, so each later round
+# repairs hold in each mode and corner that is under the floor once the
+# result is extracted again.
+proc eco_round {round passes db spef} {
+    file copy -force $db $::repaired
+    file delete $::env(OBJECTS_DIR)/5_3_eco_round.txt
+    foreach pass $passes {
+        lassign $pass mode corner kind
+        eco_sessions [list [list repair_${round}_${mode}_${corner}_$kind [list ECO_TASK repair ECO_SPEF $spef \
+            ECO_CORNER $corner ECO_TIMING_MODE $mode ECO_REPAIR $kind ECO_ROUND $round] $::env(NUM_CORES)]]
+    }
+    lassign [eco_changes] cells nets
+    puts "eco: round $round, [llength $cells] cells and [llength $nets] nets changed"
+    if {[llength $cells] || [llength $nets]} {
+        eco_sessions [list [list route_$round [list ECO_TASK route ECO_ROUND $round] $::env(NUM_CORES)]]
+    } elseif {$db ne $::result} {
+        file copy -force $db $::result
+        file copy -force [file rootname $db].def [file rootname $::result].def
+    }
+}
+
+proc eco_read_figures {stem mode corner} {
+    set channel [open $::env(REPORTS_DIR)/5_3_eco_${stem}_${mode}_$corner.txt]
+    set figures [dict create {*}[read $channel]]
+    close $channel
+    return $figures
+}
+
+set floor $::env(ECO_HOLD_FLOOR)
+set rounds [open $::env(REPORTS_DIR)/5_3_eco_rounds.txt w]
+puts $rounds "round mode corner setup_wns_ps hold_wns_ps"
+file delete $::env(OBJECTS_DIR)/5_3_eco_changes.txt $::env(REPORTS_DIR)/5_3_eco_repair.txt
+eco_step "round 1"
+eco_round 1 $eco_passes $routed $before_spef
+for {set round 1} {1} {incr round} {
+    eco_step "extraction after round $round"
+    eco_extraction after $result $after_spef
+    eco_step "timing after round $round"
+    eco_timing after $result $after_spef 1
+
+    set passes {}
+    foreach mode $eco_modes {
+        foreach corner {fast slow typical} {
+            set figures [eco_read_figures after $mode $corner]
+            puts $rounds [format "%d %s %s %.1f %.1f" $round $mode $corner \
+                [dict get $figures setup_wns_ps] [dict get $figures hold_wns_ps]]
+            if {[dict get $figures hold_wns_ps] < $floor} { lappend passes [list $mode $corner hold] }
+        }
+    }
+    flush $rounds
+    if {![llength $passes]} break
+    if {$round == $::env(ECO_HOLD_ROUNDS)} {
+        puts "eco: hold under $floor ps after $round rounds in: $passes"
+        break
+    }
+    eco_step "round [expr {$round + 1}]"
+    eco_round [expr {$round + 1}] $passes $result $after_spef
+}
+close $rounds
 eco_step done
 
 set summary [open $::env(REPORTS_DIR)/5_3_eco_timing.txt w]
@@ -442,9 +494,7 @@ foreach mode $eco_modes {
     foreach corner $eco_judged {
         set row {}
         foreach stem {before after} {
-            set channel [open $::env(REPORTS_DIR)/5_3_eco_${stem}_${mode}_$corner.txt]
-            dict set row $stem [dict create {*}[read $channel]]
-            close $channel
+            dict set row $stem [eco_read_figures $stem $mode $corner]
         }
         puts $summary [format "%-6s %-8s %14.1f %14.1f %14.1f %14.1f" $mode $corner \
             [dict get $row before setup_wns_ps] [dict get $row after setup_wns_ps] \
@@ -454,3 +504,4 @@ foreach mode $eco_modes {
 close $summary
 puts [exec cat $::env(REPORTS_DIR)/5_3_eco_repair.txt]
 puts [exec cat $::env(REPORTS_DIR)/5_3_eco_timing.txt]
+puts [exec cat $::env(REPORTS_DIR)/5_3_eco_rounds.txt]

@@ -15,9 +15,9 @@ global_route -congestion_iterations 100 -verbose \
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+flow_repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+flow_repair_hold $::env(TREE_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
