@@ -553,8 +553,19 @@ foreach region {tail dram head sched} {
 
 # Each group of captures on one leaf moves by at most the hold slack of the
 # paths that leave it, less the margin, and stays where that is under the
-# tolerance. A whole leaf keeps its driver, and a part of one gets a copy of
-# that driver fed from the net above it.
+# tolerance. The slacks are all read before the netlist changes, since each
+# change makes the timer update the whole block again.
+set moves [dict create]
+dict for {leaf clocks} $captures {
+    set leaving 1e9
+    foreach clock $clocks {
+        set leaving [expr {min($leaving, [early_leaving_slack [$clock getInst]])}]
+    }
+    dict set moves $leaf [expr {min($early_port, $leaving - $::env(TREE_HOLD_MARGIN))}]
+}
+
+# A whole leaf keeps its driver, and a part of one gets a copy of that
+# driver fed from the net above it.
 set early_targets [dict create]
 set groups 0
 dict for {leaf clocks} $captures {
@@ -564,11 +575,7 @@ dict for {leaf clocks} $captures {
         dict incr refused clocking [llength $clocks]
         continue
     }
-    set leaving 1e9
-    foreach clock $clocks {
-        set leaving [expr {min($leaving, [early_leaving_slack [$clock getInst]])}]
-    }
-    set move [expr {min($early_port, $leaving - $::env(TREE_HOLD_MARGIN))}]
+    set move [dict get $moves $leaf]
     if {$move < $early_tolerance} {
         dict incr refused leaving [llength $clocks]
         continue
