@@ -255,6 +255,7 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 set ::clock_tree_built 1
 flow_read_sdc
 flow_free_scan_enable
+flow_cfg_hold_apart
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_placement_padding -global -left 0 -right 0
 detailed_placement
@@ -499,16 +500,16 @@ proc early_arrival {driver} {
     return [early_latency $loads]
 }
 
-# least hold slack of the paths that leave a register, SRAM inputs and
-# scan inputs aside
-proc early_leaving_slack {inst} {
+# least hold slack of the paths that leave a group of registers, SRAM
+# inputs and scan inputs aside
+proc early_leaving_slack {insts} {
+    set pins [get_pins [lmap inst $insts { format %s/QN [$inst getName] }]]
     set least 1e9
-    set paths [find_timing_paths -from [get_pins [$inst getName]/QN] -path_delay min \
-        -group_path_count 20 -endpoint_path_count 1]
-    foreach path $paths {
+    foreach path [find_timing_paths -from $pins -path_delay min -group_path_count 50 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
-        if {[get_name $pin] eq "SI"} continue
-        if {[string match fake* [get_property [get_property $pin instance] ref_name]]} continue
+        if {[get_property $pin is_port]} continue
+        if {[get_property $pin lib_pin_name] eq "SI"} continue
+        if {[string match fake* [get_property [$pin instance] ref_name]]} continue
         set least [expr {min($least, [get_property $path slack])}]
     }
     return $least
@@ -519,15 +520,17 @@ set early_port $::env(EARLY_PORT_PS)
 set early_tolerance $::env(EARLY_TOLERANCE_PS)
 set early_ratio $::env(EARLY_SLOW_RATIO)
 set setup_floor [expr {($early_port + $early_tolerance) * $early_ratio + $::env(EARLY_SETUP_ROOM_PS)}]
-set port_paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
-    -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(TREE_HOLD_MARGIN)]
+set port_paths 0
 set captures [dict create]
 set refused [dict create setup 0 leaving 0 clocking 0]
-foreach path $port_paths {
-    set pin [get_property $path endpoint]
-    if {[get_name $pin] ne "D"} continue
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {$inst eq "NULL" || ![trunk_is_register $inst]} continue
+foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $::env(TREE_HOLD_MARGIN)} continue
+    set start [get_property [find_timing_paths -to $pin -path_delay min] startpoint]
+    if {![get_property $start is_port] || [get_property $start direction] ne "input"} continue
+    incr port_paths
+    set inst [$block findInst [get_full_name [$pin instance]]]
     set clock [$inst findITerm CLK]
     if {[early_region $clock] eq ""} {
         dict incr refused clocking
@@ -557,10 +560,7 @@ foreach region {tail dram head sched} {
 # change makes the timer update the whole block again.
 set moves [dict create]
 dict for {leaf clocks} $captures {
-    set leaving 1e9
-    foreach clock $clocks {
-        set leaving [expr {min($leaving, [early_leaving_slack [$clock getInst]])}]
-    }
+    set leaving [early_leaving_slack [lmap clock $clocks { $clock getInst }]]
     dict set moves $leaf [expr {min($early_port, $leaving - $::env(TREE_HOLD_MARGIN))}]
 }
 
@@ -592,7 +592,7 @@ dict for {leaf clocks} $captures {
     incr groups
 }
 puts [format "early sinks: %d port hold paths under the margin, %d capture groups; refused: %d under the setup floor of %.1f ps, %d by the hold of paths leaving them, %d clocked outside the regions' trees" \
-    [llength $port_paths] $groups [dict get $refused setup] $setup_floor [dict get $refused leaving] [dict get $refused clocking]]
+    $port_paths $groups [dict get $refused setup] $setup_floor [dict get $refused leaving] [dict get $refused clocking]]
 for {set number 0} {$number < $sram_buffers} {incr number} {
     set driver [$block findInst sram_clock_buffer_$number]
     set load [lindex [trunk_sinks [[$driver findITerm Y] getNet]] 0]

@@ -12,6 +12,17 @@ proc flow_load_built {name} {
     flow_clock_libraries
     flow_load $name
     flow_free_scan_enable
+    flow_cfg_hold_apart
+}
+
+# With both corners in one session, cfg_clk takes the other corner's latency
+# up to its divider gate, so hold between core_clk and cfg_clk reads up to
+# 115 ps short at FF where one corner a session reads about 1 ps. The tree
+# and global-route repairs leave those checks out, and the ECO stage, which
+# times one corner a session with the hand-off constraints, repairs them.
+proc flow_cfg_hold_apart {} {
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+    set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 }
 
 # Shift paths through SI get hold repair in the flow: scan_en is left free,
