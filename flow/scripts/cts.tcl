@@ -503,7 +503,7 @@ proc early_arrival {driver} {
 # least hold slack of the paths that leave a group of registers, SRAM
 # inputs and scan inputs aside
 proc early_leaving_slack {insts} {
-    set pins [get_pins [lmap inst $insts { format %s/QN [$inst getName] }]]
+    set pins [lmap inst $insts { sta::find_pin [$inst getName]/QN }]
     set least 1e9
     foreach path [find_timing_paths -from $pins -path_delay min -group_path_count 50 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
@@ -530,9 +530,9 @@ foreach pin [all_registers -data_pins] {
     set start [get_property [find_timing_paths -to $pin -path_delay min] startpoint]
     if {![get_property $start is_port] || [get_property $start direction] ne "input"} continue
     incr port_paths
-    set inst [$block findInst [get_full_name [$pin instance]]]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
     set clock [$inst findITerm CLK]
-    if {[early_region $clock] eq ""} {
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [early_region $clock] eq ""} {
         dict incr refused clocking
         continue
     }
@@ -642,9 +642,9 @@ dict for {driver target} $early_targets {
     set setup 1e9
     foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-            set slack [get_property $pin slack_max]
+        foreach input [[$iterm getInst] getITerms] {
+            if {![$input isInputSignal] || [[$input getMTerm] getName] in {CLK clk}} continue
+            set slack [get_property [sta::find_pin [$input getName]] slack_max]
             if {$slack ne "" && $slack ne "INF"} { set setup [expr {min($setup, $slack)}] }
         }
     }

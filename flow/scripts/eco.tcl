@@ -6,6 +6,8 @@ set eco_judged {slow typical fast}
 set eco_passes {
     {func slow design}
     {func fast design}
+    {shift slow design}
+    {shift fast design}
     {func fast hold}
     {func slow hold}
     {shift slow hold}
@@ -427,9 +429,10 @@ eco_timing before $routed $before_spef
 # A round repairs on the extracted parasitics of the database that the round
 # before it routed, each pass on the database that the pass before wrote,
 # and routes the changes incrementally. The first round runs every pass.
-# Rerouting moves the wires around the new buffers, so each later round
-# repairs hold in each mode and corner that is under the floor once the
-# result is extracted again.
+# Rerouting moves the wires around the new cells, so each later round
+# repairs slew and capacitance at each corner that has a miss, and then hold
+# in each mode and corner that is under the floor, once the result is
+# extracted again.
 proc eco_round {round passes db spef} {
     file copy -force $db $::repaired
     file delete $::env(OBJECTS_DIR)/5_3_eco_round.txt
@@ -457,7 +460,7 @@ proc eco_read_figures {stem mode corner} {
 
 set floor $::env(ECO_HOLD_FLOOR)
 set rounds [open $::env(REPORTS_DIR)/5_3_eco_rounds.txt w]
-puts $rounds "round mode corner setup_wns_ps hold_wns_ps"
+puts $rounds "round mode corner setup_wns_ps hold_wns_ps slew_violations capacitance_violations"
 file delete $::env(OBJECTS_DIR)/5_3_eco_changes.txt $::env(REPORTS_DIR)/5_3_eco_repair.txt
 eco_step "round 1"
 eco_round 1 $eco_passes $routed $before_spef
@@ -467,19 +470,25 @@ for {set round 1} {1} {incr round} {
     eco_step "timing after round $round"
     eco_timing after $result $after_spef 1
 
-    set passes {}
+    set design {}
+    set hold {}
     foreach mode $eco_modes {
         foreach corner {fast slow typical} {
             set figures [eco_read_figures after $mode $corner]
-            puts $rounds [format "%d %s %s %.1f %.1f" $round $mode $corner \
-                [dict get $figures setup_wns_ps] [dict get $figures hold_wns_ps]]
-            if {[dict get $figures hold_wns_ps] < $floor} { lappend passes [list $mode $corner hold] }
+            puts $rounds [format "%d %s %s %.1f %.1f %d %d" $round $mode $corner \
+                [dict get $figures setup_wns_ps] [dict get $figures hold_wns_ps] \
+                [dict get $figures max_slew_violations] [dict get $figures max_capacitance_violations]]
+            if {[dict get $figures max_slew_violations] + [dict get $figures max_capacitance_violations] > 0} {
+                lappend design [list $mode $corner design]
+            }
+            if {[dict get $figures hold_wns_ps] < $floor} { lappend hold [list $mode $corner hold] }
         }
     }
+    set passes [concat $design $hold]
     flush $rounds
     if {![llength $passes]} break
-    if {$round == $::env(ECO_HOLD_ROUNDS)} {
-        puts "eco: hold under $floor ps after $round rounds in: $passes"
+    if {$round == $::env(ECO_ROUNDS)} {
+        puts "eco: still to repair after $round rounds: $passes"
         break
     }
     eco_step "round [expr {$round + 1}]"
