@@ -36,6 +36,7 @@ export CTS_OPTIONS = -sink_clustering_enable -sink_clustering_size 20 -sink_clus
 	-distance_between_buffers 80 -dont_use_dummy_load -repair_clock_nets
 
 # planned early sinks, at FF
+export EARLY_SINKS = 1
 export EARLY_PORT_PS = 18
 export EARLY_SRAM_PS = 24
 export EARLY_TOLERANCE_PS = 6
