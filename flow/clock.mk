@@ -44,6 +44,7 @@ export EARLY_STEP_PS = 8
 export EARLY_SLOW_RATIO = 1.48
 export EARLY_SETUP_ROOM_PS = 10
 export EARLY_ROUNDS = 4
+export EARLY_DELAY_ROUNDS = 8
 
 # hold margins on estimated wires after the tree, and on extracted ones in the ECO stage
 export TREE_HOLD_MARGIN = 5

@@ -133,35 +133,53 @@ for {set number 0} {$number < $sram_buffers} {incr number} {
 }
 detailed_placement
 
-# A driver later than its target by more than the tolerance takes its input
-# from one net higher in the tree, and one earlier by more than it takes the
-# nearest whole number of BUFx2 ahead of it, in rounds.
+# First each driver later than its target by more than the tolerance takes
+# its input from one net higher in the tree, a round at a time, which saves
+# a whole tree level. Then each driver earlier than its target takes one
+# BUFx2 ahead of it a round, while the step last measured on that driver
+# still lands it nearer the target. A driver is never raised once delayed.
 for {set round 0} {$round < $::env(EARLY_ROUNDS)} {incr round} {
     estimate_parasitics -placement
     set raised 0
+    dict for {driver target} $early_targets {
+        if {[early_arrival $driver] <= $target + $early_tolerance} continue
+        set input [$driver findITerm A]
+        set upper [trunk_driver [$input getNet]]
+        if {![trunk_is_buffer $upper]} continue
+        $input disconnect
+        $input connect [[$upper findITerm A] getNet]
+        incr raised
+    }
+    puts "early sinks raise round $round: $raised drivers raised"
+    if {$raised == 0} break
+    detailed_placement
+}
+
+set steps [dict create]
+set previous [dict create]
+for {set round 0} {$round < $::env(EARLY_DELAY_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
     set delayed 0
     dict for {driver target} $early_targets {
         set arrival [early_arrival $driver]
-        set input [$driver findITerm A]
-        if {$arrival > $target + $early_tolerance} {
-            set upper [trunk_driver [$input getNet]]
-            if {![trunk_is_buffer $upper]} continue
-            $input disconnect
-            $input connect [[$upper findITerm A] getNet]
-            incr raised
-        } elseif {$arrival < $target - $early_tolerance} {
-            set count [expr {min(4, int(round(($target - $arrival) / $::env(EARLY_STEP_PS))))}]
-            lassign [trunk_location $driver] x y
-            for {set step 0} {$step < $count} {incr step} {
-                set name early_delay_${round}_${step}_[$driver getId]
-                trunk_buffer $name $::env(TRUNK_FINE_CELL) $x $y [$input getNet] [list $input]
-                set input [[$block findInst $name] findITerm A]
-            }
-            incr delayed
+        if {[dict exists $previous $driver]} {
+            set gain [expr {$arrival - [dict get $previous $driver]}]
+            if {$gain > 1.0} { dict set steps $driver $gain }
         }
+        set step [expr {[dict exists $steps $driver] ? [dict get $steps $driver] : $::env(EARLY_STEP_PS)}]
+        if {$target - $arrival <= $early_tolerance || $target - $arrival < $step / 2.0} {
+            dict unset previous $driver
+            continue
+        }
+        set input [$driver findITerm A]
+        lassign [trunk_location $driver] x y
+        set name early_delay_${round}_[$driver getId]
+        trunk_buffer $name $::env(TRUNK_FINE_CELL) $x $y [$input getNet] [list $input]
+        dict set previous $driver $arrival
+        incr delayed
     }
-    puts "early sinks round $round: $raised drivers raised, $delayed delayed"
-    if {$raised == 0 && $delayed == 0} break
+    puts "early sinks delay round $round: $delayed drivers delayed"
+    if {$delayed == 0} break
     detailed_placement
 }
 
