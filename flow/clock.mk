@@ -35,8 +35,8 @@ export LEAF_BAND_PS = 50
 export CTS_OPTIONS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
 	-distance_between_buffers 80 -dont_use_dummy_load -repair_clock_nets
 
-# planned early sinks, at FF
-export EARLY_SINKS = 1
+# planned early sinks, at FF, left out until their rounds converge
+export EARLY_SINKS = 0
 export EARLY_PORT_PS = 18
 export EARLY_SRAM_PS = 24
 export EARLY_TOLERANCE_PS = 6
