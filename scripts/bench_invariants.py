@@ -35,7 +35,8 @@ def main():
     parser = argparse.ArgumentParser(description="the bench with the design's invariants bound in, every test")
     parser.add_argument("--build", default=BUILD)
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for each test")
+    parser.add_argument("--build-timeout", type=int, default=1800, help="seconds for the bench's build")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="compile COPY in place of the design file FILE")
     parser.add_argument("--plusarg", action="append", default=[], help="added to every test")
@@ -68,7 +69,7 @@ def main():
                "--output-groups", "4", "--output-split-cfuncs", "1000", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
                "-j", str(arguments.jobs), "-I" + os.path.join(ROOT, "tb"), "-I" + os.path.join(ROOT, "rtl")] + sources
     start = time.time()
-    status = run(command, os.path.join(arguments.build, "build.log"), arguments.timeout)
+    status = run(command, os.path.join(arguments.build, "build.log"), arguments.build_timeout)
     if status != 0 or not os.path.isfile(image):
         fail("the bench did not build, see " + os.path.join(arguments.build, "build.log"))
     print("built in %d s" % (time.time() - start))
