@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began. Concret
 worked through it: area and pins against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's hazards. Each finding was shown with a
 failing case, and the plan was changed as its row states. A second review of the changed plan
-found the cases S1 to S5, which were fixed in the same way. Bench runs are named by their
-plusargs.
+found the cases S1 to S5, which were fixed in the same way. The planned early sinks of release
+2.0 changed the clocking plan, and a review of that change, given the requirements and the
+changed plan, found the cases E1 to E7. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +181,72 @@ plusargs.
        reservation are stored only when beat 1 completes the cell.
      - ``test=protocol`` (its abandoned-cell section, also runnable alone as
        ``test=abandoned_cell``), ``tests/cases/abandoned_cell.json`` on the reference model
+   * - E1
+     - serious
+     - The offsets (25 ps for port capture registers, 30 ps for SRAM clock pins) named no
+       corner. Built at FF, a port register would sit (25 + 6) x 1.48 + 9 = 54.9 ps from the
+       mean at SS, over signoff's 53.3 ps, and an SRAM pin 53.3 ps early at SS would give 78.3
+       ps of skew before any balancing remainder. Built at SS, FF would get a third less hold.
+     - Offsets are set and measured at FF, 18 ps for port capture groups and 24 ps for SRAM
+       clock pins, and every bound is given at SS with the factor 1.48: 48.8 ps from the mean
+       and 69.4 ps of skew.
+     - ``make trunk-report`` at SS and FF; signoff ``clocks`` (port registers) and ``slack``
+   * - E2
+     - serious
+     - Every input-port endpoint was a port capture register. Release 1.2's worst setup path,
+       ``dram_rd_valid`` to ``u_dram/outstanding_count[6]`` at +13.5 ps, ends on one, and a 25
+       ps move takes it to -11.5 ps. The enable flops and the first stage of the core reset
+       synchronizer were in the set too.
+     - The set is chosen by timing: hold from an input port under the tree stage's margin, at
+       least 45.5 ps of setup at SS at the D pin, and a clock inside a region's tree.
+     - Signoff ``slack`` (setup at SS in both modes); ``reports/4_cts_early.txt`` lists the
+       setup at every early pin
+   * - E3
+     - serious
+     - The paths that leave the early registers lose hold. Moving the dram captures, which sit
+       17.9 ps after the reference, to 25 ps before their region's mean shifts them about 43
+       ps, against leaving paths with 19.6 ps at the 10th percentile at FF, so about half of
+       them would need new delay.
+     - Each group moves by the offset or by the least hold slack of its leaving paths less the
+       margin, whichever is less, and stays put when that is under the tolerance. Paths into
+       SRAM inputs, which move too, and scan inputs are left out.
+     - ``make hold-buffers`` by class on the routed database; signoff ``slack`` (hold at SS, TT
+       and FF in both modes)
+   * - E4
+     - minor
+     - The chains are reordered before the early groups are split from their leaves, so a
+       chain that walks a leaf in strip order steps between early and normal registers at
+       every alternation, and each step loses the group's move against shift hold of 11 ps.
+     - The chains are reordered after the early leaves exist, so that each group is one run of
+       its chain and passes to a normal register once.
+     - Signoff ``slack`` in shift mode at FF; ``make check-scan``; ``check_floorplan.py``
+       (chains)
+   * - E5
+     - minor
+     - The early side of the build rule had no tolerance: a driver 2 ps early took a 12 ps
+       buffer, landed 10 ps late and was then raised a whole level. What happens after the
+       last round was not stated.
+     - Delay is added only beyond the tolerance, as the nearest whole number of ``BUFx2`` of
+       about 8 ps at FF. The stage lists each early driver against its target after the last
+       round and counts those outside the tolerance.
+     - ``reports/4_cts_early.txt`` of the tree stage; ``make trunk-report``
+   * - E6
+     - minor
+     - Figures assumed a uniform move: the dram groups move further than the in_data groups,
+       the block mean moves by about 2.3 ps, not 1.7 ps, and the reference register is picked
+       again, which in release 1.2 moved the worst setup path by 3.5 ps for a 0.2 ps shift of
+       the mean. The macros' setup figure covered only 11 of the 12.
+     - Moves are per group, setup is listed per early pin by the stage, and the specification
+       states that the port budgets follow the re-picked reference.
+     - ``make trunk-report`` (mean and skew at each corner); signoff ``slack``
+   * - E7
+     - minor
+     - Nothing rebalances the tree after the split. A new driver loads the net above the old
+       leaf, the old leaf arrives earlier for its lost sinks, and a leaf of captures alone
+       would drop from a driver sized up to ``BUFx16f`` to a ``BUFx4``. Insertion has 9.6 ps
+       of room at SS.
+     - A group that fills its leaf keeps the leaf's driver, and a group that shares one gets a
+       copy of that driver. The balancing steps are not run again; what the split moves is
+       measured instead.
+     - ``make trunk-report`` for insertion and skew at SS and FF on extracted wires; signoff
+       ``clocks`` (clock slew)

@@ -548,6 +548,92 @@ leaves up to 60 ps later than the rest, so the tree stage corrects them in this 
 #. Every leaf more than 50 ps earlier than the block's latest leaf takes up to four ``BUFx2``
    ahead of its driver.
 
+Planned early sinks
+~~~~~~~~~~~~~~~~~~~
+
+Two kinds of sink take their clock earlier than the rest of their region by a planned amount,
+because their hold checks need delay that the tree can give more cheaply than hold buffers.
+Trial ``hold_causes`` split the hold need of release 1.2's base, without the tree stage's hold
+buffers, into its terms:
+
+* A port capture register takes an input port at its D pin through combinational cells alone
+  (``in_data`` into the alignment register, ``dram_rd_data`` into the return skid register,
+  and the like). Its hold check runs from the reference register's early arrival, where the
+  minimum input delay of 0 sits, to its own late arrival, with no reconvergence credit. It
+  therefore pays the whole early-to-late spread of its clock path, 33.8 ps at FF at the median, and the registers of the dram region
+  also sit 17.9 ps after the reference. Need at FF: 31.2 ps at the median, 42.4 ps at the 90th
+  percentile, on 829 endpoints that hold 2,389 of the 4,196 buffers.
+* An SRAM input has a hold time of 50 ps in the macro's Liberty, for every slew and at every
+  corner, while its SRAM's clock pin sits level with the flops that drive it (0.8 ps apart at
+  the median) and two ``u_links`` macros sit about 21 ps after them. Need at FF: 12.2 ps at the
+  median, 23.0 ps at the 90th percentile and 33.2 ps at most, on 615 inputs that hold 716
+  buffers.
+
+The offsets are set at FF, where the hold need is, and measured there on the early arrival.
+A clock delay at SS is about 1.48 times the same delay at FF (the leaf spreads of trial
+``hold_causes``, 50.0 ps against 33.8 ps), so each offset is that much larger at SS. A port
+capture group takes its clock up to 18 ps before its region's mean at FF, and an SRAM clock pin
+24 ps before it, each with a tolerance of 6 ps.
+
+The early port set is chosen by timing, on the tree stage's placement estimate before its hold
+repair. A register joins it when an input port's hold path ends at its D pin with less than the
+stage's hold margin, its D pin has at least (18 + 6) x 1.48 + 10 = 45.5 ps of setup at SS, and
+it is clocked inside a region's tree, so that the enable flops and the reset synchronizers on
+the ungated leaves stay out. The registers of one leaf form a group. A group moves by the
+offset or by the least hold slack of the paths that leave its registers less the margin,
+whichever is smaller, and a group whose move would be under the tolerance stays where it is.
+Paths into SRAM inputs and scan inputs are left out of that slack, because the SRAMs move
+earlier too and each group's chain passes to a normal register once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Bound
+     - Port capture groups, up to 18 ps early at FF
+     - SRAM clock pins, 24 ps early at FF
+   * - Port registers within 5% of the period (53.3 ps) of the mean at every corner, as
+       signoff requires
+     - at SS, (18 + 6) x 1.48 = 35.5 ps and the spread of one leaf, about 13 ps, 48.8 ps in all
+     - not a port register
+   * - Skew over every core_clk sink, at most 80 ps
+     - counted with the rest
+     - at SS, (24 + 6) x 1.48 = 44.4 ps before the mean against the latest leaf about 25 ps
+       after it, 69.4 ps
+   * - Setup at the early pins, SS
+     - at least 10 ps after the move, by the choice of the set
+     - at least 131.5 ps into the 11 macros with hold need in release 1.2's base, so at least
+       96 ps after the move; the tree stage lists the setup at every early pin
+   * - Hold on the paths that leave them, FF
+     - at least the margin, by the choice of the move
+     - at least 166.4 ps in release 1.2's base
+   * - Insertion at most 350 ps
+     - lowered at those pins
+     - lowered at those pins
+
+The read paths out of the SRAMs gain the SRAM offset. Early groups move the block's mean
+arrival, which the port budgets reference, by a few ps, and the constraints pick the reference
+register again, so the budgets follow the new mean.
+
+The early sinks are built after the balancing steps of the tree stage. A group that fills its
+leaf keeps the leaf's driver, and a group that shares one moves to a copy of that driver at the
+group's centre, fed from the net above it. Each SRAM keeps the buffer it was given. Then, in up
+to four rounds on placement estimates, a driver whose sinks arrive after the target by more than
+the tolerance takes its input from the net one level higher in the tree, and a driver whose
+sinks arrive before it by more than the tolerance takes the nearest whole number of ``BUFx2``
+(about 8 ps each at FF), at most four, ahead of it. The region's mean is taken over its
+registers. The chains are reordered after the early leaves exist, so that each group is one run
+of its chain. The stage lists every early driver against its target, with the setup at its pins,
+in ``reports/4_cts_early.txt``, and counts those left outside the tolerance.
+
+The flow leaves the early sinks out for now (``EARLY_SINKS`` = 0 in ``flow/clock.mk``). In
+trials t5 and t7 the set came out as planned, 690 port hold paths in 49 groups, but after the
+rounds 51 and 52 of the 61 drivers were outside the tolerance, most of the dram groups 50 to
+100 ps after their target, because a raised driver is fed from a net whose driver stands far
+from it and no round checks that a raise made the driver earlier (``runs/hold_recovery.rst``).
+The delay cells, the smaller tree-stage margin and the cfg_clk exception bring the hold buffers
+under 2,100 without them (trial t6).
+
 The trunk, its branches and every tree net above the leaves carry a non-default rule of three
 times the width and twice the spacing on M6, which cuts their resistance there to a third. The
 width is an odd multiple of the minimum because the kit forbids an even multiple on any M6 piece
@@ -934,6 +1020,54 @@ Each is entered as a full-height routing obstruction at the floorplan, before th
 clock tree, 1,089 of the 3,266 tracks in run ``closing_3``. A strap wider than the minimum
 cannot fit between two reserved tracks, so M7 carries no power straps, only minimum-width via
 landings on free tracks.
+
+Design rules before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repairs at placement, after the tree and at global routing hold every signal net to a
+fanout of 32 and aim at 80% of the Liberty's slew and capacitance limits. These settings live
+in the flow's own sessions (``flow_repair_design`` in ``flow/scripts/common.tcl``), and the
+hand-off constraints carry none of them. Clock nets belong to the tree and are left out.
+
+The fanout limit follows from the slew of the weakest buffer that the repairs use,
+``BUFx2_ASAP7_75t_L``. At SS with a 160 ps input slew its output slew is 270.1 ps at 46.08 fF
+and 536.9 ps at 92.16 fF, so it reaches 288 ps, 10% under the Liberty's 320 ps, at about
+49 fF. A load costs 0.5 to 0.7 fF of input pin and up to about 0.9 fF of wire: on the
+global-route estimate of trial ``design_rules``, nets of 8 to 32 loads carry 1.2 fF a load at
+the median and 1.5 fF at the 90th percentile. 49 fF at 1.5 fF a load gives 32 loads.
+
+The margins cover what extraction adds to the estimate. The loads of ``u_dram/net6731`` in run
+``closing_2`` passed the repair at global routing and read 349 ps at SS once extracted, 9%
+over the limit. A repair that aims at 256 ps leaves room for that growth under 288 ps. The ECO
+stage runs the same repair with 10% margins on the extracted wires, so it finds nothing to fix
+when the earlier repairs have held.
+
+The scan enable has 12,473 loads and is static in both modes, so only the limits bind it. Its
+tree is built by location at placement (``flow/scripts/enable_tree.tcl``): the loads are cut
+into bands by y and each band into runs of 24 by x, each run takes a ``BUFx4f`` at its centre,
+and the same cut groups those buffers under ``BUFx12f`` buffers. The repair then fixes what is
+left over the limits.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired after the tree, at global routing and in the ECO stage. The first two repair
+on placement and global-route estimates with a margin of 5 ps, and the ECO stage repairs on
+extracted wires with a margin of 10 ps, one mode and one corner a pass. Repairs may use the
+kit's delay cells ``HB1xp67`` to ``HB4xp67``, which the platform bars with every other
+fractional-drive cell. An ``HB4xp67`` gives about 34 ps at FF where a ``BUFx2`` gives 16 ps,
+for 1.4 times the area, so a path needs fewer cells for the same delay.
+
+The tree and global-route sessions time SS and FF together, and there cfg_clk takes the other
+corner's latency up to its divider gate: hold between core_clk and cfg_clk reads up to 115 ps
+short at FF where one corner a session reads about 1 ps (trial ``hold_causes``). Those two
+repairs therefore leave hold between the two clocks out, and the ECO stage, which times one
+corner a session with the hand-off constraints, repairs it.
+
+The tree stage's 5 ps margin is half the ECO stage's, because the ECO stage repairs what
+extraction and routing move. After its first route it extracts the result again and times
+both modes at SS, TT and FF, and while a mode and corner has hold under 5 ps it repairs hold
+there and routes the change, in up to three rounds.
 
 Scan
 ----

@@ -109,3 +109,33 @@ Figures before the clock tree use ideal clocks.
      - 0 router markers; 0 DRC markers
      - 73,203
      - 41,885
+   * - `hold_causes <hold_causes.rst>`_
+     - 33ba819 scripts on release 1.2's base (run ``release_1_2``, commit 9eb08b8)
+     - timing of the tree-stage and final databases, no new layout
+     - not a layout run
+     - not a layout run
+     - -38.8 (FF, the worst port input with the tree stage's hold buffers removed)
+     - not run
+     - not run
+     - 73,203 (the base)
+     - 41,885
+   * - `design_rules <design_rules.rst>`_ (t1, t2a, t3)
+     - working trees between 910d561 and 33ba819
+     - global route
+     - -0.3 (t2a), -10.3 (t3), estimate
+     - -0.3 (t2a), -19.6 (t3), estimate
+     - +7.3 (t2a), +7.1 (t3), FF, estimate
+     - 0
+     - not run
+     - 75,238 (t1), 75,223 (t2a), 72,147 (t3)
+     - 41,885
+   * - `hold_recovery <hold_recovery.rst>`_ (t2a, t2b, t3, t5, t6, t7)
+     - working trees from 910d561, then 0383e47, dff4018, 119ed12 and 8d1c911
+     - tree stage (t5, t7), global route (t2a, t2b, t3)
+     - +4.1 (t6), -24.2 (t7), tree stage estimate
+     - 0 (t6), -489.0 (t7)
+     - +4.1 (t6), -13.9 (t7), FF, tree stage estimate
+     - 0 (t2a, t2b, t3)
+     - not run
+     - 71,363 (t6), 71,776 (t7) after the tree stage
+     - 41,885

@@ -62,43 +62,50 @@ commit 1d97edf folds release 1.2's change into `rtl/pbm_sched.sv` and its test i
 outline follows from 52% utilisation at the floorplan, a core of 204.660 um square inside a
 2.16 um margin.
 
-Closed: the specification, review table (R1 to R15, S1 to S5), Murphi models and reference
-model; the RTL of every unit; the testbench (12 runs) with coverage and mutants in CI, the
-invariants behind the three surviving mutants checked by assertions in every CI run; constraints
-for both modes; the flow from synthesis to GDS with eight scan chains stitched by location and
-reordered by clock leaf, spare cells for metal-only fixes, the planned trunk with four regional
-gates and corrected trees below them, a clock rule on M6 that the kit allows, global and
-detailed routing, and an incremental ECO stage in one-corner sessions for both modes that
-repairs slew, capacitance and hold on extracted wires; sign-off of release 1.1 (run
-`closing_3`) and of release 1.2 (run `release_1_2`, both configurations and `--release`); setup
-and hold in both modes at SS, TT and FF; the trunk targets at SS and FF (insertion from the clock
-pin, cfg_clk insertion, skew, enable slack, gated share); DRC; the hand-off views of both
-releases (`make views`, `make eco-views`, with `make check-views`); the trunk report, worst-path
-reports, the four-state and scan-shift simulations of both netlists and the floorplan, chain,
-SLVT and routed M7 checks; release 1.2's saturating error counters (interface text, reference
-model, RTL and bench patches, metal-only ECO script, its own sign-off configuration).
+Closed: the specification, review table (R1 to R15, S1 to S5, E1 to E7), Murphi models and
+reference model; the RTL of every unit, with release 1.2's saturating error counters; the
+testbench (12 runs, locked) with coverage and mutants in CI, the invariants behind the three
+surviving mutants checked by assertions in every CI run; constraints for both modes; the flow
+from synthesis to GDS with eight scan chains stitched by location and reordered by clock leaf,
+spare cells for metal-only fixes, the planned trunk with four regional gates and corrected trees
+below them, a clock rule on M6 that the kit allows, global and detailed routing, and an
+incremental ECO stage in one-corner sessions for both modes; sign-off of release 1.1 (run
+`closing_3`) and of release 1.2 (run `release_1_2`, both configurations and `--release`); the
+hand-off views of both releases; the trunk report, worst-path reports, the four-state and
+scan-shift simulations and the floorplan, chain, SLVT, fanout and routed M7 checks.
+
+Release 2.0 is in progress. These parts of it are on main and were tried through global
+routing, and once to the end of the flow in trial t6 (`runs/hold_recovery.rst`):
+- a fixed outline of 758 rows by 3,790 sites, the core of releases 1.1 and 1.2;
+- a name-ordered mirroring pass in place of `optimize_mirroring` at placement and after the
+  tree, DEF sums of every saved stage (`make stage-sums`) and `make signoff` pinned to 12
+  threads;
+- a fanout limit of 32 and 20% slew and capacitance margins at the repairs before routing, with
+  a scan-enable tree built by location (`runs/design_rules.rst`), and the same fanout limit in the
+  ECO stage's design pass;
+- hold repair with the kit's delay cells, a 5 ps margin at the tree stage, cfg_clk crossings
+  left to the one-corner ECO sessions, and ECO rounds on re-extracted wires until no mode and
+  corner has hold under 5 ps or a slew or capacitance miss (`runs/hold_causes.rst`,
+  `runs/hold_recovery.rst`);
+- release 2.0's goals in `signoff/kersey_pbm.toml`, `make hold-buffers` held to 2,100, `make
+  power-breakdown`, and `make hold-causes`.
+
+The targets table above is still release 1.2's: no `make signoff` of release 2.0 has been run.
 
 Open, and noted:
-- The tree stage does not repeat exactly from run to run, so no rebuild is bit for bit: one or
-  two mirror choices of `optimize_mirroring` vary (`runs/tree_repeat.rst`). A name-ordered
-  mirroring pass in its place repeated in four runs out of four, for 0.02% more wire; it is
-  recorded as a diff and waits for the next implementation job, since it would change release
-  1.1's flow. Release 1.2 therefore stands on this run's rebuild of release 1.1, not on
-  `closing_3`'s database.
-- Hold at FF has 6.6 ps of margin in both modes in release 1.2 (0.8 ps in `closing_3`, 6.6
-  ps in this run's base). A top that times the block flat may read a few ps less than the block
-  alone. The cure, a second hold round on the re-extracted database after the ECO route, is for
-  the next recovery job.
-- The flow's repairs before routing have no fanout limit and no slew margin; the slew miss of run
-  `closing_2` came from that (`runs/closing_3.rst`, Slew miss of run closing_2). The ECO stage's
-  design-rule pass guards it on extracted wires; a fanout limit (50 signal nets have more than 64
-  loads) and a margin at the global-route repair are for the next recovery job.
+- Release 2.0's uninterrupted `make signoff` at 12 threads, its `--release` run, the second flow
+  run that proves the stage sums repeat, the committed views under `[[rebuilt]]`, and its run
+  record have not been made.
+- The planned early sinks (`doc/specification.rst`, Planned early sinks) were reviewed and built,
+  but their rounds did not converge in trials t5 and t7, so the flow leaves them out
+  (`EARLY_SINKS` = 0).
+- The ECO stage's rounds ran on release 1.2's routed base with a 10 ps floor: round 2 repaired 8
+  hold buffers and its route was stopped unfinished to free the machine.
 - Insertion is measured from the clock pin, as the integration notes define it. The
   constraints' driving cell ahead of the pin, which belongs to the top, adds 20.0 ps at SS, and
-  with it the latest sink reads 360.4 ps.
-- The block has about 73,000 instances at the smallest accepted queue count, above the planned
-  50,000, of which 4,196 are hold buffers (`runs/release_1_2.rst`, Hold buffers of the base)
-  and 897 spare cells.
+  with it the latest sink of release 1.2 reads 360.4 ps.
+- The block has about 71,000 to 73,000 instances at the smallest accepted queue count, above the
+  planned 50,000.
 - With every queue holding cells, the memory controllers may take only 2 cycles of read
   latency without a head-cache miss (6 more per queue that holds none). A slower controller
   causes counted misses, with no loss or reordering.
@@ -167,14 +174,18 @@ signoff/kersey_pbm.toml --only lock,design,bench,mutants,coverage` on 2 threads,
 check-invariants` (every bench test with the invariants of `tb/kersey_pbm_invariants.sv` bound
 in, 2 jobs) and the flow through detailed placement on 4 threads; then `signoff run --early` on the
 placed database and `scripts/check_floorplan.py`. Each part logs to `build/ci`, and a failed
-part fails the target. A clean-clone `.ci/run` with an empty HOME took 17.7 minutes (1,060 s) at
-commit 844410d, with the machine otherwise idle, and passed. The commit after 844410d changes
-only this README.
+part fails the target. A clean-clone `.ci/run` with an empty HOME took 18.3 minutes (1,099 s) at
+commit 48ca08f, beside an 8-thread flow run on the same machine, and passed; the placed
+database's largest signal fanout was 32. The commits after 48ca08f change only documents and
+run records.
 
     make signoff
 
-rebuilds every stage to GDS and runs the whole `signoff run signoff/kersey_pbm.toml --record`
-and the own checks: `make trunk-report` (SS and FF), `make worst-paths` (ten worst setup and
+rebuilds every stage to GDS on 12 threads and runs the whole `signoff run
+signoff/kersey_pbm.toml --record` and the own checks: `make power-breakdown` (signoff's power at
+TT on the workload by clock network, registers, logic, hold buffers and macros), `make
+hold-buffers` (which fails above 2,100), `make stage-sums` (the sha256 of each saved stage's
+DEF), `make trunk-report` (SS and FF), `make worst-paths` (ten worst setup and
 hold endpoints and the worst of each class, per mode at SS and FF, one session a mode and
 corner), `make clock-wires` (the wide-rule clock pieces on M6), `make check-routed`, `make
 check-four-state`, `make check-scan`, and `make check-views`, which builds the hand-off views
