@@ -631,8 +631,9 @@ trials t5 and t7 the set came out as planned, 690 port hold paths in 49 groups, 
 rounds 51 and 52 of the 61 drivers were outside the tolerance, most of the dram groups 50 to
 100 ps after their target, because a raised driver is fed from a net whose driver stands far
 from it and no round checks that a raise made the driver earlier (``runs/hold_recovery.rst``).
-The delay cells, the smaller tree-stage margin and the cfg_clk exception bring the hold buffers
-under 2,100 without them (trial t6).
+Without them, the delay cells, the smaller tree-stage margin and the cfg_clk exception brought
+the hold buffers to 1,121 after global routing and 1,495 after the ECO stage's first round
+(trial t6, ``runs/flow_t6.rst``).
 
 The trunk, its branches and every tree net above the leaves carry a non-default rule of three
 times the width and twice the spacing on M6, which cuts their resistance there to a third. The

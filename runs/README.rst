@@ -139,3 +139,13 @@ Figures before the clock tree use ideal clocks.
      - not run
      - 71,363 (t6), 71,776 (t7) after the tree stage
      - 41,885
+   * - `flow_t6 <flow_t6.rst>`_
+     - 119ed12 with ``EARLY_SINKS=0``, from t4's placement (33ba819)
+     - ECO stage, first round (the record was written during its route)
+     - +4.2 (routed, extracted, before the ECO stage)
+     - 0
+     - -2.7 (func, FF), -43.0 (shift, SS), before the ECO stage
+     - 0
+     - 0 router markers
+     - 71,427 before the ECO stage
+     - 41,885

@@ -1,0 +1,106 @@
+Trial t6: release 2.0's flow through the ECO stage
+==================================================
+
+Trial t6 ran the flow of commit 119ed12 with ``EARLY_SINKS=0`` (the setting that commit
+3ce755c later made the default) from the placed database of trial t4, which commit 33ba819's
+placement stage had built, on 8 threads in a build folder of its own, beside other runs and a
+CI run on the machine. It is the first run of release 2.0's flow past global routing. It is
+not a ``make signoff``: signoff was not run on it, and it started from a copied placement, so
+its stage sums prove nothing about repeatability.
+
+Stages
+------
+
+The stage reports time SS and FF in one session on estimated wires up to global routing. The
+ECO stage times one mode and one corner a session on extracted wires with the hand-off
+constraints, as signoff does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS at SS
+     - Hold WNS at FF
+     - Hold buffers
+     - Time
+   * - Placement (t4)
+     - 69,314
+     - +4.6 ps
+     - not timed
+     - 0
+     - 128 s
+   * - Tree
+     - 71,363
+     - +4.1 ps
+     - +4.1 ps
+     - 1,079
+     - 473 s
+   * - Global route
+     - 71,427
+     - -2.4 ps (TNS -9.0 ps)
+     - +3.1 ps
+     - 1,121
+     - 726 s
+   * - Detailed route, extracted (ECO stage, before)
+     - 71,427
+     - +4.2 ps
+     - -2.7 ps (func), -16.7 ps (shift)
+     - 1,121
+     - 3,662 s
+
+Global routing ended with no overflow, and detailed routing with no marker after its
+stubborn-tile iterations. On the extracted wires of the routed database no mode and corner
+had a slew or capacitance miss, and the ECO stage's design passes, both modes at SS and FF,
+found nothing to fix::
+
+    func   slow     design added 0 resized 0 removed 0 nets 0
+    func   fast     design added 0 resized 0 removed 0 nets 0
+    shift  slow     design added 0 resized 0 removed 0 nets 0
+    shift  fast     design added 0 resized 0 removed 0 nets 0
+    func   fast     hold   added 321 resized 0 removed 0 nets 642
+    func   slow     hold   added 0 resized 0 removed 0 nets 0
+    shift  slow     hold   added 53 resized 0 removed 0 nets 106
+    shift  fast     hold   added 0 resized 0 removed 0 nets 0
+    func   slow     setup  added 0 resized 0 removed 0 nets 0
+
+Shift mode at SS read -43.0 ps of hold on 58 endpoints before the ECO stage. The tree and
+global-route repairs time func mode alone, and in shift mode the ``axi_`` inputs are timed
+against the block's mean scan_clk arrival rather than against cfg_clk (trial ``hold_causes``,
+Shift mode at FF), so those paths reach the ECO stage unrepaired, which then added 53 buffers
+for them.
+
+Against release 1.2's base
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.2 base
+     - t6
+   * - Hold buffers after the tree stage
+     - 3,908
+     - 1,079
+   * - Hold buffers after global routing
+     - 3,974
+     - 1,121
+   * - Hold buffers added by the ECO stage's first round
+     - 222
+     - 374
+   * - Cells after global routing
+     - 72,978
+     - 71,427
+   * - ECO stage's design passes on the routed database, extracted
+     - 3 buffers added at SS in func mode
+     - nothing added or resized in either mode
+   * - Global-route wire length
+     - 562,776 um
+     - 571,679 um
+
+Not run
+-------
+
+- Signoff, the trunk report, ``make hold-buffers`` and the power breakdown were not run on t6.
+- Whether the ECO stage needed a second round, and its final figures, are not in this record:
+  the run was still in the ECO stage's first route when the record was written.

@@ -75,7 +75,9 @@ hand-off views of both releases; the trunk report, worst-path reports, the four-
 scan-shift simulations and the floorplan, chain, SLVT, fanout and routed M7 checks.
 
 Release 2.0 is in progress. These parts of it are on main and were tried through global
-routing, and once to the end of the flow in trial t6 (`runs/hold_recovery.rst`):
+routing, and once into the ECO stage in trial t6 (`runs/flow_t6.rst`), where the routed
+database had no slew or capacitance miss and the ECO stage's design passes found nothing to
+fix:
 - a fixed outline of 758 rows by 3,790 sites, the core of releases 1.1 and 1.2;
 - a name-ordered mirroring pass in place of `optimize_mirroring` at placement and after the
   tree, DEF sums of every saved stage (`make stage-sums`) and `make signoff` pinned to 12
