@@ -64,6 +64,20 @@ found nothing to fix::
     shift  fast     hold   added 0 resized 0 removed 0 nets 0
     func   slow     setup  added 0 resized 0 removed 0 nets 0
 
+After the first round's route, the stage extracted the result again and timed it. No mode and
+corner had a slew or capacitance miss, and hold at FF was under the 5 ps floor in both modes,
+so a second round began (``reports/5_3_eco_rounds.txt``)::
+
+    round mode corner setup_wns_ps hold_wns_ps slew_violations capacitance_violations
+    1 func fast 188.9 3.6 0 0
+    1 func slow 5.4 25.1 0 0
+    1 func typical 123.4 14.7 0 0
+    1 shift fast 7701.7 3.6 0 0
+    1 shift slow 7525.2 23.4 0 0
+    1 shift typical 7640.7 14.7 0 0
+
+The first round took 3,141 s, most of it the incremental detailed route.
+
 Shift mode at SS read -43.0 ps of hold on 58 endpoints before the ECO stage. The tree and
 global-route repairs time func mode alone, and in shift mode the ``axi_`` inputs are timed
 against the block's mean scan_clk arrival rather than against cfg_clk (trial ``hold_causes``,
@@ -102,5 +116,5 @@ Not run
 -------
 
 - Signoff, the trunk report, ``make hold-buffers`` and the power breakdown were not run on t6.
-- Whether the ECO stage needed a second round, and its final figures, are not in this record:
-  the run was still in the ECO stage's first route when the record was written.
+- The second round's figures and the final stage are not in this record: the run was still in
+  the ECO stage's second round when the record was written.
