@@ -632,7 +632,7 @@ rounds 51 and 52 of the 61 drivers were outside the tolerance, most of the dram 
 100 ps after their target, because a raised driver is fed from a net whose driver stands far
 from it and no round checks that a raise made the driver earlier (``runs/hold_recovery.rst``).
 Without them, the delay cells, the smaller tree-stage margin and the cfg_clk exception brought
-the hold buffers to 1,121 after global routing and 1,495 after the ECO stage's first round
+the hold buffers to 1,121 after global routing and 1,505 after the ECO stage's two rounds
 (trial t6, ``runs/flow_t6.rst``).
 
 The trunk, its branches and every tree net above the leaves carry a non-default rule of three

@@ -141,11 +141,11 @@ Figures before the clock tree use ideal clocks.
      - 41,885
    * - `flow_t6 <flow_t6.rst>`_
      - 119ed12 with ``EARLY_SINKS=0``, from t4's placement (33ba819)
-     - ECO stage, first round routed (the record was written during its second round)
-     - +5.4 (after the first round; +4.2 before the ECO stage)
+     - ECO stage, two rounds (final stage not recorded)
+     - +5.4 (ECO stage's session; +4.2 before it)
      - 0
-     - +3.6 (FF, both modes) after the first round; -2.7 (func, FF) and -43.0 (shift, SS) before it
+     - +10.1 (FF, both modes), ECO stage's sessions
      - 0
      - 0 router markers
-     - 71,427 before the ECO stage
+     - 71,811 after the ECO stage
      - 41,885

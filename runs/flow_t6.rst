@@ -76,7 +76,23 @@ so a second round began (``reports/5_3_eco_rounds.txt``)::
     1 shift slow 7525.2 23.4 0 0
     1 shift typical 7640.7 14.7 0 0
 
-The first round took 3,141 s, most of it the incremental detailed route.
+The first round took 3,141 s, most of it the incremental detailed route. The second repaired
+hold at FF in both modes with 10 buffers (9 in func, 1 in shift), routed them, and took 2,000
+s. After it nothing was under the floor, and the stage ended
+(``reports/5_3_eco_timing.txt``, one mode and corner a session, extracted wires)::
+
+    mode   corner     setup_before    setup_after    hold_before     hold_after
+    func   slow                4.2            5.4            8.5           25.1
+    func   typical           124.2          123.4            4.1           14.7
+    func   fast              188.8          188.9           -2.7           10.1
+    shift  slow             7525.6         7525.2          -43.0           23.4
+    shift  typical          7645.8         7640.7          -26.5           14.7
+    shift  fast             7710.3         7701.7          -16.7           10.1
+
+The ECO stage's database holds 71,811 cells (10,208.3 um2, 53.99% with the macros) and 1,505
+hold buffers: 1,121 from the tree stage and global routing, 374 from the first round and 10
+from the second. Hold is at least +10.1 ps in both modes at SS, TT and FF and setup +5.4 ps at
+SS, on the ECO stage's own sessions.
 
 Shift mode at SS read -43.0 ps of hold on 58 endpoints before the ECO stage. The tree and
 global-route repairs time func mode alone, and in shift mode the ``axi_`` inputs are timed
@@ -99,9 +115,18 @@ Against release 1.2's base
    * - Hold buffers after global routing
      - 3,974
      - 1,121
-   * - Hold buffers added by the ECO stage's first round
-     - 222
-     - 374
+   * - Hold buffers added by the ECO stage
+     - 222 (one round)
+     - 384 (374 and 10 in two rounds)
+   * - Cells after the ECO stage
+     - 73,203 (the final database)
+     - 71,811
+   * - Hold WNS after the ECO stage, worst of both modes (SS, TT, FF)
+     - +25.5 / +15.5 / +6.6 ps (signoff)
+     - +23.4 / +14.7 / +10.1 ps (ECO stage's sessions)
+   * - Setup WNS at SS after the ECO stage
+     - +17.0 ps (signoff)
+     - +5.4 ps (ECO stage's session)
    * - Cells after global routing
      - 72,978
      - 71,427
@@ -116,5 +141,5 @@ Not run
 -------
 
 - Signoff, the trunk report, ``make hold-buffers`` and the power breakdown were not run on t6.
-- The second round's figures and the final stage are not in this record: the run was still in
-  the ECO stage's second round when the record was written.
+- The final stage and GDS had not finished when the record was written, and signoff's own
+  extraction and timing were not run, so no figure here is signoff's.
