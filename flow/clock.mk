@@ -19,7 +19,8 @@ export TRUNK_BALANCE_ROUNDS = 3
 export TRUNK_FINE_CELL = BUFx2_ASAP7_75t_SL
 export TRUNK_FINE_STEP_PS = 12
 
-# trees below the gates
+# trees below the gates, and the regions built as several trees by place
+export TREE_GROUPS = dram 4
 export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL

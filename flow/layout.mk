@@ -34,6 +34,8 @@ export SETUP_SLACK_MARGIN = 15
 # design-rule repair at placement, tree and global route
 export MAX_FANOUT = 32
 export FANOUT_BUFFER = BUFx4f_ASAP7_75t_L
+export LONG_NET_UM = 110
+export LONG_NET_BUFFER = BUFx6f_ASAP7_75t_L
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export ENABLE_TREE_GROUP = 24

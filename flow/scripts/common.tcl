@@ -99,6 +99,35 @@ proc flow_split_fanout {} {
     return [expr {[llength $over] / 2}]
 }
 
+# The parasitic estimates before routing put the far loads of a long wire at
+# about the slew of its driver pin, and extraction adds what the wire's own
+# resistance takes. Repeater nets of 120 to 132 um on M3, driven by BUFx3,
+# read 170 to 191 ps at global routing and up to 292 ps extracted. The
+# driver of every signal net longer than LONG_NET_UM that is a buffer
+# weaker than LONG_NET_BUFFER takes that cell, which adds no instance.
+proc flow_size_long_drivers {} {
+    set block [ord::get_db_block]
+    set unit [[ord::get_db] getDbuPerMicron]
+    set strong [[ord::get_db] findMaster $::env(LONG_NET_BUFFER)]
+    set sized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set box [$net getTermBBox]
+        set length [expr {([$box dx] + [$box dy]) / double($unit)}]
+        if {$length <= $::env(LONG_NET_UM)} continue
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {[[$driver getMaster] getWidth] >= [$strong getWidth]} continue
+        $driver swapMaster $strong
+        incr sized
+    }
+    puts "long nets: $sized buffers sized to $::env(LONG_NET_BUFFER)"
+    return $sized
+}
+
 # Hold repair may use the kit's delay cells, which the platform bars with
 # every other fractional-drive cell. One HB4xp67 gives about 34 ps at FF
 # where a BUFx2 gives 16 ps, for 1.4 times the area. It keeps the setup

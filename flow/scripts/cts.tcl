@@ -114,30 +114,46 @@ dict set branches ungated [trunk_buffer trunk_ungated $trunk_cell $centre_x $y $
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
-# trees below the gates and the ungated branch
-set tree_nets [list [dict get $branches ungated]]
-foreach region {tail dram head sched cfg} {
-    lappend tree_nets [[[dict get $gates $region] findITerm GCLK] getNet]
+# The tree builder moves a clock gate that drives one of its nets to the
+# centre of that net's sinks, which put the dram gate 37 um north of its
+# centroid. The gates are fixed where the placer legalised them.
+dict for {region gate} $gates {
+    $gate setPlacementStatus FIRM
 }
-set tree_names {}
-foreach net $tree_nets { lappend tree_names [$net getName] }
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-clock_tree_synthesis -clk_nets $tree_names -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
-    {*}$::env(CTS_OPTIONS) -apply_ndr none
 
-# A net that feeds many leaf buffers over a long span, its driver included,
-# gives its far leaves a slow edge, and they arrive up to 60 ps after the
-# rest of their region.
-# Such a net is split: its loads are grouped by place, and each group takes
-# a buffer at its centre.
-proc split_groups {iterms count} {
+# Groups by place, refined from seeds taken evenly along the list, or with
+# spread seeds from the point farthest from the centre and then each point
+# farthest from the seeds so far, which gives a small outlying cluster a
+# group of its own.
+proc split_groups {iterms count {seeding even}} {
     set points {}
     foreach iterm $iterms {
         lappend points [trunk_location [$iterm getInst]]
     }
     set centres {}
-    for {set index 0} {$index < $count} {incr index} {
-        lappend centres [lindex $points [expr {$index * [llength $points] / $count}]]
+    if {$seeding eq "spread"} {
+        set centroid [trunk_centroid $iterms]
+        while {[llength $centres] < $count} {
+            set best ""
+            set best_distance -1
+            foreach point $points {
+                lassign $point px py
+                set distance 1e12
+                foreach centre [expr {[llength $centres] ? $centres : [list $centroid]}] {
+                    lassign $centre cx cy
+                    set distance [expr {min($distance, abs($cx - $px) + abs($cy - $py))}]
+                }
+                if {$distance > $best_distance} {
+                    set best $point
+                    set best_distance $distance
+                }
+            }
+            lappend centres $best
+        }
+    } else {
+        for {set index 0} {$index < $count} {incr index} {
+            lappend centres [lindex $points [expr {$index * [llength $points] / $count}]]
+        }
     }
     for {set pass 0} {$pass < 12} {incr pass} {
         set groups [lrepeat $count {}]
@@ -167,6 +183,55 @@ proc split_groups {iterms count} {
     return [list $groups $centres]
 }
 
+# A region named in TREE_GROUPS has its sinks grouped by place, and each
+# group is built as a tree of its own behind a buffer beside the gate. The
+# dram region has port registers along the whole south edge, the free block
+# list near the north centre and a few registers by the head banks. One tree
+# over them all had its root at the centre of their box, the die centre,
+# so each corner leaf ran north from the gate and back.
+set tree_nets [list [dict get $branches ungated]]
+foreach region {tail dram head sched cfg} {
+    lappend tree_nets [[[dict get $gates $region] findITerm GCLK] getNet]
+}
+foreach {region count} $::env(TREE_GROUPS) {
+    set gated [[[dict get $gates $region] findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    lassign [split_groups $loads $count spread] groups centres
+    set index [lsearch -exact $tree_nets $gated]
+    set tree_nets [lreplace $tree_nets $index $index]
+    lassign [trunk_location [dict get $gates $region]] x y
+    set number 0
+    foreach group $groups centre $centres {
+        if {[llength $group] == 0} continue
+        lappend tree_nets [trunk_buffer tree_${region}_$number $::env(CTS_ROOT_BUF) $x $y $gated $group]
+        puts [format "tree group %s %d: %d sinks around %.1f %.1f" $region $number [llength $group] {*}$centre]
+        incr number
+    }
+}
+detailed_placement
+
+# group buffers stay beside their gate
+foreach {region count} $::env(TREE_GROUPS) {
+    foreach iterm [[[[dict get $gates $region] findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { [$iterm getInst] setPlacementStatus FIRM }
+    }
+}
+
+# trees below the gates, their groups and the ungated branch
+set tree_names {}
+foreach net $tree_nets { lappend tree_names [$net getName] }
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+clock_tree_synthesis -clk_nets $tree_names -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+    {*}$::env(CTS_OPTIONS) -apply_ndr none
+
+# A net that feeds many leaf buffers over a long span, its driver included,
+# gives its far leaves a slow edge, and they arrive up to 60 ps after the
+# rest of their region.
+# Such a net is split: its loads are grouped by place, and each group takes
+# a buffer at its centre.
 proc split_nets {net} {
     set buffer_loads {}
     set other_loads 0

@@ -115,12 +115,14 @@ if {$skew > [dict get $limits skew_ps]} {
 # at the clock pins have been read
 worst_slack -max
 puts $report ""
-puts $report [format "%-8s %12s %12s" gate enable_ps clock_pin_ps]
+puts $report [format "%-8s %12s %12s %8s %8s %12s %12s" gate enable_ps clock_pin_ps x_um y_um sinks_x_um sinks_y_um]
 foreach region {tail dram head sched} {
     set gate [trunk_find *u_clocking/u_gate_$region/u_cell]
     set slack [get_property [sta::find_pin [[$gate findITerm ENA] getName]] slack_max]
     set arrival [clock_pin_arrival [$gate findITerm CLK]]
-    puts $report [format "%-8s %12.1f %12.1f" $region $slack $arrival]
+    lassign [trunk_location $gate] x y
+    lassign [trunk_centroid [dict get $regions $region]] sinks_x sinks_y
+    puts $report [format "%-8s %12.1f %12.1f %8.1f %8.1f %12.1f %12.1f" $region $slack $arrival $x $y $sinks_x $sinks_y]
     if {$slack < 0} {
         lappend failures [format "%s enable slack %.1f ps" $region $slack]
     }
