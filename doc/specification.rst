@@ -527,7 +527,23 @@ each on the centre line level with what it feeds: one for each regional gate and
 ungated leaves. The cfg_clk gate is placed 2 um east of the root mux and has a branch of its own
 on the mux output. Each regional gate is placed at the centroid of its sinks, with its enable
 flop 3 um east of it. The ungated leaves hold only the enable flops, the slot phase flop, the
-divider and the reset synchronizers.
+divider and the reset synchronizers. Once the placer has legalised them, the gates are fixed,
+because the tree builder moves a clock gate that drives one of its nets to the centre of that
+net's sinks. In candidate_4's flow it moved the four gates by 20 to 45 um, the dram gate 37 um
+north (``runs/regional_gates.rst``).
+
+The dram region's sinks lie in four groups: the port registers along the south edge, west and
+east of the pointer register files, the free block list near the north centre, and about 50
+registers beside the head banks. A single tree over them has its root at the centre of their
+box, near the die centre, and in run ``candidate_4`` every south corner leaf was fed from 37 um
+north of the gate and back, which made them the block's latest leaves. The region is therefore
+built as four trees (``TREE_GROUPS``). Its sinks are grouped by place from four seeds, the sink
+farthest from their centroid and then each sink farthest from the seeds so far, and each group
+takes a ``BUFx16f`` fixed beside the gate that drives the root of its own tree. With three
+groups the registers beside the head banks join the south-east group, whose box then reaches
+99 um north and puts that tree's root halfway up. A group buffer at its group's centre leaves
+the gate driving three long wires, with a 155 ps edge at their ends, and the region's mean came
+50 ps later than with one tree.
 
 The tree builder then builds a tree below each regional gate, below the cfg_clk gate and below
 the ungated branch. Its trees for regions that span most of the block's height leave some
@@ -657,7 +673,12 @@ multiple on any M6 piece shorter than 0.64 um (rule M6.W.3), and the router make
 jogs and via landings: the double width of run ``closing`` left two markers of that rule. M4 and
 M5 keep the default rule, because the kit allows only rectangles on them and a wide wire's bends
 and via landings break that, and M7 keeps it, because a wider wire does not fit between the
-tracks reserved there. The leaf nets keep it too. ``make clock-wires`` lists the wide-rule
+tracks reserved there. The leaf nets keep it too. While the ECO stage routes, the M6 tracks
+within 0.072 um of a wide piece are blocked wherever no wire stands on them yet, and a track that
+the piece covers in part is blocked for 0.072 um past each end of the piece. The router keeps a
+new wire only the default spacing from a ruled net (seven markers in run ``candidate_2``), and
+in run ``candidate_5`` it put a new wire's end 0.071 um past the end of a wide piece of
+``clknet_0_clk_head``. ``make clock-wires`` lists the wide-rule
 pieces on M6 of a routed database by width, direction and length. Clock nets are routed on M4 to
 M7. ``make trunk-report`` measures the result at SS and FF from the clock pin, with the driving
 cell that the constraints put at the pin left to the top.
@@ -1072,6 +1093,25 @@ The margins cover what extraction adds to the estimate. The loads of ``u_dram/ne
 over the limit. A repair that aims at 256 ps leaves room for that growth under 288 ps. The ECO
 stage runs the same repair with 10% margins on the extracted wires, so it finds nothing to fix
 when the earlier repairs have held.
+
+The margins do not cover a long wire. Before routing, the far loads of a net read about the slew
+at its driver pin, and extraction adds what the wire's own resistance gives. In run
+``candidate_4`` the repeater nets of ``u_tail``, 121 to 132 um long on M3 and driven by
+``BUFx3``, read 170 to 191 ps on the global-route estimate and 176 to 292 ps extracted, and
+``u_tail/net6195`` went over the ECO stage's 288 ps. The 390 nets that a ``BUFx2`` drives to
+32 loads and that read over 150 ps on both, none longer than 78 um, read at most 6.5 ps more
+once extracted, and 8.8 ps less at the median. At global routing, ahead of its
+repair, every buffer that drives a signal net longer than 110 um (``LONG_NET_UM``) and is weaker
+than ``BUFx6f`` (``LONG_NET_BUFFER``) takes that cell, which adds no instance. The length
+takes in the 121 to 132 um repeater nets with room below them, and a wire-length limit in the
+repair itself would have added 43 buffers at 120 um and 170 at 100 um on candidate_4's global
+route.
+
+The setup repair at global routing removes buffers, and its hold buffers and the incremental
+route change loads, after the design repair there has run. On candidate_4's saved global route
+five nets were back over 256 ps, one of them ``u_tail/net8407``, a ``BUFx2`` with 32 loads at
+296.6 ps (293.4 ps extracted), which the ECO stage then buffered. The stage therefore repeats
+the design repair after its incremental route and routes what that repair changes.
 
 The scan enable has 12,473 loads and is static in both modes, so only the limits bind it. Its
 tree is built by location at placement (``flow/scripts/enable_tree.tcl``): the loads are cut

@@ -255,27 +255,41 @@ proc eco_wide_neighbours {block} {
         }
     }
 
+    # A track that the piece covers in part is blocked for the spacing past
+    # each of its ends: in run candidate_5 a new wire end on such a track
+    # stood 0.071 um past a piece's end.
     set boxes {}
     foreach piece $pieces {
         lassign $piece x0 y0 x1 y1
         set centre [expr {($y0 + $y1) / 2}]
         set half [expr {($y1 - $y0) / 2}]
-        for {set track 1} {$track * $pitch - $width / 2 - $half < $spacing} {incr track} {
-            if {$track * $pitch - $width / 2 - $half <= 0} continue
+        set candidates {}
+        for {set track 0} {$track * $pitch - $width / 2 - $half < $spacing} {incr track} {
             foreach side {1 -1} {
                 set y [expr {$centre + $side * $track * $pitch}]
-                set box [list [expr {$x0 - $spacing}] [expr {$y - $width / 2}] [expr {$x1 + $spacing}] [expr {$y + $width / 2}]]
-                set clear 1
-                foreach other $taken {
-                    lassign $other ox0 oy0 ox1 oy1
-                    if {$ox0 - $gap < [lindex $box 2] && $ox1 + $gap > [lindex $box 0]
-                        && $oy0 - $gap < [lindex $box 3] && $oy1 + $gap > [lindex $box 1]} {
-                        set clear 0
-                        break
-                    }
+                set low [expr {$y - $width / 2}]
+                set high [expr {$y + $width / 2}]
+                if {$track * $pitch - $width / 2 - $half > 0} {
+                    lappend candidates [list [expr {$x0 - $spacing}] $low [expr {$x1 + $spacing}] $high]
+                } else {
+                    lappend candidates [list [expr {$x0 - $spacing}] $low $x0 $high]
+                    lappend candidates [list $x1 $low [expr {$x1 + $spacing}] $high]
                 }
-                if {$clear} { lappend boxes $box }
+                if {$track == 0} break
             }
+        }
+        foreach box $candidates {
+            set clear 1
+            foreach other $taken {
+                if {$other eq $piece} continue
+                lassign $other ox0 oy0 ox1 oy1
+                if {$ox0 - $gap < [lindex $box 2] && $ox1 + $gap > [lindex $box 0]
+                    && $oy0 - $gap < [lindex $box 3] && $oy1 + $gap > [lindex $box 1]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} { lappend boxes $box }
         }
     }
     return [list $layer $boxes]
