@@ -209,3 +209,23 @@ Figures before the clock tree use ideal clocks.
      - 0 router markers, 0 in signoff's routing check, DRC passed
      - 72,012
      - 41,885
+   * - `regional_gates <regional_gates.rst>`_
+     - 49848d2 traced, 7820eaa's tree and global-route stages, from candidate_4's placement
+     - global routing
+     - +22.2 (global-route estimate)
+     - 0
+     - +2.9 (FF, estimate)
+     - 0
+     - not run
+     - 71,424
+     - 41,885
+   * - `candidate_5 <candidate_5.rst>`_
+     - 7820eaa, ``make signoff`` from an empty build folder, SIGNOFF FAIL (one M6 spacing, a pending row that passes)
+     - signoff
+     - +50.8
+     - 0
+     - +10.0 (FF, both modes)
+     - 0
+     - 0 router markers, 1 in signoff's routing check, DRC passed
+     - 71,670
+     - 41,885
