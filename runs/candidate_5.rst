@@ -319,8 +319,10 @@ point of every pin is the same in both. That cell first appears in the global-ro
 where the setup repair swaps cells to SLVT, so its access patterns are made by the router's
 incremental pin access while the stage runs. Two tries did not make the files equal: a full
 ``pin_access`` run again on both databases, and the incremental routes run at one thread
-(trials t1A and t1B). The cause inside the router is not found. Whether the index reaches the
-detailed route was not tested.
+(trials t1A and t1B). The cause inside the router is not found. The index does not reach the
+detailed route here: candidate 6, whose global-route stage is this run's and whose
+``5_1_grt.odb`` differs from this run's in the same way, wrote a ``5_2_route.def`` equal to this
+run's byte for byte.
 
 Stage sums (``make stage-sums``)::
 

@@ -2,20 +2,20 @@ name,figure,value
 kersey_pbm,bench_dequeue_latency_cycles,246
 kersey_pbm,bench_egress_cycles_per_cell,2
 kersey_pbm,bench_ingress_cycles_per_cell,2
-kersey_pbm,cell_area_um2,10212.5
+kersey_pbm,cell_area_um2,10206.6
 kersey_pbm,core_area_um2,41885.7
 kersey_pbm,die_area_um2,43672.6
 kersey_pbm,die_aspect,1
 kersey_pbm,excepted_endpoints,8
 kersey_pbm,exceptions,10
-kersey_pbm,hold_slack_ns,0.005003
+kersey_pbm,hold_slack_ns,0.009831
 kersey_pbm,max_delays_ns,11.0667
 kersey_pbm,period_ns,1.06667
-kersey_pbm,power_mw,121.173
-kersey_pbm,setup_slack_ns,0.028954
+kersey_pbm,power_mw,121.062
+kersey_pbm,setup_slack_ns,0.050344
 kersey_pbm,synth_cells,69320
 kersey_pbm,timed_endpoints,53390
-kersey_pbm,wire_length_um,454467
+kersey_pbm,wire_length_um,457303
 kersey_pbm_eco1,bench_dequeue_latency_cycles,246
 kersey_pbm_eco1,bench_egress_cycles_per_cell,2
 kersey_pbm_eco1,bench_ingress_cycles_per_cell,2
