@@ -5,8 +5,9 @@ Kersey-PBM sits in one port slice between the packet processor (west), the egres
 the egress path (east), the memory controllers (south) and the configuration master (north). It
 is one flat block, ``kersey_pbm``, that contains its clock trunk and power mesh. The top must
 provide what follows for the block to meet its specification. ``NUM_QUEUES`` (Q) is 40 and may
-be set from 40 to 64. Measured figures are from run ``closing_3`` (release 1.1), and each is given once, in
-a table where possible, with its source.
+be set from 40 to 64. Measured figures are from run ``closing_3`` (release 1.1) except in the
+section Release 2.0, which gives release 2.0's where they moved. Each is given once, in a table
+where possible, with its source.
 
 Outline and pins
 ----------------
@@ -387,15 +388,82 @@ and ``scan_in[0]`` and ``scan_in[6]``. The largest are ``axi_rdata[23]``'s clock
 ``u_cfg/axi_rdata[16]`` for cfg_clk (was ``u_cfg/counter_write_data[27]``). The budgets
 themselves are unchanged.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new implementation of release 1.2's function, run ``candidate_6`` at commit
+d7d07ac. Every view is new: layout, netlist, parasitics, timing models, abstract and constraints
+all come from that run's database, and none may be mixed with release 1.2's. The outline and
+the pins are release 1.2's. The floorplan fixes every signal pin from ``flow/pins.txt``, which
+``make pin-file`` reads from release 1.2's placement stage rebuilt at commit 9eb08b8, and stops
+unless the die equals that file's, 208.980 um square. ``check-routed`` held the placed and
+routed pins to the file by name, layer and shape, and the pins read back from the final
+database with ``scripts/pin_file.py`` equal the file line for line, 1,241 signal pins. The port
+budgets and the constraints' form are unchanged.
+
+The figures that the top balances against moved as follows (signoff on each release's database
+in func mode, and in shift mode for scan_clk; release 1.2's as its record gives them, from the
+ECO's database and, for the last three rows, from its base's trunk report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.2 SS / FF
+     - release 2.0 SS / FF
+     - Moved SS / FF
+   * - core_clk, mean over the registers
+     - 308.4 / 210.7 ps
+     - 298.6 / 201.8 ps
+     - -9.8 / -8.9 ps
+   * - cfg_clk, mean over ``pbm_cfg``
+     - 330.3 / 197.8 ps
+     - 332.2 / 198.6 ps
+     - +1.9 / +0.8 ps
+   * - scan_clk, mean over the registers
+     - 333.8 / 222.9 ps
+     - 325.2 / 214.8 ps
+     - -8.6 / -8.1 ps
+   * - core_clk port registers, farthest from the mean
+     - 23.9 ps at SS
+     - 19.4 ps at SS (``u_head/align_data[22]``)
+     - -4.5 ps
+   * - core_clk, latest sink from the pin
+     - 340.4 / 242.8 ps
+     - 328.3 / 236.9 ps
+     - -12.1 / -5.9 ps
+   * - Skew over core_clk sinks
+     - 50.3 / 48.1 ps
+     - 53.4 / 49.8 ps
+     - +3.1 / +1.7 ps
+   * - Driving cell of the constraints at the clock pin
+     - 20.0 ps at SS
+     - 19.7 / 9.8 ps
+     - -0.3 ps at SS
+
+The neighbours' port registers must follow the new means, as the section Clock and port timing
+states, so a top built for release 1.2 clocks its core_clk and scan_clk port registers about
+9 ps earlier for release 2.0 at both corners.
+
+Pin loads and drives are those of release 2.0's Liberty models. Every output is driven by a
+``BUFx2_ASAP7_75t_L``, except the four constant response outputs, which a ``TIELOx1`` drives.
+The inputs load the top with 1.07 fF at SS at the median and at most 8.3 fF (``in_valid``,
+``dq_valid`` and ``core_rst_n``), and ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]`` with none.
+The hold repair placed a delay cell (``HB4xp67``) as the first load of 577 inputs, where release
+1.2's placement stage, rebuilt at 9eb08b8, had a ``BUFx2`` on 606 inputs. Release 1.2's record
+gives neither its routed port cells nor its Liberty arcs one by one, only which arcs moved
+against its base, so no arc-by-arc comparison with release 1.2 is given here. In release 2.0
+the least output slack in func mode is +235.3 ps for setup at SS (``dram_wr_valid``) and
++34.8 ps for hold at FF (``eg_last``).
+
 Hand-off views
 --------------
 
 ``make views`` writes the block's views into ``build/views`` from the routed database, and
 ``make check-views`` checks that they agree. ``make signoff`` runs both. The abstract and the
-late models at SS and FF of release 2.0's candidate are committed in ``views/``, and signoff's
-rebuilt check compares every rebuild with them. Candidate_3's were taken out, because its pins
-differ from release 1.2's. None is committed until a candidate with release 1.2's pins passes
-signoff. The other views are built, never committed.
+late models at SS and FF of release 2.0 (run ``candidate_6``) are committed in ``views/``, and
+signoff's rebuilt check compares every rebuild with them. The other views are built, never
+committed.
 
 .. list-table::
    :header-rows: 1

@@ -229,3 +229,13 @@ Figures before the clock tree use ideal clocks.
      - 0 router markers, 1 in signoff's routing check, DRC passed
      - 71,670
      - 41,885
+   * - `candidate_6 <candidate_6.rst>`_, release 2.0
+     - d7d07ac, ``make signoff`` from an empty build folder, SIGNOFF PASS; ``--release`` on its databases with the views of the release commit, SIGNOFF PASS (30 passed)
+     - signoff
+     - +50.3
+     - 0
+     - +9.8 (FF, both modes)
+     - 0
+     - 0 router markers, 0 in signoff's routing check, DRC passed
+     - 71,678
+     - 41,885

@@ -291,6 +291,23 @@ Pins against release 1.2
 - The floorplan stage stops unless the die equals the pin file's header, and signoff's size
   goals passed (43,672.6 um2, aspect 1.0).
 
+Release run
+-----------
+
+The release commit adds the views below, their ``[[rebuilt]]`` entries and this run's
+``runs/signoff.csv`` to commit d7d07ac, with run records and documents, and changes no flow
+input. The clone was brought to it, and ``signoff run signoff/kersey_pbm.toml --release -j 12
+--out build/signoff_release`` judged the same build folder::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  routing      6 of 6 items passed, 544 s
+    PASS  goals        18 of 18 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kersey_pbm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release bars left nothing open. The record check compared the run's figures with
+``runs/signoff.csv`` as ``--record`` wrote it in this run.
+
 Views
 -----
 

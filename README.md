@@ -8,44 +8,45 @@ first, and sends cells to the east edge in the order that the egress scheduler r
 It runs at 937.5 MHz on ASAP7, one cell in and one out every two cycles (240 Gb/s each way),
 with a gated clock trunk, 12 SRAM macros and `NUM_QUEUES` = 40 queues.
 
-![routed block](runs/closing_3_small.png)
+![routed block](runs/candidate_6_small.png)
 
-The picture is the routed database of run `closing_3` (`make signoff` in a clean clone of
-commit 600342f on 12 threads), which is release 1.1: tail banks on the west, head banks on the
-east, slot memories beside them, the pointer register files at the south centre. Release 1.2
-changes only wires on M2 to M6 of a rebuild of that layout (`runs/release_1_2_eco_map.png`).
+The picture is the routed database of run `candidate_6` (`make signoff` in a clean clone of
+commit d7d07ac on 12 threads), which is release 2.0: tail banks on the west, head banks on the
+east, slot memories beside them, the pointer register files at the south centre, and release
+1.2's pins along the edges.
 
 ## Targets and results
 
-Figures come from run `release_1_2` (`make signoff` in a clean clone of commit 9eb08b8), which
-is release 1.2: the ECO's database where the change can move them, and the run's rebuild of
-release 1.1 (the base) for the trunk figures, since the change keeps the clock tree. The block
-is signed off: the base's signoff gave SIGNOFF PASS (28 checks passed), the ECO's gave SIGNOFF
-PASS (29 passed), and `signoff run signoff/kersey_pbm_eco1.toml --release` on the same databases
-gave SIGNOFF PASS with nothing open (30 checks passed; antenna, rebuilt, levels and faults not
-applicable). The pending list is empty.
+Figures come from run `candidate_6`, which is release 2.0 (`runs/candidate_6.rst`). The block is
+signed off: the run's `make signoff` gave SIGNOFF PASS (28 checks passed) and every own check
+passed, and `signoff run signoff/kersey_pbm.toml --release` on the same databases, with the
+views committed under `[[rebuilt]]`, gave SIGNOFF PASS with nothing open (30 checks passed, rebuilt and record among them; frozen,
+antenna, levels and faults not applicable). The pending list is empty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Ingress cycles per cell | at most 2.0 | 2.0 | bench `test=workload` |
 | Egress cycles per cell | at most 2.0 | 2.0 | bench `test=workload` |
 | Dequeue latency | at most 392 cycles | 246 cycles (bound 248 at 40 queues) | bench `test=workload` |
-| Setup, func | 0 ps | +13.5 ps (SS), +115.3 ps (TT), +164.8 ps (FF) | signoff |
-| Hold, func | 0 ps | +25.5 ps (SS), +17.1 ps (TT), +6.6 ps (FF) | signoff |
-| Setup and hold, shift | 0 ps | setup +7,534 ps, hold +9.7 ps (SS), +15.5 ps (TT), +6.6 ps (FF) | signoff |
-| Insertion delay, core_clk | at most 350 ps | 340.4 ps (SS), 242.8 ps (FF) from the clock pin; the constraints' driving cell ahead of the pin, the top's share, adds 20.0 ps at SS (360.4 ps with it) | trunk report, base |
-| Insertion delay, cfg_clk | at most 420 ps | 337.4 ps (SS), 204.3 ps (FF) | trunk report, base |
-| Skew over core_clk sinks | at most 80 ps | 50.3 ps (SS), 48.1 ps (FF) | trunk report, base |
-| Regional enable slack | at least 0 | 610.1 to 689.3 ps (SS) | trunk report, base |
-| Flops behind a gate | at least 85% | 99.93% (12,453 of 12,462, spare flops included) | trunk report, base |
-| Clock slew | at most 60 ps at TT | 52.4 ps | signoff |
-| Slew, every pin | Liberty limit, 320 ps | 280.9 ps (SS), 275.5 ps (FF) at most | signoff |
-| SLVT share | at most 25% | 1.29% (944 of 73,203 cells, all clock cells) | `check_floorplan.py --routed`, base |
+| Setup, func | 0 ps; release 2.0 goal +10 ps at SS | +50.3 ps (SS), +168.8 ps (TT), +219.6 ps (FF) | signoff |
+| Hold, func | 0 ps; release 2.0 goal +5 ps | +30.5 ps (SS), +17.1 ps (TT), +9.8 ps (FF) | signoff |
+| Setup and hold, shift | 0 ps; release 2.0 goals +10 ps setup at SS, +5 ps hold | setup +7,547.9 ps (SS), hold +15.8 ps (SS), +17.1 ps (TT), +9.8 ps (FF) | signoff |
+| Insertion delay, core_clk | at most 350 ps | 328.3 ps (SS), 236.9 ps (FF) from the clock pin; the constraints' driving cell ahead of the pin, the top's share, adds 19.7 ps at SS (348.0 ps with it) | trunk report |
+| Insertion delay, cfg_clk | at most 420 ps | 339.9 ps (SS), 205.5 ps (FF) | trunk report |
+| Skew over core_clk sinks | at most 80 ps | 53.4 ps (SS), 49.8 ps (FF) | trunk report |
+| Regional enable slack | at least 0 | 664.1 to 751.9 ps (SS) | trunk report |
+| Flops behind a gate | at least 85% | 99.93% (12,459 of 12,468, spare flops included) | trunk report |
+| Clock slew | at most 60 ps at TT | 35.2 ps | signoff |
+| Slew, every pin | Liberty limit, 320 ps; 288 ps in the ECO pass | 265.9 ps (SS), 245.4 ps (FF) at most | signoff |
+| SLVT share | at most 25% | 1.22% (872 of 71,678 cells, all clock cells) | `check_floorplan.py --routed` |
 | Static IR drop | at most 3% per rail | 2.25% (VDD), 2.20% (VSS), estimates | signoff |
-| Utilisation at the floorplan | 52% | 52.01% | `check_floorplan.py` |
-| Die | 43,600 to 43,700 um2, aspect within 1.2 | 208.980 um square, 43,672.6 um2 | signoff |
-| Instances | about 50,000 in the first estimate; about 76,000 at 40 queues in the corrected plan | 73,203 placed cells (897 of them spare cells, 81 now used by release 1.2) and 12 macros | signoff |
-| Spare cells | about 1% of the cells | 897 cells in 69 groups (1.2%), 816 left after release 1.2 | `build/eco1/reports/eco1_spares.txt` |
+| Utilisation at the floorplan | 52% | 52.06% | `check_floorplan.py` |
+| Die | 43,600 to 43,700 um2, aspect within 1.2 | 208.980 um square, 43,672.6 um2, release 1.2's outline and pins | signoff, `check_floorplan.py --pins` |
+| Instances | about 50,000 in the first estimate; about 76,000 at 40 queues in the corrected plan; release 2.0 goal at most 72,000 placed cells | 71,678 placed cells (949 of them spare cells) and 12 macros | signoff |
+| Hold buffers | release 2.0 goal at most 2,100 | 1,390 | `make hold-buffers` |
+| Power at TT on the workload | release 2.0 goal at most 121.6 mW | 121.06 mW, of which 89.70 mW are the macros' stated power (estimates) | signoff, `make power-breakdown` |
+| Spare cells | at least 1% of the cells in every unit | 949 cells in 73 groups: tail 1.46%, dram 1.85%, head 1.46%, sched 1.00%; `pbm_cfg` (959 cells) and the clocking cells carry none, as the specification plans | `build/flow/reports/spare_cells.txt` |
+| Design-rule repair in the ECO stage | none | none | `build/flow/reports/5_3_eco_repair.txt` |
 | Macro area | at least 12,400 um2 | 12,406 um2 | signoff |
 | Router markers, DRC, LVS | none | no router marker; DRC and LVS passed (DRC on 89 of 441 windows, as signoff samples) | signoff |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff |
@@ -56,80 +57,68 @@ applicable). The pending list is empty.
 
 RTL freeze: the RTL is frozen as it stands at commit 0306c3c, where review case S5 changed
 `pbm_tail` (an abandoned beat 0 is discarded and counted), and since then it has changed once:
-commit 1d97edf folds release 1.2's change into `rtl/pbm_sched.sv` and its test into
-`tb/`, which the interface specification already states (`protocol_errors` and
-`requests_refused` saturate at 0xFFFFFFFF). That commit is the freeze of release 2.0. The
-outline follows from 52% utilisation at the floorplan, a core of 204.660 um square inside a
-2.16 um margin.
+commit 1d97edf folds release 1.2's change into `rtl/pbm_sched.sv` and its test into `tb/`,
+which the interface specification already states (`protocol_errors` and `requests_refused`
+saturate at 0xFFFFFFFF). That commit is the freeze of release 2.0. The outline follows from 52%
+utilisation at the floorplan, a core of 204.660 um square inside a 2.16 um margin.
 
 Closed: the specification, review table (R1 to R15, S1 to S5, E1 to E7), Murphi models and
 reference model; the RTL of every unit, with release 1.2's saturating error counters; the
 testbench (12 runs, locked) with coverage and mutants in CI, the invariants behind the three
 surviving mutants checked by assertions in every CI run; constraints for both modes; the flow
 from synthesis to GDS with eight scan chains stitched by location and reordered by clock leaf,
-spare cells for metal-only fixes, the planned trunk with four regional gates and corrected trees
-below them, a clock rule on M6 that the kit allows, global and detailed routing, and an
-incremental ECO stage in one-corner sessions for both modes; sign-off of release 1.1 (run
-`closing_3`) and of release 1.2 (run `release_1_2`, both configurations and `--release`); the
-hand-off views of both releases; the trunk report, worst-path reports, the four-state and
-scan-shift simulations and the floorplan, chain, SLVT, fanout and routed M7 checks.
+spare cells for metal-only fixes, the planned trunk with four regional gates fixed at their
+centroids and corrected trees below them, the dram region built as four trees, a clock rule on
+M6 that the kit allows, global and detailed routing, and an incremental ECO stage in one-corner
+sessions for both modes; sign-off of release 1.1 (run `closing_3`), of release 1.2 (run
+`release_1_2`) and of release 2.0 (run `candidate_6`, `make signoff` and `--release`); the
+hand-off views of every release; the trunk report (`doc/trunk_report.rst`), worst-path reports,
+the four-state and scan-shift simulations and the floorplan, pin, chain, SLVT, fanout and routed
+M7 checks.
 
-Release 2.0 has no signed-off candidate with release 1.2's pins yet. Its flow, on main since
-commit 41329d1, has:
+Release 2.0's flow, at commit d7d07ac, has:
 - a fixed outline of 758 rows by 3,790 sites, the core of releases 1.1 and 1.2, and every signal
   pin fixed at the floorplan from `flow/pins.txt`, release 1.2's pins;
 - a name-ordered mirroring pass in place of `optimize_mirroring` at placement and after the
   tree, chain buffers deleted in net id order, DEF sums of every saved stage (`make
-  stage-sums`) and `make signoff` pinned to 12 threads, so that the stages repeat byte for byte
-  through global routing (`runs/tree_repeat_2.rst`);
+  stage-sums`) and `make signoff` pinned to 12 threads;
 - a fanout limit of 32 and 20% slew and capacitance margins at the repairs before routing, with
   a scan-enable tree built by location (`runs/design_rules.rst`), nets that the repair leaves over
-  the limit split by place, and the same fanout limit in the ECO stage's design pass;
+  the limit split by place, the drivers of signal nets over 110 um sized to `BUFx6f` and the
+  design repair repeated after the global-route stage's incremental route
+  (`runs/regional_gates.rst`);
 - hold repair with the kit's delay cells, a 5 ps margin at the tree stage, cfg_clk crossings
   left to the one-corner ECO sessions, and ECO rounds on re-extracted wires until no mode and
   corner has hold under 5 ps plus a 1 ps guard or a slew or capacitance miss
   (`runs/hold_causes.rst`, `runs/hold_recovery.rst`);
 - a setup margin of 15 ps at every repair, hold repairs included (`runs/setup_causes.rst`);
-- ungated clock leaves split by place, a split net's driver moved to its new buffers, a 60 ps
-  leaf band, a clock rule with the LEF's 0.072 um spacing on M6, and the M6 tracks beside wide
-  clock pieces blocked while the ECO stage routes (`runs/candidate_1.rst`,
-  `runs/candidate_2.rst`, `runs/candidate_4.rst`);
+- regional gates fixed where the placer legalised them at their sinks' centroids, the dram
+  region built as four trees behind buffers beside its gate, ungated clock leaves split by
+  place, a split net's driver moved to its new buffers and a 60 ps leaf band
+  (`runs/regional_gates.rst`, `runs/candidate_4.rst`);
+- a clock rule with the LEF's 0.072 um spacing on M6, and the M6 tracks beside and past the
+  ends of wide clock pieces blocked while the ECO stage routes (`runs/candidate_2.rst`,
+  `runs/candidate_5.rst`);
 - release 2.0's goals in `signoff/kersey_pbm.toml`, `make hold-buffers` held to 2,100, `make
   power-breakdown`, and `make hold-causes`.
 
-Run `candidate_3` (`runs/candidate_3.rst`, commit 98afc6f) gave SIGNOFF PASS, but its pins lie
-elsewhere than release 1.2's, so its views were taken out of `views/` and `[[rebuilt]]`. Since
-commit 50fed9e the floorplan fixes every pin from `flow/pins.txt`, release 1.2's pins, and the
-tree stage writes the same database in every run (`runs/tree_repeat_2.rst`). Run `candidate_4`
-(`runs/candidate_4.rst`, `make signoff` on 12 threads at commit 41329d1 from an empty build
-folder) has release 1.2's pins and passed every check and every own check but one goal: it
-placed 72,012 cells against at most 72,000, so signoff gave SIGNOFF FAIL. Its other figures:
-setup at SS +40.7 ps in func mode, hold at least +10.0 ps in both modes at SS, TT and FF, 1,726
-hold buffers, 121.28 mW at TT, clock slew 35.2 ps at TT, skew 70.4 ps at SS and the latest
-core_clk sink at 348.3 ps. Its ECO stage also added 3 buffers in a design-rule pass, where
-release 2.0 asks for none. Both misses stand in `signoff/pending`, and no candidate views are
-committed.
-
-The targets table above is still release 1.2's, because release 2.0's release run has not been
-made.
-
 Open, and noted:
-- `signoff/pending` holds two rows, both from run `candidate_4`:
-  `kersey_pbm:goals:placed_cells` (72,012 placed cells against at most 72,000) and
-  `eco_design_repair` (3 buffers from the ECO stage's design pass on two nets of `pbm_tail`).
-  Release 1.2's DRAM pins reach both south corners, and the port registers there sit on the
-  dram region's latest leaves, which costs hold buffers.
-- Release 2.0 has no candidate that passes signoff with release 1.2's pins, and so no
-  committed candidate views under `[[rebuilt]]`. Its uninterrupted release run, its `--release`
-  run and its record have not been made.
-- Candidate_4's latest core_clk sink is 348.3 ps at SS, 1.7 ps under the 350 ps limit.
+- The global-route stage's database does not repeat byte for byte: runs from one placed
+  database differ in the pin-access pattern index of 16 `AO21x1_ASAP7_75t_SL` instances of
+  `u_dram`, with the same DEF and the same detailed route (`runs/candidate_6.rst`). The stages
+  before it repeat byte for byte. The cause inside the router is not found.
+- In the ECO stage the hold repair read the path into `wen_in` of `u_dram/u_tail_pointers` as
+  met for two rounds while the extracted timing gave +3.2 ps; the third round's route brought it
+  to +9.8 ps.
+- `pbm_cfg` (959 cells) and the clocking cells carry no spare cells. The spare plan covers the
+  four gated regions, which hold 1.00% (sched) to 1.85% (dram) of their cells as spares. A
+  metal-only fix inside `pbm_cfg` therefore has no spare register on cfg_clk, since every spare
+  flop is clocked from a regional gate.
 - The planned early sinks (`doc/specification.rst`, Planned early sinks) were reviewed and built,
   but their rounds did not converge in trials t5 and t7, and the flow no longer contains them.
-- The ECO stage's rounds ran on release 1.2's routed base with a 10 ps floor: round 2 repaired 8
-  hold buffers and its route was stopped unfinished to free the machine.
 - Insertion is measured from the clock pin, as the integration notes define it. The
-  constraints' driving cell ahead of the pin, which belongs to the top, adds 20.0 ps at SS, and
-  with it the latest sink of release 1.2 reads 360.4 ps.
+  constraints' driving cell ahead of the pin, which belongs to the top, adds 19.7 ps at SS, and
+  with it the latest sink of release 2.0 reads 348.0 ps.
 - The block has about 71,000 to 73,000 instances at the smallest accepted queue count, above the
   planned 50,000.
 - With every queue holding cells, the memory controllers may take only 2 cycles of read
@@ -189,6 +178,27 @@ Release 1.2's change is now part of `rtl/` and `tb/`, so its patches, its ECO sc
 sign-off configuration are gone from main. Release 1.2 is built by `make signoff` at commit
 9eb08b8, and its run records stay in `runs/`.
 
+## Release 2.0
+
+Release 2.0 is commit d7d07ac as run `candidate_6` built it (`runs/candidate_6.rst`): one
+uninterrupted `make signoff` on 12 threads in a clean clone from an empty build folder, 2 hours
+13 minutes, exit 0, SIGNOFF PASS (28 checks passed) and every own check passed. Then, with the
+release commit's views under `[[rebuilt]]`, `signoff run signoff/kersey_pbm.toml --release
+--out build/signoff_release` on the same databases gave SIGNOFF PASS with nothing open
+(30 checks passed; frozen, antenna, levels and faults not applicable). The commit that
+records the release differs from d7d07ac only in run records, the views in `views/`, their
+`[[rebuilt]]` entries, `runs/signoff.csv` and documents. It is handed over from run
+`candidate_6`'s routed database, with `make views` for the hand-off views.
+
+Release 2.0 is a new implementation of release 1.2's function, with release 1.2's outline and
+pins: `check-routed` held the placed and routed pins to `flow/pins.txt`, and the pins read back
+from the final database equal that file line for line. Every view is new. Against release 1.2's
+base it has 1,525 fewer placed cells (71,678), 2,806 fewer hold buffers (1,390), +33.3 ps more
+setup at SS in func mode and +3.2 ps more hold at FF, and 0.56 mW less power at TT. The
+boundary figures that moved are listed in the integration notes.
+
+Release 1.2 is built by `make signoff` at commit 9eb08b8, release 1.1 at 600342f.
+
 ## Using it
 
 The test command, which CI runs from a clean checkout:
@@ -200,10 +210,7 @@ signoff/kersey_pbm.toml --only lock,design,bench,mutants,coverage` on 2 threads,
 check-invariants` (every bench test with the invariants of `tb/kersey_pbm_invariants.sv` bound
 in, 2 jobs) and the flow through detailed placement on 4 threads; then `signoff run --early` on the
 placed database and `scripts/check_floorplan.py`. Each part logs to `build/ci`, and a failed
-part fails the target. A clean-clone `.ci/run` with an empty HOME took 18.3 minutes (1,099 s) at
-commit 48ca08f, beside an 8-thread flow run on the same machine, and passed; the placed
-database's largest signal fanout was 32. The commits after 48ca08f change only documents and
-run records.
+part fails the target. CI_SENTENCE
 
     make signoff
 
@@ -215,9 +222,8 @@ DEF), `make trunk-report` (SS and FF), `make worst-paths` (ten worst setup and
 hold endpoints and the worst of each class, per mode at SS and FF, one session a mode and
 corner), `make clock-wires` (the wide-rule clock pieces on M6), `make check-routed`, `make
 check-four-state`, `make check-scan`, and `make check-views`, which builds the hand-off views
-first. In run `release_1_2` on 12 threads, which also built release 1.2's change, release
-1.1's stages to GDS took 2 hours 33 minutes, its sign-off 32 minutes and its own checks 34
-minutes. It runs outside CI. The stages are `make synth`, `floorplan`, `place_global`, `place`, `cts`,
+first. In run `candidate_6` on 12 threads, release 2.0's stages to GDS took 1 hour 35 minutes
+and its sign-off and own checks 38 minutes. It runs outside CI. The stages are `make synth`, `floorplan`, `place_global`, `place`, `cts`,
 `grt`, `route`, `eco`, `final` and `gds`; `make views` writes the hand-off views into
 `build/views`, `make region-image` draws the placed flops by clock region, `make hold-buffers`
 counts the routed database's hold buffers by the stage that added them, the kind of endpoint
@@ -247,7 +253,7 @@ Results go under `build/`. A stage is redone only when the content of its inputs
 | `doc/` | specification, interface, integration notes, review table |
 | `eco/` | tools for a metal-only change: the routing layers that a change touched (`eco/layers.py`, with its test) and the Liberty arcs that moved between two views (`eco/views_diff.py`) |
 | `runs/` | the table of runs, a record of each and `signoff.csv` |
-| `views/` | release 2.0's candidate LEF and Liberty models, which signoff compares with each rebuild (none until a candidate with release 1.2's pins passes signoff) |
+| `views/` | release 2.0's LEF and SS and FF Liberty models, which signoff compares with each rebuild |
 | `tests/` | tests of the reference model and their cases |
 
 ## Tools
