@@ -193,8 +193,8 @@ records the release differs from d7d07ac only in run records, the views in `view
 Release 2.0 is a new implementation of release 1.2's function, with release 1.2's outline and
 pins: `check-routed` held the placed and routed pins to `flow/pins.txt`, and the pins read back
 from the final database equal that file line for line. Every view is new. Against release 1.2's
-base it has 1,525 fewer placed cells (71,678), 2,806 fewer hold buffers (1,390), +33.3 ps more
-setup at SS in func mode and +3.2 ps more hold at FF, and 0.56 mW less power at TT. The
+base it has 1,525 fewer placed cells (71,678), 2,806 fewer hold buffers (1,390), 33.3 ps more
+setup at SS in func mode, 3.2 ps more hold at FF, and 0.56 mW less power at TT. The
 boundary figures that moved are listed in the integration notes.
 
 Release 1.2 is built by `make signoff` at commit 9eb08b8, release 1.1 at 600342f.
@@ -210,7 +210,8 @@ signoff/kersey_pbm.toml --only lock,design,bench,mutants,coverage` on 2 threads,
 check-invariants` (every bench test with the invariants of `tb/kersey_pbm_invariants.sv` bound
 in, 2 jobs) and the flow through detailed placement on 4 threads; then `signoff run --early` on the
 placed database and `scripts/check_floorplan.py`. Each part logs to `build/ci`, and a failed
-part fails the target. CI_SENTENCE
+part fails the target. A clean-clone `.ci/run` with an empty HOME passed at commit e94566d in
+10.1 minutes (603 s), alone on the machine; the commit after it changes only this README.
 
     make signoff
 
