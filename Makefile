@@ -2,9 +2,15 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 DESIGN := kersey_pbm
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all ci signoff signoff-run power-breakdown check-lock check-bench check-reference check-invariants check-routed check-four-state check-scan clock-wires
+# The level that a command builds and signs off: kersey_pbm, the released
+# 40-queue block, or kersey_pbm_q64, the 64-queue derivative.
+LEVEL ?= kersey_pbm
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+LEVEL_DESIGN := $(if $(filter kersey_pbm,$(LEVEL)),design.json,designs/$(LEVEL).json)
+LEVEL_BUILD := $(if $(filter kersey_pbm,$(LEVEL)),build,build/$(LEVEL))
+
+.PHONY: all ci signoff signoff-run power-breakdown check-lock check-bench check-reference check-invariants check-routed check-spares check-four-state check-scan clock-wires
 
 all: place
 
@@ -35,7 +41,15 @@ ci_bench_cores := 2
 ci_early_cores := 5
 ci_bench_checks := lock,design,bench,mutants,coverage
 ci_logs := build/ci
-ci_parts := ci-reference ci-bench ci-invariants ci-flow ci-early ci-floorplan
+ci_parts := ci-reference ci-bench ci-invariants ci-flow ci-early ci-floorplan \
+	ci-bench-q64 ci-flow-q64 ci-early-q64 ci-floorplan-q64
+
+# The 64-queue derivative runs beside the block: its design and bench on 2
+# threads, its flow to placement on 4, then its early run and floorplan
+# check. Its mutants and coverage run in its full sign-off only.
+ci_q64 := LEVEL=kersey_pbm_q64
+ci_q64_checks := lock,design,bench
+ci_q64_placed := build/kersey_pbm_q64/flow/3_place.odb
 
 .PHONY: $(ci_parts)
 
@@ -77,6 +91,18 @@ ci-early: ci-flow ci-bench
 ci-floorplan: ci-flow
 	@$(call ci_run,floorplan,$(MAKE) --no-print-directory -j 1 check-floorplan FLOW_CORES=$(ci_flow_cores))
 
+ci-bench-q64:
+	@( $(call ci_run,bench-q64,signoff run signoff/kersey_pbm_q64.toml -j $(ci_bench_cores) --only $(ci_q64_checks) --out build/ci/bench-q64) ) || true
+
+ci-flow-q64:
+	@$(call ci_run,flow-q64,$(MAKE) --no-print-directory -j 1 place_global place $(ci_q64) FLOW_CORES=$(ci_flow_cores))
+
+ci-early-q64: ci-flow-q64 ci-bench-q64
+	@$(call ci_run,early-q64,signoff run signoff/kersey_pbm_q64.toml -j $(ci_early_cores) --early $(ci_q64_placed))
+
+ci-floorplan-q64: ci-flow-q64
+	@$(call ci_run,floorplan-q64,$(MAKE) --no-print-directory -j 1 check-floorplan $(ci_q64) FLOW_CORES=$(ci_flow_cores))
+
 # Release 1.2's pins, from its placement stage rebuilt at its own commit on
 # the sign-off thread count, for the floorplan to fix
 pin_release := 9eb08b8
@@ -91,22 +117,40 @@ pin-file:
 	$(MAKE) --no-print-directory -C $(pin_build) place FLOW_CORES=$(signoff_cores)
 	python3 scripts/pin_file.py $(pin_build)/build/flow/3_place.odb flow/pins.txt --commit $(pin_release) --target pin-file
 
+# The 64-queue derivative's pins: release 2.0's, each on its edge, layer and
+# order, moved out onto the level's die of 219.780 um (798 rows of 0.270 um
+# and two margins of 2.160 um).
+q64_die_dbu := 219780
+
+.PHONY: pin-file-q64
+
+pin-file-q64:
+	python3 scripts/pin_file_level.py flow/pins.txt flow/kersey_pbm_q64/pins.txt --die $(q64_die_dbu) --target pin-file-q64
+
 # own checks on the final layout and netlist
 check-routed: $(FLOW_BUILD)/6_final.odb
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_floorplan.odb \
-		--placed $(FLOW_PLACED) --routed $(FLOW_BUILD)/6_final.odb --config flow/layout.mk --pins flow/pins.txt
+		--placed $(FLOW_PLACED) --routed $(FLOW_BUILD)/6_final.odb $(flow_layout_args) --pins $(FLOW_PINS)
+
+# Spare cells of each unit on the final database, at least 1% of its cells.
+# Release 2.0 plans them in the four gated core_clk regions only.
+spare_units := $(if $(filter kersey_pbm,$(LEVEL)),tail dram head sched,tail dram head sched cfg)
+
+check-spares: $(FLOW_BUILD)/6_final.odb
+	python3 scripts/check_spares.py $(FLOW_BUILD)/6_final.odb --units $(spare_units)
 
 check-four-state: $(FLOW_BUILD)/6_final.odb
-	python3 scripts/four_state_sim.py --rtl
-	python3 scripts/four_state_sim.py --netlist $(FLOW_BUILD)/6_final.v
+	python3 scripts/four_state_sim.py --rtl --design $(LEVEL_DESIGN) --build $(LEVEL_BUILD)/four_state
+	python3 scripts/four_state_sim.py --netlist $(FLOW_BUILD)/6_final.v --design $(LEVEL_DESIGN) --build $(LEVEL_BUILD)/four_state
 
 check-scan: $(FLOW_BUILD)/6_final.odb
-	python3 scripts/scan_shift_sim.py --netlist $(FLOW_BUILD)/6_final.v
+	python3 scripts/scan_shift_sim.py --netlist $(FLOW_BUILD)/6_final.v --build $(LEVEL_BUILD)/scan_shift
 
 # Whole sign-off from a clean checkout, outside CI: every stage to GDS, the
 # signoff command in full and the own checks. Each part runs even when an
 # earlier one fails, and the target fails if any did.
-signoff_parts := signoff-run power-breakdown hold-buffers stage-sums trunk-report worst-paths clock-wires check-routed check-four-state check-scan check-views
+signoff_parts := signoff-run power-breakdown hold-buffers stage-sums trunk-report worst-paths clock-wires check-routed check-spares \
+	check-four-state check-scan check-views
 
 # The whole run takes 12 threads, so that two runs of one commit give the
 # same databases.
@@ -118,6 +162,12 @@ signoff:
 		$(MAKE) --no-print-directory $$part FLOW_CORES=$(signoff_cores) || { status=1; echo "make signoff: $$part failed"; }; \
 	done; exit $$status
 
+# the same for the 64-queue derivative, in build/kersey_pbm_q64
+.PHONY: signoff-q64
+
+signoff-q64:
+	$(MAKE) --no-print-directory signoff LEVEL=kersey_pbm_q64
+
 # the whole run's figures go to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
 
@@ -127,7 +177,8 @@ signoff-run: $(FLOW_BUILD)/6_final.gds $(addprefix $(views_stem),.lef _ss.lib _f
 
 # power at TT on the workload by group, from the signoff run
 power-breakdown:
-	set -o pipefail; python3 scripts/power_breakdown.py | tee $(FLOW_BUILD)/reports/power_breakdown.txt
+	set -o pipefail; python3 scripts/power_breakdown.py --report build/signoff/$(LEVEL)/report.json \
+		--instances build/signoff/$(LEVEL)/power/instances.tsv | tee $(FLOW_BUILD)/reports/power_breakdown.txt
 
 # width and direction of the clock nets' wide-rule pieces on M6
 CLOCK_WIRES_DB ?= 6_final.odb

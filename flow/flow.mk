@@ -1,12 +1,31 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_CORES ?= 8
+
+# Each level holds its own settings. The released 40-queue block
+# (kersey_pbm) reads flow/config.mk, flow/layout.mk and flow/pins.txt and
+# builds in build/flow. Another level, such as the 64-queue derivative
+# kersey_pbm_q64, adds its folder flow/LEVEL: a config.mk that includes the
+# block's and sets the level's defines and pin file, a layout.mk whose
+# settings come after the block's, and its pins.txt. It builds in
+# build/LEVEL/flow, and the block's flow reads none of its files.
+ifeq ($(LEVEL),kersey_pbm)
+FLOW_BUILD ?= build/flow
+flow_level :=
+FLOW_PINS := flow/pins.txt
+else
+FLOW_BUILD ?= build/$(LEVEL)/flow
+flow_level := flow/$(LEVEL)/config.mk flow/$(LEVEL)/layout.mk
+FLOW_PINS := flow/$(LEVEL)/pins.txt
+endif
+FLOW_CONFIG := $(if $(flow_level),flow/$(LEVEL)/config.mk,flow/config.mk)
+FLOW_LAYOUTS := flow/layout.mk $(filter %/layout.mk,$(flow_level))
 FLOW_PLACED ?= $(FLOW_BUILD)/3_place.odb
+flow_layout_args := $(addprefix --config ,$(FLOW_LAYOUTS))
 
 flow_build := $(abspath $(FLOW_BUILD))
-flow_config := flow/config.mk $(FLOW_RTL)
-flow_common := flow/layout.mk flow/scripts/common.tcl $(wildcard constraints/*.sdc)
+flow_config := flow/config.mk $(filter %/config.mk,$(flow_level)) $(FLOW_RTL)
+flow_common := $(FLOW_LAYOUTS) flow/scripts/common.tcl $(wildcard constraints/*.sdc)
 flow_late := $(flow_common) flow/clock.mk flow/route.mk flow/scripts/timing.tcl
 
 include flow/clock.mk
@@ -18,7 +37,7 @@ include flow/spares.mk
 flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(flow_build) RESULTS_DIR=$(flow_build) LOG_DIR=$(flow_build)/logs \
 	REPORTS_DIR=$(flow_build)/reports OBJECTS_DIR=$(flow_build)/objects \
 	VERILOG_FILES="$(abspath $(FLOW_RTL))" DONT_USE_CELLS="$(flow_dont_use)" \
@@ -40,7 +59,7 @@ $(flow_stamps)/$(1).md5: FORCE
 endef
 
 $(eval $(call content_stamp,synth,$(flow_config) flow/scripts/synth_report.tcl))
-$(eval $(call content_stamp,floorplan,$(flow_common) flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl flow/pins.txt flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl))
+$(eval $(call content_stamp,floorplan,$(flow_common) flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl $(FLOW_PINS) flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl))
 $(eval $(call content_stamp,place_global,$(flow_common) flow/spares.mk flow/scripts/place_global.tcl flow/scripts/spares.tcl flow/scripts/macros.tcl))
 $(eval $(call content_stamp,place,$(flow_common) flow/scripts/place.tcl flow/scripts/enable_tree.tcl flow/scripts/scan_stitch.tcl flow/scripts/macros.tcl))
 $(eval $(call content_stamp,cts,$(flow_late) flow/scripts/cts.tcl flow/scripts/trunk.tcl flow/scripts/macros.tcl flow/scripts/scan_stitch.tcl))
@@ -155,9 +174,10 @@ endif
 
 # Hold buffers of the routed database by stage and by the endpoint that each
 # one serves, with signoff's parasitics, one session a mode and corner, held
-# to release 2.0's limit of half of release 1.2's 4,196.
-HOLD_SPEF_DIR ?= build/signoff/kersey_pbm/parasitics
-HOLD_BUFFER_LIMIT ?= 2100
+# to release 2.0's limit of half of release 1.2's 4,196, and at 64 queues to
+# release 2.0's 1,390 scaled by the trial's cells and a quarter more.
+HOLD_SPEF_DIR ?= build/signoff/$(LEVEL)/parasitics
+HOLD_BUFFER_LIMIT ?= $(if $(flow_level),2200,2100)
 
 hold-buffers: $(FLOW_BUILD)/6_final.odb
 	mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
@@ -188,7 +208,7 @@ hold-buffers: $(FLOW_BUILD)/6_final.odb
 # signoff's parasitics, and at FF in func mode it follows the paths that
 # leave the port capture registers and the SRAMs that need delay. One
 # thread a session, at most four at a time.
-CAUSES_SPEF_DIR ?= build/signoff/kersey_pbm/parasitics
+CAUSES_SPEF_DIR ?= build/signoff/$(LEVEL)/parasitics
 CAUSES_TARGET_PS ?= 10
 CAUSES_FINAL_PS ?= 60
 
@@ -228,10 +248,10 @@ hold-causes: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/6_final.odb
 
 check-floorplan: $(FLOW_PLACED)
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_floorplan.odb \
-		--placed $(FLOW_PLACED) --config flow/layout.mk --pins flow/pins.txt
+		--placed $(FLOW_PLACED) $(flow_layout_args) --pins $(FLOW_PINS)
 
 check-early: $(FLOW_PLACED)
-	signoff run signoff/kersey_pbm.toml --early $(FLOW_PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED)
 
 # placed flops coloured by clock region
 region-image: $(FLOW_PLACED)

@@ -26,7 +26,7 @@ $(views_stem)_ss.spef: $(FLOW_BUILD)/6_final.odb
 $(views_stem)_ff.spef: $(views_stem)_ss.spef
 	ln -f $< $@
 
-$(views_stem).lef: $(FLOW_BUILD)/6_final.odb flow/scripts/views_lef.tcl flow/layout.mk
+$(views_stem).lef: $(FLOW_BUILD)/6_final.odb flow/scripts/views_lef.tcl $(FLOW_LAYOUTS)
 	$(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/views_lef.tcl) RUN_LOG_NAME_STEM=views_lef \
 		VIEWS_DIR=$(views_dir)
 
@@ -53,5 +53,5 @@ $(views_stem)_ss_early.lib $(views_stem)_ff_early.lib: $(views_stem)_%_early.lib
 
 check-views: views
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --routed $(FLOW_BUILD)/6_final.odb \
-		--config flow/layout.mk \
+		$(flow_layout_args) \
 		--slow-libraries $(FLOW_BUILD)/objects/views_libraries_slow.txt --fast-libraries $(FLOW_BUILD)/objects/views_libraries_fast.txt

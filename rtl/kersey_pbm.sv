@@ -1,5 +1,11 @@
+// The queue count comes from the design's defines (PBM_NUM_QUEUES), 40
+// when none is given.
+`ifndef PBM_NUM_QUEUES
+`define PBM_NUM_QUEUES 40
+`endif
+
 module kersey_pbm #(
-    parameter int NUM_QUEUES = 40
+    parameter int NUM_QUEUES = `PBM_NUM_QUEUES
 ) (
     // clocks, resets and test
     input  logic         core_clk,

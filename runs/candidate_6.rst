@@ -266,6 +266,157 @@ Stage sums (``make stage-sums``)::
 Every stage up to the detailed route equals candidate_5's, since the change lies in the ECO
 stage.
 
+Worst paths
+-----------
+
+The excerpts below come from run candidate_6's final database (commit d7d07ac), timed again
+after the release by ``flow/scripts/worst_paths.tcl`` as the derivative's first commit has it,
+which adds the worst path of each check in full. The reports ``worst_func_slow.txt``,
+``worst_func_fast.txt``, ``worst_shift_slow.txt`` and ``worst_shift_fast.txt`` read
+``6_final.odb`` with the final extraction (``6_final.spef``). That file differs from signoff's SS and FF parasitics only in the
+date and the hierarchy divider of its header. Each report gives the worst setup path and the
+worst hold path of each path group in full, and the path with the lowest slack is quoted. Times
+are in ps, and lines left out (the clock-tree buffers and the closing repeat of the required and
+arrival times) are marked "...".
+
+In func mode the worst setup path at SS runs from the input ``dram_rd_valid`` into
+``u_dram/outstanding_count[6]``::
+
+    Startpoint: dram_rd_valid (input port clocked by core_clk)
+    Endpoint: u_dram/outstanding_count[6]$_SDFFE_PP0P_
+              (rising edge-triggered flip-flop clocked by core_clk)
+    Path Group: input_ports
+
+    Fanout    Cap   Slew  Delay   Time   Description
+    -------------------------------------------------------------------------
+                            0.0    0.0   clock core_clk (rise edge)
+    ...
+                    26.2    1.8  322.9 ^ u_dram/return_skid_data[71]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                          590.0  912.9 ^ input external delay
+         1    5.8   38.6   17.0  929.9 ^ dram_rd_valid (in)
+         2    4.4   33.2   36.6  966.5 ^ input608/Y (BUFx2_ASAP7_75t_L)
+         2   10.3   71.4   48.1 1014.6 ^ place7809/Y (BUFx2_ASAP7_75t_L)
+         8    6.5   84.0   61.5 1076.1 ^ u_dram/_15922_/Y (AO21x1_ASAP7_75t_L)
+         3    2.8   45.8   67.4 1143.5 ^ u_dram/_15935_/Y (AND5x1_ASAP7_75t_L)
+         2    1.9   31.5   39.2 1182.7 ^ u_dram/_22846_/Y (AND3x1_ASAP7_75t_L)
+         1    0.6   12.9   28.6 1211.3 ^ u_dram/_22850_/Y (OA21x2_ASAP7_75t_L)
+         1    0.7   12.7   23.8 1235.1 ^ u_dram/_22852_/Y (OA21x2_ASAP7_75t_L)
+                    12.7    0.1 1235.1 ^ u_dram/outstanding_count[6]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+                                1235.1   data arrival time
+
+                         1066.7 1066.7   clock core_clk (rise edge)
+    ...
+                    23.7    1.2 1340.2 ^ u_dram/outstanding_count[6]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+                          -32.0 1308.2   clock uncertainty
+                            0.0 1308.2   clock reconvergence pessimism
+                          -22.7 1285.5   library setup time
+                                1285.5   data required time
+    ...
+                                  50.3   slack (MET)
+
+The input's external delay of 590 ps counts from the clock at ``u_dram/return_skid_data[71]``
+(322.9 ps). After it the port and two buffers take 101.7 ps, and five gates of ``u_dram`` (AO21,
+AND5, AND3 and two OA21) take 220.5 ps.
+
+The worst func-mode hold path at FF runs from ``u_tail/buffer_data[0][230]`` into
+``u_dram/beat_data[230]``::
+
+    Startpoint: u_tail/buffer_data[0][230]$_DFFE_PP_
+                (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: u_dram/beat_data[230]$_DFFE_PP_
+              (rising edge-triggered flip-flop clocked by core_clk)
+    Path Group: core_clk
+
+    Fanout    Cap   Slew  Delay   Time   Description
+    -------------------------------------------------------------------------
+                            0.0    0.0   clock core_clk (rise edge)
+    ...
+                    14.4    1.1  184.2 ^ u_tail/buffer_data[0][230]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+         2    1.4   14.9   31.5  215.7 ^ u_tail/buffer_data[0][230]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+         2    3.2   18.1   10.6  226.3 v u_tail/_21626_/Y (INVx1_ASAP7_75t_L)
+         1    0.7    6.1   15.1  241.4 v u_dram/_15403_/Y (AO21x1_ASAP7_75t_L)
+                     6.1    0.0  241.4 v u_dram/beat_data[230]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                 241.4   data arrival time
+
+                            0.0    0.0   clock core_clk (rise edge)
+    ...
+                    19.6    3.5  222.9 ^ u_dram/beat_data[230]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                            8.0  230.9   clock uncertainty
+                           -5.9  225.0   clock reconvergence pessimism
+                            6.6  231.6   library hold time
+                                 231.6   data required time
+    ...
+                                   9.8   slack (MET)
+
+The data pass an inverter in ``u_tail`` and an AO21 in ``u_dram``, with no buffer, and reach D
+57.2 ps after the launch flop's clock. The capture flop's clock arrives 38.7 ps later than the
+launch flop's.
+
+In shift mode the worst setup path at SS runs from the input ``core_rst_n`` into
+``u_clocking/u_core_reset_sync/stage_1``::
+
+    Startpoint: core_rst_n (input port clocked by scan_clk)
+    Endpoint: u_clocking/u_core_reset_sync/stage_1$_DFF_P_
+              (rising edge-triggered flip-flop clocked by scan_clk)
+    Path Group: input_ports
+
+    Fanout    Cap   Slew  Delay   Time   Description
+    -------------------------------------------------------------------------
+         1    6.0   39.9   17.6   17.6 ^ scan_clk (in)
+         1    2.6   21.7   32.6   50.3 ^ input874/Y (BUFx2_ASAP7_75t_L)
+    ...
+                    26.3    1.0  350.7 ^ u_tail/block_queue_slot[43][7]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                         2000.0 2350.7 ^ input external delay
+         1   12.9   83.8   42.8 2393.5 ^ core_rst_n (in)
+         1    0.6   12.8   33.1 2426.6 ^ input342/Y (BUFx2_ASAP7_75t_L)
+                    12.8    0.0 2426.6 ^ u_clocking/u_core_reset_sync/stage_1$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                2426.6   data arrival time
+
+                         10000.0 10000.0   max_delay
+                          -25.5 9974.5   library setup time
+                                9974.5   data required time
+    ...
+                                7547.9   slack (MET)
+
+The input's external delay of 2,000 ps counts from the scan clock at
+``u_tail/block_queue_slot[43][7]`` (350.7 ps), and one buffer follows the port. The path is held
+to a maximum delay of 10,000 ps, not to a capture clock, so no clock uncertainty applies.
+
+The worst shift-mode hold path at FF is the register path of func mode, timed on scan_clk::
+
+    Startpoint: u_tail/buffer_data[0][230]$_DFFE_PP_
+                (rising edge-triggered flip-flop clocked by scan_clk)
+    Endpoint: u_dram/beat_data[230]$_DFFE_PP_
+              (rising edge-triggered flip-flop clocked by scan_clk)
+    Path Group: scan_clk
+
+    Fanout    Cap   Slew  Delay   Time   Description
+    -------------------------------------------------------------------------
+                            0.0    0.0   clock scan_clk (rise edge)
+    ...
+                    14.4    1.1  196.8 ^ u_tail/buffer_data[0][230]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+         2    1.4   14.9   31.5  228.3 ^ u_tail/buffer_data[0][230]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+         2    3.2   18.1   10.6  238.9 v u_tail/_21626_/Y (INVx1_ASAP7_75t_L)
+         1    0.7    6.1   15.1  254.0 v u_dram/_15403_/Y (AO21x1_ASAP7_75t_L)
+                     6.1    0.0  254.0 v u_dram/beat_data[230]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                 254.0   data arrival time
+
+                            0.0    0.0   clock scan_clk (rise edge)
+    ...
+                    19.6    3.5  236.4 ^ u_dram/beat_data[230]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                            8.0  244.4   clock uncertainty
+                           -6.8  237.6   clock reconvergence pessimism
+                            6.6  244.2   library hold time
+                                 244.2   data required time
+    ...
+                                   9.8   slack (MET)
+
+Its cells and data delays equal those of func mode, and scan_clk reaches the two flops 12.6 and
+13.5 ps later than core_clk does, at 196.8 and 236.4 ps. With 6.8 ps of reconvergence pessimism
+removed, against 5.9 ps in func mode, the slack is again 9.8 ps.
+
+The four slacks (+50.3, +9.8, +7,547.9 and +9.8 ps) equal signoff's figures in the table above.
+
 Repeat of the tree stage
 ------------------------
 

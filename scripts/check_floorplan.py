@@ -620,12 +620,14 @@ def main():
     parser = argparse.ArgumentParser(description="checks the floorplan and placement against the plan")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", action="append", help="layout settings, later files overriding earlier ones")
     parser.add_argument("--routed")
     parser.add_argument("--pins", default="flow/pins.txt")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.config)
+    settings = {}
+    for path in arguments.config or ["flow/layout.mk"]:
+        settings.update(read_settings(path))
     check = Checker()
 
     database, block = read_block(arguments.floorplan)

@@ -573,12 +573,14 @@ def main():
     parser.add_argument("--routed", required=True, help="the routed database they were written from")
     parser.add_argument("--slow-libraries", required=True, help="file listing the slow corner's Liberty files")
     parser.add_argument("--fast-libraries", required=True, help="file listing the fast corner's Liberty files")
-    parser.add_argument("--config", default="flow/layout.mk")
+    parser.add_argument("--config", action="append", help="layout settings, later files overriding earlier ones")
     parser.add_argument("--clock", default="core_clk")
     arguments = parser.parse_args()
 
     check = Checker()
-    settings = read_settings(arguments.config)
+    settings = {}
+    for path in arguments.config or ["flow/layout.mk"]:
+        settings.update(read_settings(path))
     path = lambda suffix: os.path.join(arguments.views, DESIGN + suffix)
     expected = [".gds", ".v", ".lef"] + [f"_{corner}{kind}" for corner in CORNERS for kind in (".lib", "_early.lib", ".spef")] \
         + [f"_{mode}.sdc" for mode in MODES]

@@ -204,18 +204,20 @@ def main():
     target.add_argument("--rtl", action="store_true")
     target.add_argument("--netlist")
     parser.add_argument("--build", default=BUILD)
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("--reset-cycles", type=int, default=24)
     parser.add_argument("--settle-cycles", type=int, default=100)
     parser.add_argument("--check-cycles", type=int, default=400)
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
 
-    with open(os.path.join(ROOT, "design.json")) as design_file:
+    with open(os.path.join(ROOT, arguments.design)) as design_file:
         design = json.load(design_file)
     top = design["top"]
     top_file = [path for path in design["files"] if os.path.basename(path).startswith(top + ".")]
     if len(top_file) != 1:
-        fail("cannot tell the top file from design.json")
+        fail("cannot tell the top file from " + arguments.design)
+    defines = ["-D%s=%s" % item for item in (design.get("defines") or {}).items()]
     ports = top_ports(os.path.join(ROOT, top_file[0]), top)
     names = [name for _, name, _ in ports]
     for name in CLOCKS + RESETS + IDLE_HIGH:
@@ -255,7 +257,7 @@ def main():
     write_testbench(bench, top, ports, arguments.reset_cycles, arguments.settle_cycles, arguments.check_cycles)
 
     image = os.path.join(build, "four_state.vvp")
-    compile_time = run(["iverilog", "-g2012", "-s", "four_state_tb", "-o", image, bench] + sources,
+    compile_time = run(["iverilog", "-g2012", "-s", "four_state_tb", "-o", image] + defines + [bench] + sources,
                        os.path.join(build, "compile.log"), arguments.timeout)
     simulation_log = os.path.join(build, "simulation.log")
     simulation_time = run(["vvp", "-n", image], simulation_log, arguments.timeout)

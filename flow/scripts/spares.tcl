@@ -99,7 +99,9 @@ proc spare_cells {} {
     set core [$block getCoreArea]
     set pitch [flow_um $::env(SPARE_PITCH)]
     set keepout [flow_um $::env(SPARE_MACRO_KEEPOUT)]
+    # the level's regions, the four gated core_clk regions unless it names more
     set regions {tail dram head sched}
+    if {[info exists ::env(SPARE_REGIONS)]} { set regions $::env(SPARE_REGIONS) }
 
     if {[$block findNet scan_en] eq "NULL"} { error "spare_cells: no net scan_en" }
 
@@ -171,6 +173,48 @@ proc spare_cells {} {
             set distances $updated
         }
     }
+    # A level with SPARE_MIN_PCT adds groups to a region, at its flop farthest
+    # from the region's groups, until its spare cells reach that share of the
+    # unit's other cells.
+    if {[info exists ::env(SPARE_MIN_PCT)]} {
+        set cells_of [dict create]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {/spare_[0-9]+_} [$inst getName]]} continue
+            set region [spare_region [$inst getName]]
+            if {$region in $regions} { dict incr cells_of $region }
+        }
+        set per_group [expr {1 + [llength $::env(SPARE_GATES)] + [llength $::env(SPARE_FLOPS)]}]
+        foreach region $regions {
+            set have 0
+            dict for {key count} [dict get $::spare_state counts] {
+                if {[lindex $key 1] eq $region} { incr have $count }
+            }
+            set need [expr {ceil($::env(SPARE_MIN_PCT) / 100.0 * [dict get $cells_of $region])}]
+            while {$have < $need} {
+                set farthest -1
+                set place {}
+                foreach flop $flops {
+                    if {[lindex $flop 2] ne $region} continue
+                    set nearest Inf
+                    foreach group [dict get $::spare_state groups] {
+                        if {[lindex $group 2] ne $region} continue
+                        set nearest [expr {min($nearest, abs([lindex $group 0] - [lindex $flop 0]) + abs([lindex $group 1] - [lindex $flop 1]))}]
+                    }
+                    if {$nearest > $farthest} {
+                        set farthest $nearest
+                        set place [lrange $flop 0 1]
+                    }
+                }
+                if {$place eq {}} { error "spare_cells: region $region has no flops" }
+                spare_group {*}$place $region $clocks
+                incr have $per_group
+            }
+            puts [format "spare_cells: %s has %d spare cells for %d cells, at least %s%%" \
+                $region $have [dict get $cells_of $region] $::env(SPARE_MIN_PCT)]
+        }
+    }
+
     set touched [dict get $::spare_state touched]
     set groups [dict get $::spare_state groups]
     set counts [dict get $::spare_state counts]

@@ -20,8 +20,9 @@ proc read_parasitics {} {
     }
 }
 
-# session, as eco_open in eco.tcl builds it
-set ::clock_tree_built 1
+# session, as eco_open in eco.tcl builds it, with ideal clocks on a
+# database that has no tree yet
+if {![string match {[123]_*} $::env(WORST_DB)]} { set ::clock_tree_built 1 }
 flow_clock_libraries
 flow_read_libraries
 read_db $db
@@ -142,6 +143,31 @@ foreach {check kind} {setup max hold min} {
     foreach path [worst_paths $kind 10 {}] {
         puts $report [path_line $path]
     }
+}
+
+# worst path of each check in full
+foreach {check kind} {setup max hold min} {
+    puts $report ""
+    puts $report "$check, worst path"
+    sta::redirect_string_begin
+    report_checks -path_delay $kind -group_path_count 1 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1
+    puts $report [string trim [sta::redirect_string_end]]
+}
+
+# worst setup path from each named group of registers
+foreach pattern [expr {[info exists ::env(WORST_FROM)] ? $::env(WORST_FROM) : {}}] {
+    puts $report ""
+    puts $report "setup, worst path from $pattern"
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] == 0} {
+        puts $report "FAILED: no cells match"
+        lappend failures "from $pattern: no cells"
+        continue
+    }
+    sta::redirect_string_begin
+    report_checks -path_delay max -from $cells -format full -fields {slew cap fanout} -digits 1
+    puts $report [string trim [sta::redirect_string_end]]
 }
 
 # worst endpoints of each class

@@ -1,0 +1,97 @@
+include = "signoff/kersey_pbm_q64.limits.toml"
+design = "designs/kersey_pbm_q64.json"
+patience = 4
+
+[files]
+synth = "build/kersey_pbm_q64/flow/1_2_yosys.v"
+odb = "build/kersey_pbm_q64/flow/6_final.odb"
+gds = "build/kersey_pbm_q64/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kersey_pbm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kersey_pbm_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and the chains are stitched on the placed database"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite access is answered OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored, as the interface specification states"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at their pins and pass a two-flop synchroniser in their own domain"
+
+[power]
+workload = "test=workload"
+
+# The derivative's own figures beside the locked limits, set from the trial
+# netlist at 64 queues (runs/q64_trial.rst): placed cells from the trial's
+# 86,799 mapped cells and release 2.0's growth from synthesis to placement,
+# power from release 2.0's macros and its other power scaled by the cells.
+[[goal]]
+figure = "placed_cells"
+max = 92000
+
+[[goal]]
+figure = "power_mw"
+max = 131.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
