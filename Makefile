@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 LEVEL_DESIGN := $(if $(filter kersey_pbm,$(LEVEL)),design.json,designs/$(LEVEL).json)
 LEVEL_BUILD := $(if $(filter kersey_pbm,$(LEVEL)),build,build/$(LEVEL))
 
-.PHONY: all ci signoff signoff-run power-breakdown check-lock check-bench check-reference check-invariants check-routed check-spares check-four-state check-scan clock-wires
+.PHONY: all ci signoff signoff-run power-breakdown check-lock check-bench check-reference check-invariants check-routed check-spares check-four-state check-scan clock-wires heat-maps
 
 all: place
 
@@ -132,6 +132,13 @@ check-routed: $(FLOW_BUILD)/6_final.odb
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_floorplan.odb \
 		--placed $(FLOW_PLACED) --routed $(FLOW_BUILD)/6_final.odb $(flow_layout_args) --pins $(FLOW_PINS)
 
+# cell density of the placement and routing use of the global and detailed
+# routes, by 5 um bin
+heat-maps: $(FLOW_BUILD)/5_2_route.odb
+	python3 scripts/density_map.py $(FLOW_BUILD)/3_place.odb --map density --output $(FLOW_BUILD)/reports/3_place_density.png
+	python3 scripts/density_map.py $(FLOW_BUILD)/5_1_grt.odb --map wires --output $(FLOW_BUILD)/reports/5_1_grt_wires.png
+	python3 scripts/density_map.py $(FLOW_BUILD)/5_2_route.odb --map wires --output $(FLOW_BUILD)/reports/5_2_route_wires.png
+
 # Spare cells of each unit on the final database, at least 1% of its cells.
 # Release 2.0 plans them in the four gated core_clk regions only.
 spare_units := $(if $(filter kersey_pbm,$(LEVEL)),tail dram head sched,tail dram head sched cfg)
@@ -149,7 +156,7 @@ check-scan: $(FLOW_BUILD)/6_final.odb
 # Whole sign-off from a clean checkout, outside CI: every stage to GDS, the
 # signoff command in full and the own checks. Each part runs even when an
 # earlier one fails, and the target fails if any did.
-signoff_parts := signoff-run power-breakdown hold-buffers stage-sums trunk-report worst-paths clock-wires check-routed check-spares \
+signoff_parts := signoff-run power-breakdown hold-buffers stage-sums trunk-report worst-paths clock-wires heat-maps check-routed check-spares \
 	check-four-state check-scan check-views
 
 # The whole run takes 12 threads, so that two runs of one commit give the

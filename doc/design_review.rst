@@ -10,7 +10,9 @@ found the cases S1 to S5, which were fixed in the same way. The planned early si
 changed plan, found the cases E1 to E7. The early sinks were built, but their rounds did not
 converge in trials t5 and t7, and the flow no longer contains them. Their script was last in
 the tree stage at commit ba1eb7d, in its version of commit 8d1c911. The rows E1 to E7 and their
-covering runs therefore describe a design that release 2.0 does not build. Bench runs are named by their plusargs.
+covering runs therefore describe a design that release 2.0 does not build. The plan for the
+derivative at 64 queues, level ``kersey_pbm_q64``, was reviewed against release 2.0 and the
+requirements, which found the cases D1 to D4. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +255,46 @@ covering runs therefore describe a design that release 2.0 does not build. Bench
        measured instead.
      - ``make trunk-report`` for insertion and skew at SS and FF on extracted wires; signoff
        ``clocks`` (clock slew)
+   * - D1
+     - serious
+     - The plan held each regional gate's clock pin to 150 ps at SS, which release 2.0 already
+       passes by its balancing delay (sched 158.3 ps, head 150.2 ps), and weighed only wire
+       growth against the 21.7 ps of insertion that release 2.0 leaves. The sched region grows
+       from about 3,100 to about 4,200 sinks, and one more tree level costs 17 to 52 ps at SS,
+       so insertion could pass 350 ps once the outline is fixed.
+     - The limits are insertion from the clock pin (350 ps core_clk, 420 ps cfg_clk) and skew
+       (80 ps). The split between trunk and trees is a plan, and the balancing delay ahead of
+       each gate is the reserve. A trial tree on the 64-queue placement comes before the
+       outline is proposed, and the specification's trunk budget table gives what the flow
+       builds.
+     - Trial tree of run ``q64_trial`` (``make trunk-report`` on ``4_cts.odb`` at SS and FF,
+       beside release 2.0's tree stage); the derivative's full pass (``make trunk-report`` on
+       extracted wires, signoff ``clocks``)
+   * - D2
+     - serious
+     - A change made for 64 queues to an input that both levels' flows read (spare cells in
+       ``pbm_cfg``, for example) changes main's 40-queue build, whose ``[[rebuilt]]`` views are
+       release 2.0's. Its sign-off then fails, and main no longer signs off at every level.
+     - Every 64-queue setting is held per level (``flow/kersey_pbm_q64``, ``designs``,
+       ``signoff/kersey_pbm_q64.toml``, ``build/kersey_pbm_q64``), and the 40-queue flow reads
+       none of it. If a shared input must change, the same commit takes release 2.0's
+       ``[[rebuilt]]`` entries and goals out of the 40-queue configuration, and the README
+       says so.
+     - CI's 40-queue parts at every landing; ``make flow-inputs`` for each level and the
+       40-queue placement compared with release 2.0's (``runs/q64_trial.rst``)
+   * - D3
+     - minor
+     - The plan described the pick as a 64-way search. The pick pops the demand FIFO, and the
+       logic that widens at 64 queues is the hold test (``head_select & cell_ready``) and the
+       request decode against ``available``.
+     - Wording fixed, and the timing review starts at those two paths.
+     - Worst paths of the derivative's placement at SS from ``head_select``, ``available``
+       and ``request_queue`` (``make worst-paths`` with ``WORST_FROM``, ``runs/q64_trial.rst``)
+   * - D4
+     - minor
+     - The context section quoted 104 and 152 cycles of tolerated controller latency at 48 and
+       40 active queues. Those are the least slack. The request leaves three cycles after the
+       pick decision, so the figures are 98 and 146 cycles, as the specification and the
+       integration notes give them.
+     - Figures fixed.
+     - The three ``test=round_robin`` bench runs, at 40 and at 64 queues

@@ -11,9 +11,12 @@ critical queue first method of "Analysis of a Memory Architecture for Fast Packe
 
 The block is one flat level, ``kersey_pbm``, with no hardened partition inside. It runs at
 937.5 MHz and moves one cell in and one cell out every two cycles, which is 240 Gb/s each way.
-The parameter ``NUM_QUEUES`` (Q) is 40 and may be set from 40 to 64. Sizes are given in Q, with
-their values at Q = 40 and, where the plan quotes them, at Q = 64. The ports and registers are
-specified in the interface specification, and the rules for the top in the integration notes.
+The parameter ``NUM_QUEUES`` (Q) is 40 and may be set from 40 to 64. The block is released at
+Q = 40 as level ``kersey_pbm`` and is built from the same RTL at Q = 64 as the derivative level
+``kersey_pbm_q64``, with the queue count given by the define ``PBM_NUM_QUEUES`` from the level's
+design JSON (40 without it). Sizes are given in Q, with their values at Q = 40 and, where the
+plan quotes them, at Q = 64. The ports and registers are specified in the interface
+specification, and the rules for the top in the integration notes.
 
 Sizes
 -----
@@ -702,25 +705,54 @@ cell that the constraints put at the pin left to the top.
    * - Balancing delay buffers
      - ``BUFx4_ASAP7_75t_L`` (about 26 ps), then ``BUFx2_ASAP7_75t_SL`` (about 12 ps)
 
+The limits are those on insertion from the clock pin, on skew and on the enable path. The split
+of the insertion between the trunk and the trees below the gates is a plan, by which the trunk
+and the balancing delay are built. The table gives both at SS, with what release 2.0 builds on
+extracted wires and what the derivative's trial tree builds on the tree stage's placement
+estimate.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 25 27 24 24
 
-   * - Budget
-     - Value
-   * - Root to regional gate clock pin
-     - at most 150 ps
-   * - Gate to every leaf and SRAM clock pin
-     - at most 200 ps
-   * - core_clk insertion
-     - at most 150 + 200 = 350 ps
-   * - cfg_clk insertion
-     - at most 420 ps
+   * - Item
+     - Limit or plan
+     - Release 2.0, final, extracted (run ``candidate_6``)
+     - ``kersey_pbm_q64``, tree stage, placement estimate (run ``q64_trial``)
+   * - Root to regional gate clock pin, tail / dram / head / sched
+     - plan, 150 ps
+     - 133.4 / 145.8 / 150.2 / 158.3 ps
+     - 165.0 / 157.0 / 152.4 / 141.3 ps
+   * - Gate to the latest leaf or SRAM clock pin of its region
+     - plan, 200 ps
+     - up to 193.5 ps (tail, 326.9 - 133.4)
+     - up to 213.1 ps (head, 365.5 - 152.4)
+   * - core_clk insertion from the clock pin
+     - limit, at most 350 ps
+     - 274.9 to 328.3 ps
+     - 305.4 to 365.5 ps
+   * - cfg_clk insertion from the clock pin
+     - limit, at most 420 ps
+     - 339.9 ps
+     - 344.5 ps
    * - Skew over every core_clk sink, regions and SRAMs included
-     - at most 80 ps
+     - limit, at most 80 ps
+     - 53.4 ps
+     - 60.1 ps
    * - Enable flop to regional gate
-     - one cycle less the 200 ps by which the gate leads the leaf, clock-to-output, gate setup,
-       32 ps uncertainty and 5% derate, about 700 ps (about 650 ps with the largest ICG)
+     - limit, one cycle less the 200 ps by which the gate leads the leaf, clock-to-output, gate
+       setup, 32 ps uncertainty and 5% derate, about 700 ps (about 650 ps with the largest ICG)
+     - least slack 664.1 ps (tail)
+     - least slack 614.8 ps (tail)
+
+Release 2.0 goes beyond the planned 150 ps at the head and sched gates and stays inside the
+insertion limit. The balancing delay ahead of each gate is the reserve that a deeper tree takes.
+In run ``q64_trial`` the sched region gained a fifth tree level, and its balancing delay fell by
+one ``BUFx4``, so that its gate's clock pin moved from 171.5 to 141.3 ps on the placement
+estimate (release 2.0's tree stage against the derivative's). The tree stage's estimate reads
+the clock wires slow and lies above the extraction (release 2.0's latest sink at 363.8 ps on the
+estimate and 328.3 ps extracted), so the limits are judged on the extracted, routed block. The
+derivative's insertion against 350 ps is measured by its full pass.
 
 In run ``first_pass``, before these corrections, the gates' clock pins saw 193 to 220 ps at SS
 and insertion reached 423.0 ps with 111.3 ps of skew. The analysis of that run is kept in the
@@ -790,123 +822,153 @@ The core was sized at RTL freeze from a utilization of 52%, counted as standard-
 area over core area, as near square as whole rows (0.270 um) and sites (0.054 um) allow, and a
 margin of 2.16 um, eight rows, surrounds it. The floorplan stage now builds that outline as a
 fixed count of rows and sites (``CORE_ROWS`` and ``CORE_SITES`` in ``flow/layout.mk``), so that
-a change of the netlist cannot move it. The figures below are those of run ``closing_3``
-(``build/flow/reports/2_floorplan.txt``). Release 2.0's netlist, with the saturating error
-counters in the RTL, has 9,400.5 um2 of standard cells at the floorplan, 52.06% of the same
-core, where sizing from the utilization would have widened the core by 0.270 um.
+a change of the netlist cannot move it. The figures of ``kersey_pbm`` below are those of run
+``closing_3`` (``build/flow/reports/2_floorplan.txt``). Release 2.0's netlist, with the
+saturating error counters in the RTL, has 9,400.5 um2 of standard cells at the floorplan, 52.06%
+of the same core, where sizing from the utilization would have widened the core by 0.270 um.
+
+The derivative ``kersey_pbm_q64`` is sized by the same rule from its netlist in run
+``q64_trial``, and its rows and sites are set in ``flow/kersey_pbm_q64/layout.mk``. Its outline
+is proposed from that trial and is fixed in its locked limits at its RTL freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 20 24 24 32
 
    * - Item
-     - Size
+     - ``kersey_pbm``, Q = 40 (run ``closing_3``)
+     - ``kersey_pbm_q64``, Q = 64 (run ``q64_trial``)
      - Derivation
    * - Standard cells at the floorplan
      - 9,377 um2
+     - 11,731.1 um2
      - after the netlist clean-up and the scan swap, before taps and spares
    * - Macros
      - 12,406 um2
+     - 12,406.2 um2
      - 12 macros, see below
    * - Core area needed
-     - 41,891 um2
-     - (9,377 + 12,406) / 0.52
+     - (9,377 + 12,406) / 0.52 = 41,891 um2
+     - (11,731.1 + 12,406.2) / 0.52 = 46,418 um2
+     - standard cells and macros at 52%
    * - Core
-     - 204.660 um square, 41,886 um2
-     - 758 rows of 3,790 sites
+     - 204.660 um square, 41,886 um2, 758 rows of 3,790 sites
+     - 215.460 um square, 46,423 um2, 798 rows of 3,990 sites
+     - nearest square of whole rows and sites (``CORE_ROWS``, ``CORE_SITES``)
    * - Utilization at the floorplan
      - 52.01%
+     - 51.99%
      -
    * - Die
      - 208.980 um square, 43,673 um2
+     - 219.780 um square, 48,303 um2
      - core plus 2 x 2.16 um each way
    * - Aspect
      - 1.0
+     - 1.0
      - at most 1.2
 
+The derivative's pins are release 2.0's on the same edge and layer, with the same shape and order
+along each edge. The pins of the east and north edges move out with their edge, and every pin
+moves 5.424 um along its edge, half the die's growth of 10.800 um rounded up to the 0.048 um
+pitch of M4 and M5. The pin file is generated by ``scripts/pin_file_level.py``
+(``make pin-file-q64``).
+
 The plan's estimate of 9,000 um2 of standard cells (design review R14) fell 4% short of the
-floorplan's figure. After spares, trees, hold repair, routing and the ECO stage, 54.85% of the
-core is in standard cells, taps and macros (signoff's utilisation in run ``closing_3``).
+floorplan's figure at Q = 40. After spares, trees, hold repair, routing and the ECO stage, 54.85%
+of the core is in standard cells, taps and macros (signoff's utilisation in run ``closing_3``).
 
 Size
 ~~~~
 
-The block was planned at about 50,000 instances. At Q = 40, the smallest legal value, it has
-about 73,000: run ``closing_3`` placed 73,216 standard cells, of which 897 are spare cells, and
-12 macros, with tap, end-cap and fill cells not counted. The logic grows with Q through
-per-queue state (requestable counts, head and tail lists, region counts) and the lookahead FIFO
-of 3Q + 1 entries, and all 12,393 flops of the logic are scan flops, as are the 69 spare flops.
-Hold repair is the rest of the difference: 4,208 hold buffers in run ``closing_3``, most of them
-placed with the trees. Earlier runs give the history of the figure: 7,798 hold buffers in run
-``first_pass``, most on shift paths into SI, and 4,433 in run ``closing``, once the chains
-followed the clock leaves and the skew had fallen.
+The block was planned at about 50,000 instances. At Q = 40, the smallest legal value, release
+2.0 (run ``candidate_6``) has 69,320 cells from flow synthesis and 71,678 placed standard cells,
+of which 949 are spare cells and 1,390 are hold buffers, and 12 macros, with tap, end-cap and
+fill cells not counted. The logic grows with Q through per-queue state (requestable counts, head
+and tail lists, region counts) and the lookahead FIFO of 3Q + 1 entries, and all 12,395 flops of
+the logic are scan flops, as are the 73 spare flops. Earlier runs placed more cells because of
+hold repair, with 7,798 hold buffers in run ``first_pass``, most on shift paths into SI, and
+4,208 in run ``closing_3``, which placed 73,216 cells. Of the legal values of Q, 40 comes nearest
+the planned 50,000 instances, and the size was accepted at that value.
+
+At Q = 64 the derivative ``kersey_pbm_q64`` has 86,799 cells from flow synthesis (run
+``q64_trial``), 1.25 times release 2.0's. The trial ran to global routing, and its final stage
+is not yet run. Scaled by release 2.0's final count over its synthesis, the derivative comes to
+about 89,750 placed cells, and its goal is at most 92,000. The plan's estimate of about 90,000
+placed cells at Q = 64 holds on the trial's counts.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Stage
-     - Q
-     - Cells
-   * - ``trial_placement``
-     - Yosys mapping of the whole RTL
-     - 64
-     - 70,327
-   * - ``trial_placement``
-     - Yosys mapping of the whole RTL
-     - 48
-     - 60,881
-   * - ``trial_placement``
-     - Yosys mapping of the whole RTL
-     - 40
-     - 56,247
-   * - ``trial_placement``, ``first_pass``
-     - flow synthesis
-     - 40
-     - 69,502
-   * - ``trial_placement``
-     - detailed placement
-     - 40
-     - 67,927
-   * - ``first_pass``
-     - detailed placement, chains stitched
-     - 40
-     - 67,027
-   * - ``first_pass``
-     - trees and hold repair
-     - 40
-     - 75,054
-   * - ``first_pass``
-     - global routing and repair
-     - 40
-     - 75,871
-   * - ``closing``
-     - flow synthesis
-     - 40
-     - 69,047
-   * - ``closing``
-     - ECO stage, final
-     - 40
-     - 72,649
-   * - ``closing_2``
-     - flow synthesis
-     - 40
-     - 69,047
-   * - ``closing_2``
-     - ECO stage, final, spares included
-     - 40
-     - 73,218
-   * - ``closing_3``
-     - flow synthesis
-     - 40
-     - 69,047
-   * - ``closing_3``
-     - ECO stage, final, spares included
-     - 40
-     - 73,216
+   * - Stage
+     - Q = 40 (run ``candidate_6``)
+     - Q = 64 (run ``q64_trial``)
+   * - Flow synthesis
+     - 69,320
+     - 86,799
+   * - Floorplan, after clean-up and scan swap
+     - 64,736 (9,400.5 um2)
+     - 80,637 (11,731.1 um2)
+   * - Detailed placement, spares and chains in
+     - 69,404
+     - 86,055
+   * - Tree stage
+     - 71,305
+     - 88,327
+   * - Global routing
+     - 71,424
+     - 88,599
+   * - Final
+     - 71,678
+     - not yet run
 
-Of the legal values of Q, 40 comes nearest the planned 50,000 instances, and the size was
-accepted at that value.
+The cells and flops of each unit from flow synthesis, before the scan swap and the clean-up, are
+given below. The figures at Q = 40 are those of a synthesis of the same commit in run
+``q64_trial``, whose netlist is byte-equal to release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, Q = 40
+     - Cells, Q = 64
+     - Flops, Q = 40
+     - Flops, Q = 64
+   * - ``pbm_tail``
+     - 22,486
+     - 25,427
+     - 4,311
+     - 4,767
+   * - ``pbm_dram``
+     - 13,221
+     - 16,431
+     - 2,753
+     - 3,257
+   * - ``pbm_head``
+     - 13,157
+     - 17,686
+     - 2,072
+     - 2,744
+   * - ``pbm_sched``
+     - 19,300
+     - 25,964
+     - 3,058
+     - 4,210
+   * - ``pbm_cfg``
+     - 1,104
+     - 1,239
+     - 190
+     - 214
+   * - Clocking and top
+     - 52
+     - 52
+     - 11
+     - 11
+   * - Block
+     - 69,320
+     - 86,799
+     - 12,395
+     - 15,203
 
 Macros
 ~~~~~~
@@ -1250,6 +1312,11 @@ its group's unit, clocked from that unit's regional gate and stitched into that 
 that a fix which needs a register finds one on the right clock, and its clock pin is already a
 leaf of the tree. A fix then only rewires D and QN, and the chain stays whole.
 
+Release 2.0 places groups in the four units behind regional gates (``pbm_tail``, ``pbm_dram``,
+``pbm_head`` and ``pbm_sched``), and ``pbm_cfg`` and the clocking cells carry none. Its final
+database (run ``candidate_6``) holds 949 spare cells in 73 groups, one flop in each. The groups
+by unit are given below as run ``closing_3`` reported them.
+
 .. list-table::
    :header-rows: 1
 
@@ -1338,11 +1405,11 @@ leaf of the tree. A fix then only rewires D and QN, and the chain stays whole.
      - 28.5 um
      - 30 um allowed
 
-The figures are those of run ``closing_3`` (``build/flow/reports/spare_cells.txt``): 69 groups
-and 897 cells, 69 of them flops, 1.2% of the 73,216 cells after the ECO stage. The outline is
-set at the floorplan from the synthesized netlist, before the spares exist, and is unchanged by
-them. The spares take 102.6 um2, and the core's utilisation after the ECO stage is 54.29% with
-them and 54.04% without them (the flow's size report, cells and macros over the core).
+Run ``closing_3`` (``build/flow/reports/spare_cells.txt``) had 69 groups and 897 cells, 69 of
+them flops, 1.2% of the 73,216 cells after the ECO stage. The outline is set at the floorplan
+from the synthesized netlist, before the spares exist, and is unchanged by them. In that run the
+spares take 102.6 um2, and the core's utilisation after the ECO stage is 54.29% with them and
+54.04% without them (the flow's size report, cells and macros over the core).
 
 Release 1.2 made the two error counters saturate by a metal-only change that took 81 of these
 cells in 11 groups (run ``release_1_2``). The function is in the RTL since release 2.0, so every
@@ -1429,6 +1496,63 @@ spare cell is free again.
      - none
      - 5 of 14
      - 11 of 69
+
+``make check-spares`` (``scripts/check_spares.py``) reads the final database and requires every
+unit that it checks to hold spare cells of at least 1% of its cells, spares included, and at
+least one spare flop, with every spare flop clocked from the unit's gate. For release 2.0 it
+checks tail, dram, head and sched, whose shares in run ``candidate_6`` are 1.46, 1.85, 1.46 and
+1.00%.
+
+The derivative ``kersey_pbm_q64`` places groups in ``pbm_cfg`` too (``SPARE_REGIONS`` in
+``flow/kersey_pbm_q64/layout.mk`` adds cfg), and the spare flops there are clocked from the
+cfg_clk gate. After the grid and the 30 um rule, a unit whose spare cells are under 1.1% of its
+other cells at placement (``SPARE_MIN_PCT``) takes further groups, each at the unit's flop
+farthest from its groups, until they reach that share. ``make check-spares`` checks all five
+units of the derivative. After placement in run ``q64_trial`` the units hold the following
+spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, spares aside
+     - Spare cells
+     - Share, spares included
+     - Spare flops
+     - Clock of the spare flops
+   * - tail
+     - 24,068
+     - 312
+     - 1.28%
+     - 24
+     - clk_tail
+   * - dram
+     - 16,127
+     - 247
+     - 1.51%
+     - 19
+     - clk_dram
+   * - head
+     - 17,234
+     - 247
+     - 1.41%
+     - 19
+     - clk_head
+   * - sched
+     - 24,320
+     - 338
+     - 1.37%
+     - 26
+     - clk_sched
+   * - cfg
+     - 1,035
+     - 26
+     - 2.45%
+     - 2
+     - cfg_clk
+
+``pbm_cfg`` has two groups, above the minimum share, and their flops are stitched into chain 7
+with the unit's other flops.
 
 Power
 -----

@@ -45,7 +45,7 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 flow_stage = $(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place_global place cts grt route eco final gds stage-sums trunk-report check-floorplan check-early flow-image region-image worst-paths setup-causes hold-buffers hold-causes clean-flow FORCE
+.PHONY: synth floorplan place_global place cts grt route eco final gds flow-inputs stage-sums trunk-report check-floorplan check-early flow-image region-image worst-paths setup-causes hold-buffers hold-causes clean-flow FORCE
 
 # A stage is redone when the content of its inputs changes: each stamp holds
 # their checksums and is rewritten only when one of them differs.
@@ -58,15 +58,31 @@ $(flow_stamps)/$(1).md5: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,$(flow_config) flow/scripts/synth_report.tcl))
-$(eval $(call content_stamp,floorplan,$(flow_common) flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl $(FLOW_PINS) flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl))
-$(eval $(call content_stamp,place_global,$(flow_common) flow/spares.mk flow/scripts/place_global.tcl flow/scripts/spares.tcl flow/scripts/macros.tcl))
-$(eval $(call content_stamp,place,$(flow_common) flow/scripts/place.tcl flow/scripts/enable_tree.tcl flow/scripts/scan_stitch.tcl flow/scripts/macros.tcl))
-$(eval $(call content_stamp,cts,$(flow_late) flow/scripts/cts.tcl flow/scripts/trunk.tcl flow/scripts/macros.tcl flow/scripts/scan_stitch.tcl))
-$(eval $(call content_stamp,grt,$(flow_late) flow/scripts/grt.tcl))
-$(eval $(call content_stamp,drt,$(flow_late) flow/scripts/drt.tcl))
-$(eval $(call content_stamp,eco,$(flow_late) flow/scripts/eco.tcl))
-$(eval $(call content_stamp,final,$(flow_late) flow/scripts/final.tcl))
+flow_inputs_synth := $(flow_config) flow/scripts/synth_report.tcl
+flow_inputs_floorplan := $(flow_common) flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl $(FLOW_PINS) flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
+flow_inputs_place_global := $(flow_common) flow/spares.mk flow/scripts/place_global.tcl flow/scripts/spares.tcl flow/scripts/macros.tcl
+flow_inputs_place := $(flow_common) flow/scripts/place.tcl flow/scripts/enable_tree.tcl flow/scripts/scan_stitch.tcl flow/scripts/macros.tcl
+flow_inputs_cts := $(flow_late) flow/scripts/cts.tcl flow/scripts/trunk.tcl flow/scripts/macros.tcl flow/scripts/scan_stitch.tcl
+flow_inputs_grt := $(flow_late) flow/scripts/grt.tcl
+flow_inputs_drt := $(flow_late) flow/scripts/drt.tcl
+flow_inputs_eco := $(flow_late) flow/scripts/eco.tcl
+flow_inputs_final := $(flow_late) flow/scripts/final.tcl
+
+$(eval $(call content_stamp,synth,$(flow_inputs_synth)))
+$(eval $(call content_stamp,floorplan,$(flow_inputs_floorplan)))
+$(eval $(call content_stamp,place_global,$(flow_inputs_place_global)))
+$(eval $(call content_stamp,place,$(flow_inputs_place)))
+$(eval $(call content_stamp,cts,$(flow_inputs_cts)))
+$(eval $(call content_stamp,grt,$(flow_inputs_grt)))
+$(eval $(call content_stamp,drt,$(flow_inputs_drt)))
+$(eval $(call content_stamp,eco,$(flow_inputs_eco)))
+$(eval $(call content_stamp,final,$(flow_inputs_final)))
+
+# checksums of the files that each stage reads, to compare levels and commits
+flow_stages := synth floorplan place_global place cts grt drt eco final
+
+flow-inputs:
+	@$(foreach stage,$(flow_stages),echo "$(stage)"; md5sum $(flow_inputs_$(stage)) | sed 's/^/  /';)
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
