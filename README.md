@@ -244,13 +244,14 @@ Results go under `build/`. A stage is redone only when the content of its inputs
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `kersey_pbm` is the top |
+| `rtl/` | SystemVerilog, one module per file; `kersey_pbm` is the top, and its queue count comes from the define `PBM_NUM_QUEUES` (40 without it) |
+| `designs/` | the design JSON of the 64-queue derivative, `kersey_pbm_q64.json`, beside the block's `design.json` |
 | `tb/` | the self-checking top-level testbench, the invariants bound into the design for `make check-invariants`, and models of the three kit cells that the RTL instantiates |
 | `model/` | the reference model, the Murphi models and the memory models for simulation |
 | `constraints/` | one SDC per mode, `func` and `shift` |
-| `flow/` | ORFS settings and the project's own Tcl stages |
+| `flow/` | ORFS settings and the project's own Tcl stages; `flow/kersey_pbm_q64/` holds the derivative's configuration, layout settings and pin file |
 | `scripts/` | the project's own checks and the region picture |
-| `signoff/` | the locked limits, the sign-off configuration and the pending list |
+| `signoff/` | the locked limits and the sign-off configuration of each level, and the pending list |
 | `doc/` | specification, interface, integration notes, review table |
 | `eco/` | tools for a metal-only change: the routing layers that a change touched (`eco/layers.py`, with its test) and the Liberty arcs that moved between two views (`eco/views_diff.py`) |
 | `runs/` | the table of runs, a record of each and `signoff.csv` |
