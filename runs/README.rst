@@ -239,3 +239,13 @@ Figures before the clock tree use ideal clocks.
      - 0 router markers, 0 in signoff's routing check, DRC passed
      - 71,678
      - 41,885
+   * - `q64_trial <q64_trial.rst>`_, derivative ``kersey_pbm_q64``
+     - 85a6009, scratch build in the project's checkout, 10 threads
+     - global routing
+     - +15.0 (flow's estimate after the route's repair; +14.0 placed)
+     - 0
+     - +0.8 (FF, flow's estimate)
+     - 0
+     - not run
+     - 88,599
+     - 46,423

@@ -2,8 +2,8 @@ Trial q64_trial: the 64-queue derivative to global routing
 ==========================================================
 
 Level ``kersey_pbm_q64`` builds the released RTL with ``PBM_NUM_QUEUES`` = 64 from its design
-JSON, on its own outline and pin file. This trial took it from synthesis to global routing at
-commit 85a6009 in the project's own checkout (``make LEVEL=kersey_pbm_q64 place``, then
+JSON, on its own outline and pin file. This trial took it from synthesis to global routing with
+the flow of commit 85a6009 in the project's own checkout (``make LEVEL=kersey_pbm_q64 place``, then
 ``cts`` and ``grt``, on 10 threads), to count its cells, fix its outline, read its placed
 timing and build a trial clock tree before the outline is proposed. The outline of the first
 floorplan, 799 rows from an estimate of the scan swap's growth, was replaced by the one derived
@@ -139,6 +139,12 @@ order along each edge are unchanged, and the generator stops if an order changes
     largest fanout 32 (u_tail/net9927), 10 clock nets left out, limit 32
     FLOORPLAN CHECK PASSED: 5111 checks
 
+The same check was run once with a copy of the pin file in which ``in_valid`` is moved up by
+one pitch (0.048 um), and it failed on that pin alone (exit 1)::
+
+    FAIL port in_valid has [('M4', (0, 101280, 84, 101304))], the pin file ('M4', (0, 101328, 84, 101352))
+    FLOORPLAN CHECK FAILED: 1 of 5111 checks
+
 Floorplan and placement
 -----------------------
 
@@ -164,7 +170,9 @@ Spare cells after placement (``check_spares.py`` on ``3_place.odb``)::
     cfg          1035      26    2.45%      2  cfg_clk (u_gate_cfg GCLK)
     check_spares: PASS
 
-``pbm_cfg`` has two groups, above the level's minimum of 1.1% at placement, and both of its
+The trial's placement ran before one fix to ``spares.tcl``, whose count of a unit's cells then
+also left out 18 RTL cells of ``pbm_tail`` named ``spare_``. The tail's minimum is 262 spare
+cells either way, so the fix moves no group. ``pbm_cfg`` has two groups, above the level's minimum of 1.1% at placement, and both of its
 spare flops are clocked from the cfg_clk gate. They are stitched into chain 7 with the unit's
 other flops.
 
