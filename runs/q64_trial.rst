@@ -11,6 +11,20 @@ below before placement, so every figure here is of 798 rows. Release 2.0's figur
 are those of run ``candidate_6`` (commit d7d07ac), whose tree-stage database was timed again
 with the same scripts for the tree comparison.
 
+Bench at 64 queues
+------------------
+
+The locked testbench runs unchanged. It reads the queue count from the INFO register, and every
+run prints ``NUM_QUEUES 64, active queues 64``. ``signoff run signoff/kersey_pbm_q64.toml --only
+lock,design,bench`` passed its 16 items in 57 s on 2 threads (CI's part ``bench-q64``)::
+
+    PASS  bench        16 of 16 items passed, 57 s
+    figures: bench_ingress_cycles_per_cell=2 bench_egress_cycles_per_cell=2 bench_dequeue_latency_cycles=390
+
+The dequeue latency of 390 cycles stays within the 392-cycle bound, 2(3Q + 1) + 6 at Q = 64,
+which is also the locked limit. Mutants and coverage at 64 queues run in the derivative's full
+sign-off.
+
 Cells by unit
 -------------
 
