@@ -249,3 +249,13 @@ Figures before the clock tree use ideal clocks.
      - not run
      - 88,599
      - 46,423
+   * - `eco_hold_restore <eco_hold_restore.rst>`_
+     - d7d07ac, replay of ``candidate_6``'s first ECO hold repair in a one-corner session
+     - ECO stage, hold repair
+     - not judged
+     - not judged
+     - +3.219 at ``wen_in`` on extraction, +11.842 after the repair's restore
+     - not judged
+     - not run
+     - 71,678
+     - 41,885
