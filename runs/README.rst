@@ -259,3 +259,13 @@ Figures before the clock tree use ideal clocks.
      - not run
      - 71,678
      - 41,885
+   * - `q64_pass_1 <q64_pass_1.rst>`_, derivative ``kersey_pbm_q64``
+     - b23f65e, ``make signoff-q64`` from an empty build folder, SIGNOFF PASS (28 passed); own trunk report FAIL (insertion 354.2 ps at SS)
+     - signoff
+     - +30.7
+     - 0
+     - +7.3 (FF, both modes)
+     - 0
+     - 0 router markers, 0 in signoff's routing check, DRC passed
+     - 88,952
+     - 46,423
