@@ -54,16 +54,20 @@ ci_q64_placed := build/kersey_pbm_q64/flow/3_place.odb
 .PHONY: $(ci_parts)
 
 ci:
-	@rm -f $(ci_logs)/*.failed
+	@rm -f $(ci_logs)/*.failed $(ci_logs)/*.passed
 	@$(MAKE) --no-print-directory -k -j $(words $(ci_parts)) $(ci_parts); \
-		failed="$$(cd $(ci_logs) 2>/dev/null && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
+		failed=; for part in $(patsubst ci-%,%,$(ci_parts)); do \
+			[ -f $(ci_logs)/$$part.passed ] || failed="$$failed$$part "; \
+		done; \
 		if [ -z "$$failed" ]; then echo "ci: every part passed"; \
 		else echo "ci: FAILED: $$failed(logs in $(ci_logs))"; exit 1; fi
 
-# A failed part leaves a marker, which fails ci at the end, and prints the
-# last lines of its log.
+# Each part leaves a marker of its result, and ci passes only when every
+# part has left a passed marker. A failed part prints the last lines of its
+# log.
 ci_run = mkdir -p $(ci_logs); echo "ci: $(1) started"; start=$$(date +%s); \
 	if $(2) > $(ci_logs)/$(1).log 2>&1; then \
+		touch $(ci_logs)/$(1).passed; \
 		echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"; \
 	else \
 		touch $(ci_logs)/$(1).failed; \

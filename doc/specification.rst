@@ -708,42 +708,49 @@ cell that the constraints put at the pin left to the top.
 The limits are those on insertion from the clock pin, on skew and on the enable path. The split
 of the insertion between the trunk and the trees below the gates is a plan, by which the trunk
 and the balancing delay are built. The table gives both at SS, with what release 2.0 builds on
-extracted wires and what the derivative's trial tree builds on the tree stage's placement
-estimate.
+extracted wires, and for the derivative what its trial tree builds on the tree stage's placement
+estimate and what its first full pass builds on extracted wires.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 27 24 24
+   :widths: 22 24 18 18 18
 
    * - Item
      - Limit or plan
      - Release 2.0, final, extracted (run ``candidate_6``)
      - ``kersey_pbm_q64``, tree stage, placement estimate (run ``q64_trial``)
+     - ``kersey_pbm_q64``, final, extracted (run ``q64_pass_1``)
    * - Root to regional gate clock pin, tail / dram / head / sched
      - plan, 150 ps
      - 133.4 / 145.8 / 150.2 / 158.3 ps
      - 165.0 / 157.0 / 152.4 / 141.3 ps
+     - 159.8 / 157.5 / 148.8 / 141.2 ps
    * - Gate to the latest leaf or SRAM clock pin of its region
      - plan, 200 ps
      - up to 193.5 ps (tail, 326.9 - 133.4)
      - up to 213.1 ps (head, 365.5 - 152.4)
+     - up to 205.4 ps (head, 354.2 - 148.8)
    * - core_clk insertion from the clock pin
      - limit, at most 350 ps
      - 274.9 to 328.3 ps
      - 305.4 to 365.5 ps
+     - 290.5 to 354.2 ps, over the limit
    * - cfg_clk insertion from the clock pin
      - limit, at most 420 ps
      - 339.9 ps
      - 344.5 ps
+     - 341.5 ps
    * - Skew over every core_clk sink, regions and SRAMs included
      - limit, at most 80 ps
      - 53.4 ps
      - 60.1 ps
+     - 63.6 ps
    * - Enable flop to regional gate
      - limit, one cycle less the 200 ps by which the gate leads the leaf, clock-to-output, gate
        setup, 32 ps uncertainty and 5% derate, about 700 ps (about 650 ps with the largest ICG)
      - least slack 664.1 ps (tail)
      - least slack 614.8 ps (tail)
+     - least slack 646.6 ps (tail)
 
 Release 2.0 goes beyond the planned 150 ps at the head and sched gates and stays inside the
 insertion limit. The balancing delay ahead of each gate is the reserve that a deeper tree takes.
@@ -752,7 +759,10 @@ one ``BUFx4``, so that its gate's clock pin moved from 171.5 to 141.3 ps on the 
 estimate (release 2.0's tree stage against the derivative's). The tree stage's estimate reads
 the clock wires slow and lies above the extraction (release 2.0's latest sink at 363.8 ps on the
 estimate and 328.3 ps extracted), so the limits are judged on the extracted, routed block. The
-derivative's insertion against 350 ps is measured by its full pass.
+derivative's latest sink fell only from 365.5 to 354.2 ps, and its insertion misses the limit by
+4.2 ps at SS. Its latest sinks are two SRAM clock pins (``u_head/u_links`` and
+``u_dram/u_tail_pointers``), each at the end of a branch with long wires from its region's root
+(``runs/q64_pass_1.rst``).
 
 In run ``first_pass``, before these corrections, the gates' clock pins saw 193 to 220 ps at SS
 and insertion reached 423.0 ps with 111.3 ps of skew. The analysis of that run is kept in the
@@ -892,10 +902,10 @@ hold repair, with 7,798 hold buffers in run ``first_pass``, most on shift paths 
 the planned 50,000 instances, and the size was accepted at that value.
 
 At Q = 64 the derivative ``kersey_pbm_q64`` has 86,799 cells from flow synthesis (run
-``q64_trial``), 1.25 times release 2.0's. The trial ran to global routing, and its final stage
-is not yet run. Scaled by release 2.0's final count over its synthesis, the derivative comes to
-about 89,750 placed cells, and its goal is at most 92,000. The plan's estimate of about 90,000
-placed cells at Q = 64 holds on the trial's counts.
+``q64_trial``), 1.25 times release 2.0's. Scaled by release 2.0's final count over its
+synthesis, the derivative was expected at about 89,750 placed cells, and its goal is at most
+92,000. Its first full pass placed 88,952 (run ``q64_pass_1``), of which 1,170 are spare cells
+and 1,872 hold buffers, so the plan's estimate of about 90,000 placed cells at Q = 64 holds.
 
 .. list-table::
    :header-rows: 1
@@ -920,11 +930,11 @@ placed cells at Q = 64 holds on the trial's counts.
      - 88,599
    * - Final
      - 71,678
-     - not yet run
+     - 88,952 (run ``q64_pass_1``)
 
 The cells and flops of each unit from flow synthesis, before the scan swap and the clean-up, are
 given below. The figures at Q = 40 are those of a synthesis of the same commit in run
-``q64_trial``, whose netlist is byte-equal to release 2.0's.
+``q64_trial``, whose synthesized database (``1_synth.odb``) is byte-equal to release 2.0's.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,8 @@ newest cells in an SRAM tail cache, writes every four cells of a queue to DRAM a
 block, fetches blocks back into an SRAM head cache ahead of need by earliest critical queue
 first, and sends cells to the east edge in the order that the egress scheduler requests them.
 It runs at 937.5 MHz on ASAP7, one cell in and one out every two cycles (240 Gb/s each way),
-with a gated clock trunk, 12 SRAM macros and `NUM_QUEUES` = 40 queues.
+with a gated clock trunk, 12 SRAM macros and `NUM_QUEUES` = 40 queues. The same RTL is also
+built at 64 queues as the derivative `kersey_pbm_q64` (see its section below).
 
 ![routed block](runs/candidate_6_small.png)
 
@@ -109,11 +110,13 @@ Open, and noted:
   before it repeat byte for byte. The cause inside the router is not found.
 - In the ECO stage the hold repair read the path into `wen_in` of `u_dram/u_tail_pointers` as
   met for two rounds while the extracted timing gave +3.2 ps; the third round's route brought it
-  to +9.8 ps.
-- `pbm_cfg` (959 cells) and the clocking cells carry no spare cells. The spare plan covers the
-  four gated regions, which hold 1.00% (sched) to 1.85% (dram) of their cells as spares. A
-  metal-only fix inside `pbm_cfg` therefore has no spare register on cfg_clk, since every spare
-  flop is clocked from a regional gate.
+  to +9.8 ps. A replay of the repair found the cause: a hold buffer that the resizer backs out
+  leaves its driver's net on a placement estimate, which read the path at +11.8 ps
+  (`runs/eco_hold_restore.rst`). The fix is not in release 2.0's flow.
+- In release 2.0, `pbm_cfg` (959 cells) and the clocking cells carry no spare cells. The spare
+  plan covers the four gated regions, which hold 1.00% (sched) to 1.85% (dram) of their cells as
+  spares. A metal-only fix inside `pbm_cfg` therefore has no spare register on cfg_clk. The
+  derivative places groups in `pbm_cfg` too, with their flops on the cfg_clk gate.
 - The planned early sinks (`doc/specification.rst`, Planned early sinks) were reviewed and built,
   but their rounds did not converge in trials t5 and t7, and the flow no longer contains them.
 - Insertion is measured from the clock pin, as the integration notes define it. The
@@ -199,6 +202,71 @@ boundary figures that moved are listed in the integration notes.
 
 Release 1.2 is built by `make signoff` at commit 9eb08b8, release 1.1 at 600342f.
 
+## Derivative kersey_pbm_q64
+
+The derivative is the released RTL at `PBM_NUM_QUEUES` = 64, given by its design JSON
+(`designs/kersey_pbm_q64.json`), on its own outline and pin file (`flow/kersey_pbm_q64/`),
+signed off by `signoff/kersey_pbm_q64.toml` and built by `make signoff-q64` in
+`build/kersey_pbm_q64`. Ports, clocks, modes, port budgets and the 12 macros are release 2.0's.
+The 40-queue flow reads none of its files: at commit b23f65e the 40-queue build's synthesized
+database is byte-equal to release 2.0's and its floorplan and placement DEF sums equal
+`candidate_6`'s, and the stages after them read unchanged files, so main's 40-queue build is
+still release 2.0 and keeps its `[[rebuilt]]` views (`runs/q64_trial.rst`, `make
+flow-inputs`).
+
+RTL freeze: the derivative's RTL is frozen at commit 85a6009, where the top's queue count became
+the define, and is unchanged in the runs below. A later RTL change needs a reason from a report,
+a review or a failing test.
+
+Outline, proposed for the derivative's locked limits from 52% utilisation at the floorplan of
+run `q64_trial` (11,731.1 um2 of standard cells and 12,406.2 um2 of macros): a core of 798 rows
+by 3,990 sites, 215.460 um square (46,423.0 um2), inside the 2.16 um margin, so a die of
+**219.780 um by 219.780 um, 48,303.2 um2**, aspect 1.0.
+
+Figures of the first full pass, run `q64_pass_1` (`runs/q64_pass_1.rst`): one uninterrupted
+`make signoff-q64` on 12 threads in a clean clone of commit b23f65e from an empty build folder,
+1 hour 56 minutes. `signoff run signoff/kersey_pbm_q64.toml` gave **SIGNOFF PASS** (28 checks
+passed, every goal met), and every own check passed except the trunk report, so the make
+target exited 2.
+
+| Target | Limit or goal | Measured in run `q64_pass_1` |
+|---|---|---|
+| Throughput, dequeue latency | 2.0 cycles per cell each way, at most 392 cycles | 2.0 and 2.0, 390 cycles |
+| Setup, func | goal +10 ps at SS | +30.7 ps (SS), +144.2 ps (TT), +200.6 ps (FF) |
+| Hold, func and shift | goal +5 ps | func +33.3 / +19.1 / +7.3 ps, shift +21.8 / +19.1 / +7.3 ps (SS / TT / FF) |
+| Setup, shift | goal +10 ps at SS | +7,482.0 ps |
+| Insertion delay, core_clk | at most 350 ps | **354.2 ps (SS), a miss**; 253.0 ps (FF) |
+| Insertion delay, cfg_clk | at most 420 ps | 341.5 ps (SS) |
+| Skew over core_clk sinks | at most 80 ps | 63.6 ps (SS), 55.2 ps (FF) |
+| Placed cells | goal at most 92,000 | 88,952 (1,170 spare cells) |
+| Hold buffers | at most 2,200 | 1,872 |
+| Power at TT on the workload | goal at most 131.0 mW | 126.82 mW (89.39 mW macros, estimates) |
+| Spare cells | at least 1% of every unit, `pbm_cfg` included | 1.24% (tail) to 2.41% (cfg), cfg's spare flops on the cfg_clk gate |
+| Design-rule repair in the ECO stage | none | none |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 18 of 20; 98.90% lines, 97.12% branches |
+| Static IR drop, clock slew | 3%, 60 ps | 2.22%, 36.0 ps |
+
+Closed for the derivative: its level and settings, the trial count by unit and stage, the
+outline, floorplan, pins (with a check seen to fail on a moved pin), spare rule, the trial
+clock tree before the outline (design review D1), the placed-timing review of the two paths
+that widen (D3, both over +220 ps), the review cases D1 to D4, CI's derivative parts and the
+first full pass.
+
+Open for the derivative:
+- Insertion at SS is 354.2 ps (head, the `u_head/u_links` SRAM clock pin) and 352.6 ps (dram,
+  `u_dram/u_tail_pointers`) against 350 ps: each sink ends a branch with long wires from its
+  region's root. It stands on `signoff/pending` as a row of the project's own. Its closure is
+  the next step, judged at the tree stage on this placement.
+- The ECO stage's hold repair reads paths as met that extraction gives at +7.3 to +9.2 ps (ten
+  endpoints at FF), because a backed-out hold buffer leaves its driver's net on a placement
+  estimate (`runs/eco_hold_restore.rst`). The fix changes `flow/scripts/eco.tcl`, which
+  release 2.0's flow reads, so it waits for a change that takes release 2.0's `[[rebuilt]]`
+  entries out of the 40-queue configuration.
+- Setup at SS is 19.6 ps below release 2.0's. The worst path fans the tail's stage queue number
+  out through four levels of `BUFx2` fanout buffers.
+- No die-area goal is set yet. The outline above is for the locked limits, and the derivative's
+  release comes after its closure.
+
 ## Using it
 
 The test command, which CI runs from a clean checkout:
@@ -209,28 +277,39 @@ It runs, side by side, the reference-model tests and `tests/test_eco_layers.py`,
 signoff/kersey_pbm.toml --only lock,design,bench,mutants,coverage` on 2 threads, `make
 check-invariants` (every bench test with the invariants of `tb/kersey_pbm_invariants.sv` bound
 in, 2 jobs) and the flow through detailed placement on 4 threads; then `signoff run --early` on the
-placed database and `scripts/check_floorplan.py`. Each part logs to `build/ci`, and a failed
+placed database and `scripts/check_floorplan.py`. For the derivative it runs `signoff run
+signoff/kersey_pbm_q64.toml --only lock,design,bench` on 2 threads and its flow through detailed
+placement on 4, then its `--early` run and its floorplan and pin check; its mutants and coverage
+run in its full sign-off only. Each part logs to `build/ci`, and a failed
 part fails the target. A clean-clone `.ci/run` with an empty HOME passed at commit e94566d in
 10.1 minutes (603 s), alone on the machine; the commit after it changes only this README.
 
     make signoff
+    make signoff-q64
 
-rebuilds every stage to GDS on 12 threads and runs the whole `signoff run
-signoff/kersey_pbm.toml --record` and the own checks: `make power-breakdown` (signoff's power at
+rebuild every stage to GDS on 12 threads, the first for the released 40-queue block and the
+second for the derivative (`make signoff LEVEL=kersey_pbm_q64`). Each then runs the whole
+`signoff run signoff/LEVEL.toml --record` and the own checks: `make power-breakdown` (signoff's power at
 TT on the workload by clock network, registers, logic, hold buffers and macros), `make
-hold-buffers` (which fails above 2,100), `make stage-sums` (the sha256 of each saved stage's
+hold-buffers` (which fails above 2,100, or 2,200 for the derivative), `make stage-sums` (the sha256 of each saved stage's
 DEF), `make trunk-report` (SS and FF), `make worst-paths` (ten worst setup and
 hold endpoints and the worst of each class, per mode at SS and FF, one session a mode and
-corner), `make clock-wires` (the wide-rule clock pieces on M6), `make check-routed`, `make
+corner, with the worst path of each check in full), `make clock-wires` (the wide-rule clock
+pieces on M6), `make heat-maps` (cell density and routing use by 5 um bin), `make
+check-routed`, `make check-spares` (at least 1% spare cells in every unit), `make
 check-four-state`, `make check-scan`, and `make check-views`, which builds the hand-off views
 first. In run `candidate_6` on 12 threads, release 2.0's stages to GDS took 1 hour 35 minutes
-and its sign-off and own checks 38 minutes. It runs outside CI. The stages are `make synth`, `floorplan`, `place_global`, `place`, `cts`,
+and its sign-off and own checks 38 minutes; the derivative's took 1 hour 10 minutes and 46
+minutes in run `q64_pass_1`. Both run outside CI. The stages are `make synth`, `floorplan`, `place_global`, `place`, `cts`,
 `grt`, `route`, `eco`, `final` and `gds`; `make views` writes the hand-off views into
 `build/views`, `make region-image` draws the placed flops by clock region, `make hold-buffers`
 counts the routed database's hold buffers by the stage that added them, the kind of endpoint
 that each serves and the mode and corner with the least slack there, `make model` runs the
-Murphi models, `make flow-image` draws a database, and `make pin-file` writes `flow/pins.txt`,
-release 1.2's pins, from its placement stage rebuilt at commit 9eb08b8.
+Murphi models, `make flow-image` draws a database, `make pin-file` writes `flow/pins.txt`,
+release 1.2's pins, from its placement stage rebuilt at commit 9eb08b8, `make pin-file-q64`
+writes the derivative's pin file from it, and `make flow-inputs` lists the files that each
+stage of a level reads, with their checksums. `LEVEL=kersey_pbm_q64` runs any of these for the
+derivative.
 
 The stage reports up to global routing (`build/flow/reports/*_timing.txt`) time both corners in
 one session on estimated parasitics, where the divided cfg_clk takes the other corner's latency,
