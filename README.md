@@ -22,7 +22,7 @@ Figures come from run `candidate_6`, which is release 2.0 (`runs/candidate_6.rst
 signed off: the run's `make signoff` gave SIGNOFF PASS (28 checks passed) and every own check
 passed, and `signoff run signoff/kersey_pbm.toml --release` on the same databases, with the
 views committed under `[[rebuilt]]`, gave SIGNOFF PASS with nothing open (30 checks passed, rebuilt and record among them; frozen,
-antenna, levels and faults not applicable). The pending list is empty.
+antenna, levels and faults not applicable). The pending list holds no row of the 40-queue block; its one row is the derivative's insertion miss.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -63,7 +63,7 @@ which the interface specification already states (`protocol_errors` and `request
 saturate at 0xFFFFFFFF). That commit is the freeze of release 2.0. The outline follows from 52%
 utilisation at the floorplan, a core of 204.660 um square inside a 2.16 um margin.
 
-Closed: the specification, review table (R1 to R15, S1 to S5, E1 to E7), Murphi models and
+Closed: the specification, review table (R1 to R15, S1 to S5, E1 to E7, D1 to D4), Murphi models and
 reference model; the RTL of every unit, with release 1.2's saturating error counters; the
 testbench (12 runs, locked) with coverage and mutants in CI, the invariants behind the three
 surviving mutants checked by assertions in every CI run; constraints for both modes; the flow
@@ -281,8 +281,8 @@ placed database and `scripts/check_floorplan.py`. For the derivative it runs `si
 signoff/kersey_pbm_q64.toml --only lock,design,bench` on 2 threads and its flow through detailed
 placement on 4, then its `--early` run and its floorplan and pin check; its mutants and coverage
 run in its full sign-off only. Each part logs to `build/ci`, and a failed
-part fails the target. A clean-clone `.ci/run` with an empty HOME passed at commit e94566d in
-10.1 minutes (603 s), alone on the machine; the commit after it changes only this README.
+part fails the target. A clean-clone `.ci/run` with an empty HOME passed every part at commit 425eccc in 10.6 minutes
+(636 s), alone on the machine; the commits after it change only documents.
 
     make signoff
     make signoff-q64
