@@ -436,11 +436,23 @@ Hold buffers and the ECO stage
 The ECO stage's func-mode hold repair at FF ended its pass with ``final ... 4 ... 10.013``
 while it added 283 instances (``5_3_eco_repair.txt``), and after the round's route and
 extraction the ten worst hold endpoints at FF read +7.3 to +9.2 ps, under the repair's 10 ps
-margin. The count of 4 against 283 shows that the pass backed buffers out, because each
-back-out resets the count (``runs/eco_hold_restore.rst``), and a backed-out buffer leaves its
-driver's net on a placement estimate, which reads such paths as met. This is the same
-behaviour that release 2.0 showed at ``wen_in``. The ten paths stay above the 5 ps floor and
-its guard, so the stage stopped after one round.
+margin. The pass was replayed on its stored inputs (``5_2_route.odb``, ``5_3_eco_before.spef``)
+with the project's ``eco.tcl`` and the resizer's debug output, as in ``runs/eco_hold_restore.rst``.
+The replay repeats the log (389 endpoints, -5.601 ps at iteration 0, 283 instances added) and
+shows six back-outs among 289 buffers tried, which is why the count reads 4. Of the ten
+endpoints:
+
+- ``u_dram/beat_data[253]`` (+6.806 ps on the extraction) is the case of release 2.0's
+  ``wen_in``. Its buffer ``u_tail/hold11909`` was backed out, the driver's net was left on a
+  placement estimate (5.20 fF against 3.37 fF extracted), and the repair read +13.361 ps. After
+  the round it reads +7.346 ps.
+- The other nine read +10.0 to +11.8 ps on the extraction before the stage, so the repair never
+  took them up, and they lost 1.0 to 4.0 ps after the round, mostly from their capture clocks,
+  which arrive 1.2 to 3.3 ps later on the new extraction. ``clknet_0_clk_tail``, for example,
+  rose from 25.6 to 26.2 fF with 33 more coupling entries. That the ECO route's new wires beside
+  the clock nets caused it is suspected and not shown.
+
+All ten stay above the 5 ps floor and its 1 ps guard, so the stage stopped after one round.
 
 Congestion and cells by unit
 ----------------------------
@@ -482,8 +494,10 @@ Misses
 
 - Insertion at SS, 354.2 ps (head) and 352.6 ps (dram) against 350 ps, from two long branches
   that end at SRAM clock pins, as above. On ``signoff/pending``.
-- The ECO stage's hold repair reads paths as met that extraction gives at +7.3 to +9.2 ps, from
-  its backed-out buffers. Within the floor, so not a miss of a limit, and listed.
+- After the ECO round ten hold endpoints at FF read +7.3 to +9.2 ps, under the repair's 10 ps
+  margin: one from a backed-out buffer whose net the repair read on an estimate, nine from
+  capture clocks that came 1 to 3 ps later on the new extraction. Within the floor, so not a
+  miss of a limit, and listed.
 
 Not judged here: the derivative has no die-area goal yet, and its outline (219.780 um square,
 48,303.2 um2) is proposed for its locked limits.

@@ -257,11 +257,13 @@ Open for the derivative:
   `u_dram/u_tail_pointers`) against 350 ps: each sink ends a branch with long wires from its
   region's root. It stands on `signoff/pending` as a row of the project's own. Its closure is
   the next step, judged at the tree stage on this placement.
-- The ECO stage's hold repair reads paths as met that extraction gives at +7.3 to +9.2 ps (ten
-  endpoints at FF), because a backed-out hold buffer leaves its driver's net on a placement
-  estimate (`runs/eco_hold_restore.rst`). The fix changes `flow/scripts/eco.tcl`, which
-  release 2.0's flow reads, so it waits for a change that takes release 2.0's `[[rebuilt]]`
-  entries out of the 40-queue configuration.
+- After the ECO stage's one round, ten hold endpoints at FF read +7.3 to +9.2 ps, under the
+  repair's 10 ps margin and over the 5 ps goal. One of them (`u_dram/beat_data[253]`) is the
+  misread of release 2.0's `wen_in`: a backed-out hold buffer leaves its driver's net on a
+  placement estimate (`runs/eco_hold_restore.rst`). The other nine were met on the extraction
+  before the stage and lost 1 to 4 ps to later capture clocks on the new one. The fix of the
+  misread changes `flow/scripts/eco.tcl`, which release 2.0's flow reads, so it waits for a
+  change that takes release 2.0's `[[rebuilt]]` entries out of the 40-queue configuration.
 - Setup at SS is 19.6 ps below release 2.0's. The worst path fans the tail's stage queue number
   out through four levels of `BUFx2` fanout buffers.
 - No die-area goal is set yet. The outline above is for the locked limits, and the derivative's
