@@ -269,3 +269,13 @@ Figures before the clock tree use ideal clocks.
      - 0 router markers, 0 in signoff's routing check, DRC passed
      - 88,952
      - 46,423
+   * - `q64_tree_groups <q64_tree_groups.rst>`_, derivative ``kersey_pbm_q64``
+     - b23f65e, tree stage again on ``q64_pass_1``'s placement with ``TREE_GROUPS`` changed, 12 threads
+     - tree stage
+     - +19.6 (flow's estimate)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - not counted
+     - 46,423

@@ -255,8 +255,11 @@ first full pass.
 Open for the derivative:
 - Insertion at SS is 354.2 ps (head, the `u_head/u_links` SRAM clock pin) and 352.6 ps (dram,
   `u_dram/u_tail_pointers`) against 350 ps: each sink ends a branch with long wires from its
-  region's root. It stands on `signoff/pending` as a row of the project's own. Its closure is
-  the next step, judged at the tree stage on this placement.
+  region's root. It stands on `signoff/pending` as a row of the project's own. At the tree
+  stage on the same placement, the head region built as two trees and the dram region as five
+  bring the latest sink on the estimate from 365.5 to 351.7 ps (sched), against 330.1 ps
+  extracted for that region (`runs/q64_tree_groups.rst`); a routed run of that setting is the
+  next step.
 - After the ECO stage's one round, ten hold endpoints at FF read +7.3 to +9.2 ps, under the
   repair's 10 ps margin and over the 5 ps goal. One of them (`u_dram/beat_data[253]`) is the
   misread of release 2.0's `wen_in`: a backed-out hold buffer leaves its driver's net on a
