@@ -272,10 +272,10 @@ Figures before the clock tree use ideal clocks.
    * - `q64_tree_groups <q64_tree_groups.rst>`_, derivative ``kersey_pbm_q64``
      - b23f65e, tree stage again on ``q64_pass_1``'s placement with ``TREE_GROUPS`` changed, 12 threads
      - tree stage
-     - +19.6 (flow's estimate)
+     - +18.3 (flow's estimate, ``dram 5 head 2``)
      - 0
      - not judged
      - not run
      - not run
-     - not counted
+     - 88,246
      - 46,423
