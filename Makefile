@@ -160,7 +160,7 @@ check-scan: $(FLOW_BUILD)/6_final.odb
 # Whole sign-off from a clean checkout, outside CI: every stage to GDS, the
 # signoff command in full and the own checks. Each part runs even when an
 # earlier one fails, and the target fails if any did.
-signoff_parts := signoff-run power-breakdown hold-buffers stage-sums trunk-report worst-paths clock-wires heat-maps check-routed check-spares \
+signoff_parts := signoff-run power-breakdown hold-buffers stage-sums trunk-report trunk-estimates worst-paths clock-wires heat-maps check-routed check-spares \
 	check-four-state check-scan check-views
 
 # The whole run takes 12 threads, so that two runs of one commit give the

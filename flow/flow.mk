@@ -45,7 +45,7 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 flow_stage = $(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place_global place cts grt route eco final gds flow-inputs stage-sums trunk-report check-floorplan check-early flow-image region-image worst-paths setup-causes hold-buffers hold-causes clean-flow FORCE
+.PHONY: synth floorplan place_global place cts grt route eco final gds flow-inputs stage-sums trunk-report trunk-estimates check-floorplan check-early flow-image region-image worst-paths setup-causes hold-buffers hold-causes clean-flow FORCE
 
 # A stage is redone when the content of its inputs changes: each stamp holds
 # their checksums and is rewritten only when one of them differs.
@@ -65,7 +65,12 @@ flow_inputs_place := $(flow_common) flow/scripts/place.tcl flow/scripts/enable_t
 flow_inputs_cts := $(flow_late) flow/scripts/cts.tcl flow/scripts/trunk.tcl flow/scripts/macros.tcl flow/scripts/scan_stitch.tcl
 flow_inputs_grt := $(flow_late) flow/scripts/grt.tcl
 flow_inputs_drt := $(flow_late) flow/scripts/drt.tcl
-flow_inputs_eco := $(flow_late) flow/scripts/eco.tcl
+# A level whose layout.mk sets ECO_HOLD_REREAD = 1 runs its ECO stage through
+# eco_reread.tcl, which runs eco.tcl with the hold repair reading the
+# extraction again; release 2.0's stage runs eco.tcl itself.
+flow_eco_reread := $(if $(shell grep -hs '^export ECO_HOLD_REREAD *= *1 *$$' $(FLOW_LAYOUTS)),flow/scripts/eco_reread.tcl)
+flow_eco_script := $(if $(flow_eco_reread),eco_reread,eco)
+flow_inputs_eco := $(flow_late) flow/scripts/eco.tcl $(flow_eco_reread)
 flow_inputs_final := $(flow_late) flow/scripts/final.tcl
 
 $(eval $(call content_stamp,synth,$(flow_inputs_synth)))
@@ -121,7 +126,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(flow_stamps)/drt.md5
 	$(call flow_stage,drt,5_2_route)
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(flow_stamps)/eco.md5
-	$(call flow_stage,eco,5_3_eco)
+	$(call flow_stage,$(flow_eco_script),5_3_eco)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(flow_stamps)/final.md5
 	$(call flow_stage,final,6_final)
@@ -143,6 +148,20 @@ trunk-report: $(FLOW_BUILD)/6_final.odb
 		$(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/trunk_report.tcl) RUN_LOG_NAME_STEM=trunk_$$corner \
 			CORNERS=$$corner TRUNK_REPORT_DB=6_final.odb TRUNK_REPORT_SPEF=$(flow_build)/objects/6_final.spef \
 			|| status=1; \
+	done; exit $${status:-0}
+
+# The trunk report on the tree stage's placement estimate and on the global
+# routes' parasitics, each at both corners, to set beside the final
+# extraction's. Their misses are listed in the reports and fail nothing.
+trunk-estimates: $(FLOW_BUILD)/5_1_grt.odb
+	$(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/grt_parasitics.tcl) RUN_LOG_NAME_STEM=grt_parasitics CORNERS=slow
+	for corner in slow fast; do \
+		$(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/trunk_report.tcl) RUN_LOG_NAME_STEM=trunk_4_cts_$$corner \
+			CORNERS=$$corner TRUNK_REPORT_DB=4_cts.odb TRUNK_REPORT_SPEF= TRUNK_REPORT_NAME=trunk_4_cts TRUNK_REPORT_STRICT=0 \
+			|| status=1; \
+		$(flow_orfs) run RUN_SCRIPT=$(abspath flow/scripts/trunk_report.tcl) RUN_LOG_NAME_STEM=trunk_5_1_grt_$$corner \
+			CORNERS=$$corner TRUNK_REPORT_DB=5_1_grt.odb TRUNK_REPORT_SPEF=$(flow_build)/objects/5_1_grt.spef \
+			TRUNK_REPORT_NAME=trunk_5_1_grt TRUNK_REPORT_STRICT=0 || status=1; \
 	done; exit $${status:-0}
 
 # Ten worst setup and hold endpoints and the worst of each class, one

@@ -279,3 +279,13 @@ Figures before the clock tree use ideal clocks.
      - not run
      - 88,246
      - 46,423
+   * - `q64_tree_grt <q64_tree_grt.rst>`_, derivative ``kersey_pbm_q64``
+     - b6128fd with ``make trunk-estimates``, tree and global-route stages on ``q64_pass_1``'s placement, ``TREE_GROUPS`` = ``dram 5 head 2``, 12 threads
+     - global route
+     - +12.5 (global-route stage)
+     - 0
+     - +23.2 (SS, global-route stage)
+     - 0 (17.07%)
+     - not run
+     - 88,471
+     - 46,423

@@ -72,6 +72,36 @@ Any hold buffer that the journal backs out leaves its driver's net on an estimat
 repair's later view of that path can be wrong in either direction. Release 2.0 passed because
 round 3's route moved the wires. The fix is for the ECO stage to read the extraction again after
 each repair and estimate only the nets that the repair changed, then repeat the repair while a
-path stays under its margin. That changes ``flow/scripts/eco.tcl``, which release 2.0's flow reads,
-so it waits for a change that takes release 2.0's ``[[rebuilt]]`` entries out of the 40-queue
-configuration, as design review D2 requires. It is not in the derivative's first pass.
+path stays under its margin. Release 2.0's flow reads ``flow/scripts/eco.tcl``, so the fix is a
+level setting that leaves that file as released (below).
+
+The fix in the derivative
+-------------------------
+
+``ECO_HOLD_REREAD = 1`` in ``flow/kersey_pbm_q64/layout.mk`` runs the derivative's ECO stage
+through ``flow/scripts/eco_reread.tcl``. That script evaluates ``eco.tcl`` unchanged and wraps
+its hold repair. After each repair every net whose pins the session has not changed goes back to
+the extraction, the nets that the round changed are estimated again, and the repair runs once
+more (``ECO_HOLD_REREAD_PASSES = 2``) while an endpoint stays under the margin. A whole-block
+estimate precedes each re-read, because the estimator otherwise keeps the backed-out nets as
+dirty and estimates them again when the next repair starts. The 40-queue level reads neither the
+setting nor the script, and ``make flow-inputs`` lists its stages' files unchanged.
+
+The second repair tries the same buffer on ``u_dram/beat_data[253]``, backs it out and reads the
+path as met again, so re-reading alone does not mend it. An endpoint still under the margin
+after the passes therefore takes a delay cell at its own pin (``insert_buffer -load_pins``), the
+smallest of ``HOLD_CELLS`` that lifts it over the margin on the extraction.
+
+A replay on the stored inputs of ``q64_pass_1``'s ECO stage (``5_2_route.odb`` and
+``5_3_eco_before.spef``, the round-1 func-mode hold pass at FF, one thread) gave::
+
+    eco_reread: hold repair 1 added 283 cells; worst hold 10.0 ps as repaired, 6.8 ps on the extraction with 565 nets estimated
+    eco_reread: hold repair 2 added 1 cells; worst hold 10.0 ps as repaired, 6.8 ps on the extraction with 567 nets estimated
+    eco_reread: u_dram/beat_data[253]$_DFFE_PP_/D 6.8 ps, HB1xp67_ASAP7_75t_L eco_hold_1_func_fast_112054 at the pin, 16.3 ps, setup 867.9 ps
+    eco: func   fast     hold   added 285 resized 0 removed 0 nets 569
+
+On the pass's database with the extraction and the changed nets estimated, the worst func hold
+at FF is then +10.0 ps with no endpoint under 10 ps, where the stage as released left
+``beat_data[253]`` at +6.8 ps. The replay driver stayed in a scratch folder and is not
+committed. The endpoints that lost 1 to 4 ps to later capture clocks after the ECO route are
+not touched by this fix; they are read in ``runs/q64_pass_2.rst``.

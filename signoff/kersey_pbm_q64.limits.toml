@@ -116,3 +116,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 0.8334
 max = 1.2
+
+# outline fixed at RTL freeze: 52% utilisation, 219.780 um square
+[[goal]]
+figure = "die_area_um2"
+min = 48250
+max = 48350

@@ -65,7 +65,11 @@ foreach inst [$block getInsts] {
 }
 dict set regions ungated $ungated
 
-set report [open $::env(REPORTS_DIR)/trunk_$corner.txt w]
+# a report on an earlier stage's estimate has a name of its own, and its
+# misses are written but do not fail the command
+set name [expr {[info exists ::env(TRUNK_REPORT_NAME)] ? $::env(TRUNK_REPORT_NAME) : "trunk"}]
+set strict [expr {![info exists ::env(TRUNK_REPORT_STRICT)] || $::env(TRUNK_REPORT_STRICT)}]
+set report [open $::env(REPORTS_DIR)/${name}_$corner.txt w]
 puts $report "trunk report, corner $corner, database [file tail $::env(TRUNK_REPORT_DB)], parasitics $parasitics"
 puts $report [format "arrivals from the core_clk pin, after the driving cell's %.1f ps at the pin" $pin_reference]
 puts $report ""
@@ -214,5 +218,5 @@ puts $report ""
 foreach failure $failures { puts $report "FAIL $failure" }
 puts $report [expr {[llength $failures] ? "TRUNK FAIL" : "TRUNK PASS"}]
 close $report
-puts [exec cat $::env(REPORTS_DIR)/trunk_$corner.txt]
-if {[llength $failures]} { exit 1 }
+puts [exec cat $::env(REPORTS_DIR)/${name}_$corner.txt]
+if {[llength $failures] && $strict} { exit 1 }
