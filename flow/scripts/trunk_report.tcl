@@ -67,9 +67,9 @@ dict set regions ungated $ungated
 
 # a report on an earlier stage's estimate has a name of its own, and its
 # misses are written but do not fail the command
-set name [expr {[info exists ::env(TRUNK_REPORT_NAME)] ? $::env(TRUNK_REPORT_NAME) : "trunk"}]
+set report_file $::env(REPORTS_DIR)/[expr {[info exists ::env(TRUNK_REPORT_NAME)] ? $::env(TRUNK_REPORT_NAME) : "trunk"}]_$corner.txt
 set strict [expr {![info exists ::env(TRUNK_REPORT_STRICT)] || $::env(TRUNK_REPORT_STRICT)}]
-set report [open $::env(REPORTS_DIR)/${name}_$corner.txt w]
+set report [open $report_file w]
 puts $report "trunk report, corner $corner, database [file tail $::env(TRUNK_REPORT_DB)], parasitics $parasitics"
 puts $report [format "arrivals from the core_clk pin, after the driving cell's %.1f ps at the pin" $pin_reference]
 puts $report ""
@@ -218,5 +218,5 @@ puts $report ""
 foreach failure $failures { puts $report "FAIL $failure" }
 puts $report [expr {[llength $failures] ? "TRUNK FAIL" : "TRUNK PASS"}]
 close $report
-puts [exec cat $::env(REPORTS_DIR)/${name}_$corner.txt]
+puts [exec cat $report_file]
 if {[llength $failures] && $strict} { exit 1 }
