@@ -6,7 +6,8 @@ the egress path (east), the memory controllers (south) and the configuration mas
 is one flat block, ``kersey_pbm``, that contains its clock trunk and power mesh. The top must
 provide what follows for the block to meet its specification. ``NUM_QUEUES`` (Q) is 40 and may
 be set from 40 to 64. Measured figures are from run ``closing_3`` (release 1.1) except in the
-section Release 2.0, which gives release 2.0's where they moved. Each is given once, in a table
+section Release 2.0, which gives release 2.0's where they moved, and the section Release 3.0,
+which gives those of the 64-queue derivative. Each is given once, in a table
 where possible, with its source.
 
 Outline and pins
@@ -294,33 +295,41 @@ scan_clk period outside the block.
 
    * - Chain
      - Region
-     - Flops (run ``closing_3``)
+     - Flops, release 2.0 (``candidate_6``)
+     - Flops, derivative (``q64_pass_3``)
    * - 0, 1
      - tail
-     - 2,167 each
+     - 2,168 each
+     - 2,395 and 2,396
    * - 2, 3
      - dram
-     - 1,385 and 1,386
+     - 1,386 each
+     - 1,638 each
    * - 4
      - head
-     - 2,086
+     - 2,087
+     - 2,763
    * - 5, 6
      - sched
-     - 1,535 each
+     - 1,536 each
+     - 2,118 each
    * - 7
      - cfg and the block's ungated clocking flops
      - 201
+     - 227
 
-The lengths were traced in the final netlist by ``scripts/scan_shift_sim.py`` and include the
-69 spare flops. Hold in shift mode is met: in run ``closing_3`` the ECO stage repaired the paths
+The lengths are those of the final netlists, which ``scripts/scan_shift_sim.py`` shifted, and
+include the spare flops (73 in release 2.0, 90 in the derivative). Hold in shift mode is met:
+in run ``closing_3`` the ECO stage repaired the paths
 that missed by up to 26.3 ps at SS against the mean scan_clk arrival after routing, and signoff
 then read +8.0 ps at SS and +0.8 ps at FF.
 
 Spare cells
 -----------
 
-The block carries 69 groups of spare cells for metal-only fixes after release, 897 cells in all
-(run ``closing_3``). Each group holds a ``TIELOx1``, two ``INVx2``, a ``BUFx2``, two ``NAND2x1``,
+Release 2.0 carries 73 groups of spare cells for metal-only fixes after release, 949 cells in
+all (run ``candidate_6``), and the derivative 90 groups, 1,170 cells, two of them in ``pbm_cfg``
+with their flops on the cfg_clk gate. Each group holds a ``TIELOx1``, two ``INVx2``, a ``BUFx2``, two ``NAND2x1``,
 two ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``XOR2x1``, an ``AO22x1`` and an ``SDFHx1``, all
 LVT. Group n of unit U is named ``u_U/spare_n_*``, and its tie net ``u_U/spare_n_low`` holds
 every input of the group low. The gates and ties carry dont_touch. The flop is a leaf of the
@@ -455,6 +464,109 @@ gives neither its routed port cells nor its Liberty arcs one by one, only which 
 against its base, so no arc-by-arc comparison with release 1.2 is given here. In release 2.0
 the least output slack in func mode is +235.3 ps for setup at SS (``dram_wr_valid``) and
 +34.8 ps for hold at FF (``eg_last``).
+
+Release 3.0, the derivative at 64 queues
+----------------------------------------
+
+Release 3.0 is the derivative ``kersey_pbm_q64``: the same RTL with ``NUM_QUEUES`` = 64, the
+count that the top-level owner planned, built by ``make signoff-q64`` in run ``q64_pass_3`` at
+commit bc8b64e. Ports, clocks, modes, port budgets, the constraints' form and the 12 macros are
+release 2.0's. Every view is new and comes from that run's database, and none may be mixed with
+release 2.0's. Its views are built by ``make views LEVEL=kersey_pbm_q64`` into
+``build/kersey_pbm_q64/views``, and its LEF and SS and FF Liberty models are committed in
+``views/kersey_pbm_q64``.
+
+The die is 219.780 um square (48,303.2 um2), a core of 798 rows by 3,990 sites (215.460 um
+square) inside the 2.16 um margin, from 52% utilisation at the floorplan. The M9 straps number 20
+for each supply, one more than release 2.0's 19. Every signal pin keeps release 2.0's edge, layer,
+shape and order along its edge and lies 5.424 um further along that edge, measured from the
+die's lower left corner (``flow/kersey_pbm_q64/pins.txt``, written by ``make pin-file-q64``).
+``check-routed`` held the placed and routed pins to that file, and a comparison of the two LEFs
+(``scripts/compare_views.py``) found all 1,241 signal pins on the same edge and layer, in the
+same order, each moved by +5.424 um.
+
+The figures that the top balances against (signoff on each release's database, func mode, and
+shift mode for scan_clk; the last three rows from the trunk reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 2.0 SS / FF
+     - release 3.0 SS / FF
+     - Moved SS / FF
+   * - core_clk, mean over the registers
+     - 298.6 / 201.8 ps
+     - 306.5 / 209.1 ps
+     - +7.9 / +7.3 ps
+   * - cfg_clk, mean over ``pbm_cfg``
+     - 332.2 / 198.6 ps
+     - 333.5 / 200.2 ps
+     - +1.3 / +1.6 ps
+   * - scan_clk, mean over the registers
+     - 325.2 / 214.8 ps
+     - 332.0 / 221.6 ps
+     - +6.8 / +6.8 ps
+   * - core_clk port registers, farthest from the mean
+     - 19.4 ps at SS
+     - 16.5 ps at SS (``u_dram/fill_data[113]``)
+     - -2.9 ps
+   * - core_clk, latest sink from the pin
+     - 328.3 / 236.9 ps
+     - 333.5 / 231.5 ps
+     - +5.2 / -5.4 ps
+   * - Skew over core_clk sinks
+     - 53.4 / 49.8 ps
+     - 45.4 / 36.0 ps
+     - -8.0 / -13.8 ps
+   * - Driving cell of the constraints at the clock pin
+     - 19.7 / 9.8 ps
+     - 19.6 / 9.7 ps
+     - -0.1 / -0.1 ps
+
+A top built for release 2.0 therefore clocks its core_clk and scan_clk port registers about
+7 ps later for release 3.0 at both corners.
+
+The Liberty models keep release 2.0's 1,241 pins and 1,823 arcs, and the cell's area grows from
+22,363.3 to 24,838.3 um2. Because every port now reaches logic over a larger die, nearly every
+arc moved (``scripts/compare_views.py`` against ``views/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Moved at SS
+     - Moved at FF
+     - Most moved
+   * - Clock-to-output, 619
+     - -37.7 to +68.1 ps
+     - -20.3 to +37.5 ps
+     - ``in_ready`` (+68.1 ps at SS), ``dram_wr_data`` and ``eg_data`` (up to +55.6 ps)
+   * - Setup, 602
+     - -114.5 to +170.7 ps
+     - -80.7 to +84.0 ps
+     - ``axi_wstrb`` (+164.3 to +170.7 ps), ``axi_wvalid`` (+152.9 ps), ``dram_rd_data`` (down
+       to -114.5 ps)
+   * - Hold, 600
+     - -163.1 to +92.8 ps
+     - -80.0 to +41.4 ps
+     - ``axi_wstrb`` (down to -163.1 ps), ``in_valid`` (+92.8 ps), ``in_data`` (up to +80.0 ps)
+   * - core_clk insertion arcs, 2
+     - +0.6 to +13.1 ps
+     - -7.7 to +9.8 ps
+     -
+
+Transitions on the outputs moved by 2 ps or less. Of 610 inputs, 347 changed their load by
+0.1 fF or more at SS; the largest are ``in_valid`` (8.3 to 12.6 fF), ``scan_en`` (5.2 to
+10.2 fF) and ``core_rst_n`` (7.9 to 0.7 fF). In release 3.0 the least output slack in func mode
+is +268.8 ps for setup at SS (``dram_wr_data[252]``) and +36.0 ps for hold at FF
+(``dram_rd_req_addr[8]``). The AXI inputs' setup constraints rose most, so a top that met
+release 2.0's AXI timing with little margin must be timed again with release 3.0's models.
+
+Power at TT on the workload is 126.50 mW, against 121.06 mW for release 2.0, of which the
+macros' stated power is 89.39 mW (an estimate) and the clock network 10.56 mW. Static IR drop is
+2.22% at most (15.5 mV), against 2.25% for release 2.0. Both rest on
+the macros' stated power and typical-only models.
 
 Hand-off views
 --------------

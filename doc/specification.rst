@@ -540,7 +540,8 @@ east of the pointer register files, the free block list near the north centre, a
 registers beside the head banks. A single tree over them has its root at the centre of their
 box, near the die centre, and in run ``candidate_4`` every south corner leaf was fed from 37 um
 north of the gate and back, which made them the block's latest leaves. The region is therefore
-built as four trees (``TREE_GROUPS``). Its sinks are grouped by place from four seeds, the sink
+built as four trees (``TREE_GROUPS``), and in the derivative as five, with its head region as
+two. Its sinks are grouped by place from four seeds, the sink
 farthest from their centroid and then each sink farthest from the seeds so far, and each group
 takes a ``BUFx16f`` fixed beside the gate that drives the root of its own tree. With three
 groups the registers beside the head banks join the south-east group, whose box then reaches
@@ -709,48 +710,55 @@ The limits are those on insertion from the clock pin, on skew and on the enable 
 of the insertion between the trunk and the trees below the gates is a plan, by which the trunk
 and the balancing delay are built. The table gives both at SS, with what release 2.0 builds on
 extracted wires, and for the derivative what its trial tree builds on the tree stage's placement
-estimate and what its first full pass builds on extracted wires.
+estimate and what its first full pass and release 3.0 build on extracted wires.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 24 18 18 18
+   :widths: 20 20 15 15 15 15
 
    * - Item
      - Limit or plan
      - Release 2.0, final, extracted (run ``candidate_6``)
      - ``kersey_pbm_q64``, tree stage, placement estimate (run ``q64_trial``)
      - ``kersey_pbm_q64``, final, extracted (run ``q64_pass_1``)
+     - ``kersey_pbm_q64``, final, extracted (run ``q64_pass_3``, release 3.0)
    * - Root to regional gate clock pin, tail / dram / head / sched
      - plan, 150 ps
      - 133.4 / 145.8 / 150.2 / 158.3 ps
      - 165.0 / 157.0 / 152.4 / 141.3 ps
      - 159.8 / 157.5 / 148.8 / 141.2 ps
+     - 157.5 / 154.3 / 145.5 / 138.0 ps
    * - Gate to the latest leaf or SRAM clock pin of its region
      - plan, 200 ps
      - up to 193.5 ps (tail, 326.9 - 133.4)
      - up to 213.1 ps (head, 365.5 - 152.4)
      - up to 205.4 ps (head, 354.2 - 148.8)
+     - up to 189.3 ps (sched, 327.2 - 138.0)
    * - core_clk insertion from the clock pin
      - limit, at most 350 ps
      - 274.9 to 328.3 ps
      - 305.4 to 365.5 ps
      - 290.5 to 354.2 ps, over the limit
+     - 288.1 to 333.5 ps
    * - cfg_clk insertion from the clock pin
      - limit, at most 420 ps
      - 339.9 ps
      - 344.5 ps
      - 341.5 ps
+     - 341.0 ps
    * - Skew over every core_clk sink, regions and SRAMs included
      - limit, at most 80 ps
      - 53.4 ps
      - 60.1 ps
      - 63.6 ps
+     - 45.4 ps
    * - Enable flop to regional gate
      - limit, one cycle less the 200 ps by which the gate leads the leaf, clock-to-output, gate
        setup, 32 ps uncertainty and 5% derate, about 700 ps (about 650 ps with the largest ICG)
      - least slack 664.1 ps (tail)
      - least slack 614.8 ps (tail)
      - least slack 646.6 ps (tail)
+     - least slack 649.8 ps (tail)
 
 Release 2.0 goes beyond the planned 150 ps at the head and sched gates and stays inside the
 insertion limit. The balancing delay ahead of each gate is the reserve that a deeper tree takes.
@@ -759,10 +767,13 @@ one ``BUFx4``, so that its gate's clock pin moved from 171.5 to 141.3 ps on the 
 estimate (release 2.0's tree stage against the derivative's). The tree stage's estimate reads
 the clock wires slow and lies above the extraction (release 2.0's latest sink at 363.8 ps on the
 estimate and 328.3 ps extracted), so the limits are judged on the extracted, routed block. The
-derivative's latest sink fell only from 365.5 to 354.2 ps, and its insertion misses the limit by
-4.2 ps at SS. Its latest sinks are two SRAM clock pins (``u_head/u_links`` and
+derivative's first full pass saw its latest sink fall only from 365.5 to 354.2 ps, which missed
+the limit by 4.2 ps at SS. Its latest sinks are two SRAM clock pins (``u_head/u_links`` and
 ``u_dram/u_tail_pointers``), each at the end of a branch with long wires from its region's root
-(``runs/q64_pass_1.rst``).
+(``runs/q64_pass_1.rst``). Release 3.0 builds the derivative's dram region as five trees and its
+head region as two (``TREE_GROUPS`` in ``flow/kersey_pbm_q64/layout.mk``), so that those SRAM
+clock pins hang on trees of their own side of the region. Its latest sink is then a head flop at
+333.5 ps, and skew falls from 63.6 to 45.4 ps (``runs/q64_tree_grt.rst``, ``runs/q64_pass_3.rst``).
 
 In run ``first_pass``, before these corrections, the gates' clock pins saw 193 to 220 ps at SS
 and insertion reached 423.0 ps with 111.3 ps of skew. The analysis of that run is kept in the
@@ -1252,25 +1263,36 @@ dram, head, sched, sched, cfg, and each region's flops are split evenly between 
 
    * - Chain
      - Region
-     - Flops
+     - Flops, release 2.0
+     - Flops, derivative
    * - 0, 1
      - tail
-     - 2,167 each
+     - 2,168 each
+     - 2,395 and 2,396
    * - 2, 3
      - dram
-     - 1,385 and 1,386
+     - 1,386 each
+     - 1,638 each
    * - 4
      - head
-     - 2,086
+     - 2,087
+     - 2,763
    * - 5, 6
      - sched
-     - 1,535 each
+     - 1,536 each
+     - 2,118 each
    * - 7
      - cfg and the ungated flops of ``pbm_clocking``
      - 201
+     - 227
+   * - All
+     -
+     - 12,468
+     - 15,293
 
-The lengths are those that ``scripts/scan_shift_sim.py`` traced in the final netlist of run
-``closing_3``, 12,462 flops in all, the 69 spare flops included. They agree with the trunk
+The lengths are those of the final netlists of runs ``candidate_6`` (release 2.0) and
+``q64_pass_3`` (the derivative), as the chain stitching reported them and
+``scripts/scan_shift_sim.py`` shifted them, the spare flops included. They agree with the trunk
 report's sinks per region less the SRAM clock pins.
 
 Once the trees exist, each chain is reordered so that the flops on one leaf net follow each
@@ -1323,103 +1345,54 @@ that a fix which needs a register finds one on the right clock, and its clock pi
 leaf of the tree. A fix then only rewires D and QN, and the chain stays whole.
 
 Release 2.0 places groups in the four units behind regional gates (``pbm_tail``, ``pbm_dram``,
-``pbm_head`` and ``pbm_sched``), and ``pbm_cfg`` and the clocking cells carry none. Its final
-database (run ``candidate_6``) holds 949 spare cells in 73 groups, one flop in each. The groups
-by unit are given below as run ``closing_3`` reported them.
+``pbm_head`` and ``pbm_sched``), and ``pbm_cfg`` and the clocking cells carry none. The
+derivative ``kersey_pbm_q64`` places them in ``pbm_cfg`` too. Every group holds the 13 cells
+above, so a unit's spare cells are 13 times its groups. The final databases of the two releases'
+runs hold these groups, as ``make check-spares`` reported them
+(``build/flow/reports/spare_cells.txt`` and its twin under ``build/kersey_pbm_q64``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Cell
-     - tail
-     - dram
-     - head
-     - sched
-     - All
-   * - ``TIELOx1``
-     - 23
-     - 18
-     - 14
-     - 14
-     - 69
-   * - ``INVx2``
-     - 46
-     - 36
-     - 28
-     - 28
-     - 138
-   * - ``BUFx2``
-     - 23
-     - 18
-     - 14
-     - 14
-     - 69
-   * - ``NAND2x1``
-     - 46
-     - 36
-     - 28
-     - 28
-     - 138
-   * - ``NOR2x1``
-     - 46
-     - 36
-     - 28
-     - 28
-     - 138
-   * - ``AOI21x1``
-     - 23
-     - 18
-     - 14
-     - 14
-     - 69
-   * - ``OAI21x1``
-     - 23
-     - 18
-     - 14
-     - 14
-     - 69
-   * - ``XOR2x1``
-     - 23
-     - 18
-     - 14
-     - 14
-     - 69
-   * - ``AO22x1``
-     - 23
-     - 18
-     - 14
-     - 14
-     - 69
-   * - ``SDFHx1``
-     - 23
-     - 18
-     - 14
-     - 14
-     - 69
-   * - All cells
-     - 299
-     - 234
-     - 182
-     - 182
-     - 897
-   * - Groups
-     - 23
-     - 18
-     - 14
-     - 14
-     - 69
-   * - Farthest flop of the unit from its groups
-     - 27.8 um
-     - 29.7 um
+   * - Unit
+     - Release 2.0 groups (``candidate_6``)
+     - Farthest flop from a group
+     - Derivative groups (``q64_pass_3``)
+     - Farthest flop from a group
+   * - tail
+     - 25
+     - 24.9 um
+     - 24
+     - 27.4 um
+   * - dram
+     - 19
      - 29.4 um
-     - 28.5 um
+     - 19
+     - 21.4 um
+   * - head
+     - 15
+     - 24.4 um
+     - 19
+     - 25.3 um
+   * - sched
+     - 14
+     - 29.1 um
+     - 26
+     - 25.2 um
+   * - cfg
+     - none
+     -
+     - 2
+     - 13.6 um
+   * - All
+     - 73 groups, 949 cells
+     - 30 um allowed
+     - 90 groups, 1,170 cells
      - 30 um allowed
 
-Run ``closing_3`` (``build/flow/reports/spare_cells.txt``) had 69 groups and 897 cells, 69 of
-them flops, 1.2% of the 73,216 cells after the ECO stage. The outline is set at the floorplan
-from the synthesized netlist, before the spares exist, and is unchanged by them. In that run the
-spares take 102.6 um2, and the core's utilisation after the ECO stage is 54.29% with them and
-54.04% without them (the flow's size report, cells and macros over the core).
+In release 2.0 the spares are 1.3% of its 71,678 placed cells, and in the derivative 1.3% of its
+88,740 placed cells (run ``q64_pass_3``). The outline is set at the floorplan from the synthesized netlist, before the
+spares exist, and is unchanged by them.
 
 Release 1.2 made the two error counters saturate by a metal-only change that took 81 of these
 cells in 11 groups (run ``release_1_2``). The function is in the RTL since release 2.0, so every

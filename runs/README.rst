@@ -289,3 +289,13 @@ Figures before the clock tree use ideal clocks.
      - not run
      - 88,471
      - 46,423
+   * - `q64_pass_3 <q64_pass_3.rst>`_, derivative ``kersey_pbm_q64``, release 3.0
+     - bc8b64e, ``make signoff-q64`` from an empty build folder, SIGNOFF PASS (28 passed, 18 goals), every own check passed; ``q64_pass_2`` (9315e50) built the same databases and stopped in the trunk report's script
+     - signoff
+     - +21.3
+     - 0
+     - +6.4 (FF, shift)
+     - 0
+     - 0 router markers, 0 in signoff's routing check, DRC passed
+     - 88,740
+     - 46,423

@@ -104,4 +104,4 @@ On the pass's database with the extraction and the changed nets estimated, the w
 at FF is then +10.0 ps with no endpoint under 10 ps, where the stage as released left
 ``beat_data[253]`` at +6.8 ps. The replay driver stayed in a scratch folder and is not
 committed. The endpoints that lost 1 to 4 ps to later capture clocks after the ECO route are
-not touched by this fix; they are read in ``runs/q64_pass_2.rst``.
+not touched by this fix; they are read in ``runs/q64_pass_3.rst``.

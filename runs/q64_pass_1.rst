@@ -2,7 +2,7 @@ Run q64_pass_1: the derivative's first full pass
 ================================================
 
 Level ``kersey_pbm_q64`` (64 queues) was built and signed off in one uninterrupted ``make
-signoff-q64`` on 12 threads, in a clean clone of commit b23f65e (``/work/q64a``) with an empty
+signoff-q64`` on 12 threads, in a clean clone of commit b23f65e (clone ``q64a``) with an empty
 build folder linked as ``DEVELOPERS.md`` describes. The run took 1 hour 56 minutes (6,932 s) and
 ended with exit 2, because the own trunk report failed. Every other part passed:
 

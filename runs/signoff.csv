@@ -36,17 +36,17 @@ kersey_pbm_eco1,wire_length_um,447967
 kersey_pbm_q64,bench_dequeue_latency_cycles,390
 kersey_pbm_q64,bench_egress_cycles_per_cell,2
 kersey_pbm_q64,bench_ingress_cycles_per_cell,2
-kersey_pbm_q64,cell_area_um2,12703.3
+kersey_pbm_q64,cell_area_um2,12676.9
 kersey_pbm_q64,core_area_um2,46423
 kersey_pbm_q64,die_area_um2,48303.2
 kersey_pbm_q64,die_aspect,1
 kersey_pbm_q64,excepted_endpoints,8
 kersey_pbm_q64,exceptions,10
-kersey_pbm_q64,hold_slack_ns,0.007346
+kersey_pbm_q64,hold_slack_ns,0.006442
 kersey_pbm_q64,max_delays_ns,11.0667
 kersey_pbm_q64,period_ns,1.06667
-kersey_pbm_q64,power_mw,126.819
-kersey_pbm_q64,setup_slack_ns,0.030706
+kersey_pbm_q64,power_mw,126.505
+kersey_pbm_q64,setup_slack_ns,0.021325
 kersey_pbm_q64,synth_cells,86799
 kersey_pbm_q64,timed_endpoints,64656
-kersey_pbm_q64,wire_length_um,556735
+kersey_pbm_q64,wire_length_um,555526

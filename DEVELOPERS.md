@@ -2,17 +2,21 @@
 
 ## Build folder
 
-Every result goes under `build/`, which is not committed. Make it a link to a folder on the
-cache disk before the first build, so that a fresh clone and CI start from an empty folder:
+Every result goes under `build/`, which is not committed. Make it a link to a folder outside the
+clone, on a cache disk, before the first build, so that a fresh clone and CI start from an empty
+folder. With `CACHE` naming that disk's project folder (a folder under `/var/cache`, say):
 
-    mkdir -p /var/cache/kersey/build
-    ln -sfn /var/cache/kersey/build build
+    mkdir -p $CACHE/build
+    ln -sfn $CACHE/build build
 
-A clone made for a full run gets its own empty folder in the same way, named after the run:
+A clone made for a full run sits beside the working clone, named after the run, and gets its own
+empty folder in the same way:
 
-    git clone /work/main /work/<run>
-    mkdir -p /var/cache/kersey/<run>_build
-    ln -sfn /var/cache/kersey/<run>_build /work/<run>/build
+    git clone . ../<run>
+    mkdir -p $CACHE/<run>_build
+    ln -sfn $CACHE/<run>_build ../<run>/build
+
+Run records name the run and its commit, never the clone's or the cache's path.
 
 ## Levels
 

@@ -6,23 +6,189 @@ newest cells in an SRAM tail cache, writes every four cells of a queue to DRAM a
 block, fetches blocks back into an SRAM head cache ahead of need by earliest critical queue
 first, and sends cells to the east edge in the order that the egress scheduler requests them.
 It runs at 937.5 MHz on ASAP7, one cell in and one out every two cycles (240 Gb/s each way),
-with a gated clock trunk, 12 SRAM macros and `NUM_QUEUES` = 40 queues. The same RTL is also
-built at 64 queues as the derivative `kersey_pbm_q64` (see its section below).
+with a gated clock trunk and 12 SRAM macros.
 
-![routed block](runs/candidate_6_small.png)
+The block is built at `NUM_QUEUES` = 64, the count that the top-level owner planned, as level
+`kersey_pbm_q64`: that is release 3.0. The same RTL at 40 queues, the default level
+`kersey_pbm`, is release 2.0, which main still builds unchanged.
 
-The picture is the routed database of run `candidate_6` (`make signoff` in a clean clone of
-commit d7d07ac on 12 threads), which is release 2.0: tail banks on the west, head banks on the
+![routed block](runs/q64_pass_3_small.png)
+
+The picture is the routed database of run `q64_pass_3` (`make signoff-q64` in a clean clone of
+commit bc8b64e on 12 threads), which is release 3.0: tail banks on the west, head banks on the
 east, slot memories beside them, the pointer register files at the south centre, and release
-1.2's pins along the edges.
+2.0's pins moved out with their edges onto the 219.780 um die.
 
 ## Targets and results
 
-Figures come from run `candidate_6`, which is release 2.0 (`runs/candidate_6.rst`). The block is
-signed off: the run's `make signoff` gave SIGNOFF PASS (28 checks passed) and every own check
+Figures come from run `q64_pass_3` at commit bc8b64e, which is release 3.0
+(`runs/q64_pass_3.rst`). The block is signed off: the run's `make signoff-q64` gave SIGNOFF
+PASS (28 checks passed, all 18 goals met) and every own check passed. The `--release` run on the
+same databases is recorded in the section Release 3.0. The pending list is empty.
+
+| Target | Limit or goal | Measured | Source |
+|---|---|---|---|
+| Ingress and egress cycles per cell | at most 2.0 | 2.0 and 2.0 | bench `test=workload` at 64 queues |
+| Dequeue latency | at most 392 cycles | 390 cycles (bound 392 at 64 queues) | bench `test=workload` |
+| Setup, func | 0 ps; goal +10 ps at SS | +21.3 ps (SS), +142.2 ps (TT), +203.6 ps (FF) | signoff |
+| Hold, func | 0 ps; goal +5 ps | +13.5 ps (SS), +15.4 ps (TT), +7.2 ps (FF) | signoff |
+| Setup and hold, shift | 0 ps; goals +10 ps setup at SS, +5 ps hold | setup +7,485.3 ps (SS), hold +11.5 ps (SS), +14.0 ps (TT), +6.4 ps (FF) | signoff |
+| Insertion delay, core_clk | at most 350 ps | 333.5 ps (SS), 231.5 ps (FF) from the clock pin; the constraints' driving cell ahead of the pin, the top's share, adds 19.6 ps at SS | trunk report |
+| Insertion delay, cfg_clk | at most 420 ps | 341.0 ps (SS), 206.5 ps (FF) | trunk report |
+| Skew over core_clk sinks | at most 80 ps | 45.4 ps (SS), 36.0 ps (FF) | trunk report |
+| Regional enable slack | at least 0 | 649.8 to 716.9 ps (SS), 825.9 to 853.1 ps (FF) | trunk report |
+| Flops behind a gate | at least 85% | 99.94% (15,284 of 15,293, spare flops included) | trunk report |
+| Clock slew | at most 60 ps at TT | 35.1 ps | signoff |
+| SLVT share | at most 25% | 1.10% (978 of 88,740 cells, clock cells) | `check_floorplan.py --routed` |
+| Static IR drop | at most 3% per rail | 2.22% (estimate) | signoff |
+| Die | 48,250 to 48,350 um2, aspect within 1.2 | 219.780 um square, 48,303.2 um2, 52% utilisation at the floorplan | signoff, `check_floorplan.py` |
+| Placed cells | goal at most 92,000 | 88,740 (1,170 of them spare cells) and 12 macros | signoff |
+| Hold buffers | at most 2,200 | 1,685 | `make hold-buffers` |
+| Power at TT on the workload | goal at most 131.0 mW | 126.50 mW, of which 89.39 mW are the macros' stated power (estimates) | signoff, `make power-breakdown` |
+| Spare cells | at least 1% of the cells in every unit | 1,170 cells in 90 groups, 1.24% (tail) to 2.43% (cfg), cfg's spare flops on the cfg_clk gate | `make check-spares` |
+| Design-rule repair in the ECO stage | none | none | `5_3_eco_repair.txt` |
+| Router markers, DRC, LVS | none | no router marker; DRC and LVS passed (DRC on 97 of 484 windows, as signoff samples) | signoff |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff |
+| Coverage | 90% of lines and branches | 98.90% of lines, 97.12% of branches | signoff |
+
+## Status
+
+RTL freeze: the RTL is frozen at commit 85a6009, where the top's queue count became the define
+`PBM_NUM_QUEUES` (40 without it), and is unchanged since. That commit is the freeze of release
+3.0. Release 2.0's freeze, commit 1d97edf, has the same function at 40 queues. A later RTL
+change needs a reason from a report, a review or a failing test.
+
+Closed: the specification, review table (R1 to R15, S1 to S5, E1 to E7, D1 to D4), Murphi models
+and reference model; the RTL of every unit; the testbench (12 runs, locked) with coverage and
+mutants in CI at both queue counts, the invariants behind the three surviving mutants checked by
+assertions in every CI run; constraints for both modes; the flow from synthesis to GDS with
+eight scan chains stitched by location and reordered by clock leaf, spare cells in every unit,
+the planned trunk with four regional gates at their centroids and regions built as several trees
+behind their gates, a clock rule on M6 that the kit allows, global and detailed routing, and an
+incremental ECO stage in one-corner sessions for both modes, which in the derivative reads the
+extraction again after each hold repair; sign-off of releases 1.1, 1.2, 2.0 and 3.0; the
+hand-off views of every release; the trunk reports (`doc/trunk_report.rst`), worst-path reports,
+the four-state and scan-shift simulations and the floorplan, pin, chain, SLVT, spare and routed
+checks.
+
+Open, and noted:
+- The ECO stage's detailed route reroutes clock nets that the stage did not change, moving wide
+  M6 wire onto default-width M4 and M5, which delays some capture clocks by up to 3.3 ps and costs
+  hold at FF after the round (`runs/q64_pass_3.rst`). Release 3.0's hold at FF is +7.2 ps, over
+  its +5 ps goal. The fix (leave unchanged clock nets fixed while the ECO routes) is not made.
+- Setup at SS in release 3.0 is +21.3 ps, 29.0 ps below release 2.0's, on an input path
+  (`dram_rd_req_ready`) with its port budget.
+- The tree stage's placement estimate and the global routes' parasitics read the latest clock
+  sinks 11 to 38 ps later than the extraction, differently by region, so tree changes are judged
+  relatively on the global routes and confirmed only by a routed run.
+- Release 2.0's open items stand for it (section Release 2.0): the global-route stage's database
+  does not repeat byte for byte in 16 pin-access indexes, and its ECO stage has the hold misread
+  that release 3.0 fixes by a level setting, which main's 40-queue configuration leaves off.
+- The block has about 89,000 placed cells at 64 queues and 72,000 at 40, above the planned
+  50,000.
+- With every queue holding cells, the memory controllers may take only 2 cycles of read
+  latency without a head-cache miss (6 more per queue that holds none). A slower controller
+  causes counted misses, with no loss or reordering.
+- Power and IR drop rest on the macros' stated power and typical-only models, and are
+  estimates. The DRC deck runs on a sample of the die's windows, as signoff samples it.
+- Insertion is measured from the clock pin, as the integration notes define it. The
+  constraints' driving cell ahead of the pin belongs to the top.
+
+## Release 3.0
+
+Release 3.0 is commit bc8b64e as run `q64_pass_3` built it (`runs/q64_pass_3.rst`): level
+`kersey_pbm_q64`, the released RTL at `PBM_NUM_QUEUES` = 64 from its design JSON
+(`designs/kersey_pbm_q64.json`), on its own outline and pin file (`flow/kersey_pbm_q64/`),
+signed off by `signoff/kersey_pbm_q64.toml`. One uninterrupted `make signoff-q64` on 12 threads
+in a clean clone from an empty build folder took 1 hour 53 minutes (6,805 s), exit 0: SIGNOFF PASS (28 checks
+passed, all 18 goals met, the outline's among them) and every own check passed. The `--release` run on the same databases follows the release commit.
+The commit that records the release differs from bc8b64e only in run records, the views in
+`views/kersey_pbm_q64/`, their `[[rebuilt]]` entries, `runs/signoff.csv` and documents. It is
+handed over from run `q64_pass_3`'s routed database, with `make views LEVEL=kersey_pbm_q64` for
+the hand-off views; the trunk report is in `doc/trunk_report.rst` and the boundary figures that
+differ from release 2.0 are in the integration notes (section Release 3.0).
+
+Ports, clocks, modes, port budgets and the 12 macros are release 2.0's. The outline is fixed in
+the derivative's locked limits: a core of 798 rows by 3,990 sites (215.460 um square) inside the
+2.16 um margin, a die of 219.780 um square (48,303.2 um2), from 52% utilisation at the floorplan
+of run `q64_trial`. Every pin keeps release 2.0's edge, layer and order and moves 5.424 um along
+its edge.
+
+The derivative's first full pass, run `q64_pass_1` at commit b23f65e, missed only core_clk
+insertion, 354.2 ps at SS at two SRAM clock pins at the ends of long branches
+(`runs/q64_pass_1.rst`). Release 3.0 differs from it in three settings of the level in
+`flow/kersey_pbm_q64/layout.mk`:
+
+- `TREE_GROUPS = dram 5 head 2`: the dram region built as five trees and the head region as two,
+  judged on the global routes' parasitics in trial `q64_tree_grt` (`runs/q64_tree_grt.rst`).
+  Insertion fell to 333.5 ps at SS and skew from 63.6 to 45.4 ps.
+- `ECO_HOLD_REREAD = 1` with `ECO_HOLD_REREAD_PASSES = 2`: the ECO stage runs through
+  `flow/scripts/eco_reread.tcl`, which runs `eco.tcl` unchanged and, after each hold repair, puts
+  every net whose pins are unchanged back on the extraction, estimates only the changed nets and
+  repairs again while an endpoint stays under the margin, with a delay cell at the pin of any
+  that the repair still leaves (`runs/eco_hold_restore.rst`). In release 3.0's func-mode pass at
+  FF the first repair read +10.0 ps where the extraction gave +1.0 ps, and the second repair
+  closed it. Release 2.0's recipe stays as released, so main's 40-queue configuration leaves the
+  setting off and its flow reads neither the setting nor the script.
+
+Release 2.0 stays main's 40-queue build: `make flow-inputs` lists every stage's files for the
+40-queue level unchanged by this work, and its `[[rebuilt]]` views stay in `views/`. Run
+`q64_pass_2` (commit 9315e50) built the same databases as `q64_pass_3` and failed only because the
+trunk report's script stopped after writing its report; bc8b64e fixed the script.
+
+## Release 2.0
+
+Release 2.0 is commit d7d07ac as run `candidate_6` built it (`runs/candidate_6.rst`): one
+uninterrupted `make signoff` on 12 threads in a clean clone from an empty build folder, 2 hours
+13 minutes, exit 0, SIGNOFF PASS (28 checks passed) and every own check passed. Then, with the
+release commit's views under `[[rebuilt]]`, `signoff run signoff/kersey_pbm.toml --release
+--out build/signoff_release` on the same databases gave SIGNOFF PASS with nothing open
+(30 checks passed; frozen, antenna, levels and faults not applicable). The commit that
+records the release differs from d7d07ac only in run records, the views in `views/`, their
+`[[rebuilt]]` entries, `runs/signoff.csv` and documents. It is handed over from run
+`candidate_6`'s routed database, with `make views` for the hand-off views.
+
+Release 2.0 is a new implementation of release 1.2's function, with release 1.2's outline and
+pins: `check-routed` held the placed and routed pins to `flow/pins.txt`, and the pins read back
+from the final database equal that file line for line. Every view is new. Against release 1.2's
+base it has 1,525 fewer placed cells (71,678), 2,806 fewer hold buffers (1,390), 33.3 ps more
+setup at SS in func mode, 3.2 ps more hold at FF, and 0.56 mW less power at TT. The
+boundary figures that moved are listed in the integration notes.
+
+Release 1.2 is built by `make signoff` at commit 9eb08b8, release 1.1 at 600342f.
+
+Release 2.0's flow, at commit d7d07ac, has:
+- a fixed outline of 758 rows by 3,790 sites, the core of releases 1.1 and 1.2, and every signal
+  pin fixed at the floorplan from `flow/pins.txt`, release 1.2's pins;
+- a name-ordered mirroring pass in place of `optimize_mirroring` at placement and after the
+  tree, chain buffers deleted in net id order, DEF sums of every saved stage (`make
+  stage-sums`) and `make signoff` pinned to 12 threads;
+- a fanout limit of 32 and 20% slew and capacitance margins at the repairs before routing, with
+  a scan-enable tree built by location (`runs/design_rules.rst`), nets that the repair leaves over
+  the limit split by place, the drivers of signal nets over 110 um sized to `BUFx6f` and the
+  design repair repeated after the global-route stage's incremental route
+  (`runs/regional_gates.rst`);
+- hold repair with the kit's delay cells, a 5 ps margin at the tree stage, cfg_clk crossings
+  left to the one-corner ECO sessions, and ECO rounds on re-extracted wires until no mode and
+  corner has hold under 5 ps plus a 1 ps guard or a slew or capacitance miss
+  (`runs/hold_causes.rst`, `runs/hold_recovery.rst`);
+- a setup margin of 15 ps at every repair, hold repairs included (`runs/setup_causes.rst`);
+- regional gates fixed where the placer legalised them at their sinks' centroids, the dram
+  region built as four trees behind buffers beside its gate, ungated clock leaves split by
+  place, a split net's driver moved to its new buffers and a 60 ps leaf band
+  (`runs/regional_gates.rst`, `runs/candidate_4.rst`);
+- a clock rule with the LEF's 0.072 um spacing on M6, and the M6 tracks beside and past the
+  ends of wide clock pieces blocked while the ECO stage routes (`runs/candidate_2.rst`,
+  `runs/candidate_5.rst`);
+- release 2.0's goals in `signoff/kersey_pbm.toml`, `make hold-buffers` held to 2,100, `make
+  power-breakdown`, and `make hold-causes`.
+
+Figures of release 2.0, from run `candidate_6`:
+
+The block is signed off: the run's `make signoff` gave SIGNOFF PASS (28 checks passed) and every own check
 passed, and `signoff run signoff/kersey_pbm.toml --release` on the same databases, with the
 views committed under `[[rebuilt]]`, gave SIGNOFF PASS with nothing open (30 checks passed, rebuilt and record among them; frozen,
-antenna, levels and faults not applicable). The pending list holds no row of the 40-queue block; its one row is the derivative's insertion miss.
+antenna, levels and faults not applicable). The pending list holds no row of the 40-queue block.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,81 +220,11 @@ antenna, levels and faults not applicable). The pending list holds no row of the
 | Coverage | 90% of lines and branches | 98.895% of lines, 97.122% of branches | signoff |
 | Tolerated read latency, every queue active | a few cycles | 2 cycles | bench `test=round_robin` |
 
-## Status
-
-RTL freeze: the RTL is frozen as it stands at commit 0306c3c, where review case S5 changed
-`pbm_tail` (an abandoned beat 0 is discarded and counted), and since then it has changed once:
-commit 1d97edf folds release 1.2's change into `rtl/pbm_sched.sv` and its test into `tb/`,
-which the interface specification already states (`protocol_errors` and `requests_refused`
-saturate at 0xFFFFFFFF). That commit is the freeze of release 2.0. The outline follows from 52%
-utilisation at the floorplan, a core of 204.660 um square inside a 2.16 um margin.
-
-Closed: the specification, review table (R1 to R15, S1 to S5, E1 to E7, D1 to D4), Murphi models and
-reference model; the RTL of every unit, with release 1.2's saturating error counters; the
-testbench (12 runs, locked) with coverage and mutants in CI, the invariants behind the three
-surviving mutants checked by assertions in every CI run; constraints for both modes; the flow
-from synthesis to GDS with eight scan chains stitched by location and reordered by clock leaf,
-spare cells for metal-only fixes, the planned trunk with four regional gates fixed at their
-centroids and corrected trees below them, the dram region built as four trees, a clock rule on
-M6 that the kit allows, global and detailed routing, and an incremental ECO stage in one-corner
-sessions for both modes; sign-off of release 1.1 (run `closing_3`), of release 1.2 (run
-`release_1_2`) and of release 2.0 (run `candidate_6`, `make signoff` and `--release`); the
-hand-off views of every release; the trunk report (`doc/trunk_report.rst`), worst-path reports,
-the four-state and scan-shift simulations and the floorplan, pin, chain, SLVT, fanout and routed
-M7 checks.
-
-Release 2.0's flow, at commit d7d07ac, has:
-- a fixed outline of 758 rows by 3,790 sites, the core of releases 1.1 and 1.2, and every signal
-  pin fixed at the floorplan from `flow/pins.txt`, release 1.2's pins;
-- a name-ordered mirroring pass in place of `optimize_mirroring` at placement and after the
-  tree, chain buffers deleted in net id order, DEF sums of every saved stage (`make
-  stage-sums`) and `make signoff` pinned to 12 threads;
-- a fanout limit of 32 and 20% slew and capacitance margins at the repairs before routing, with
-  a scan-enable tree built by location (`runs/design_rules.rst`), nets that the repair leaves over
-  the limit split by place, the drivers of signal nets over 110 um sized to `BUFx6f` and the
-  design repair repeated after the global-route stage's incremental route
-  (`runs/regional_gates.rst`);
-- hold repair with the kit's delay cells, a 5 ps margin at the tree stage, cfg_clk crossings
-  left to the one-corner ECO sessions, and ECO rounds on re-extracted wires until no mode and
-  corner has hold under 5 ps plus a 1 ps guard or a slew or capacitance miss
-  (`runs/hold_causes.rst`, `runs/hold_recovery.rst`);
-- a setup margin of 15 ps at every repair, hold repairs included (`runs/setup_causes.rst`);
-- regional gates fixed where the placer legalised them at their sinks' centroids, the dram
-  region built as four trees behind buffers beside its gate, ungated clock leaves split by
-  place, a split net's driver moved to its new buffers and a 60 ps leaf band
-  (`runs/regional_gates.rst`, `runs/candidate_4.rst`);
-- a clock rule with the LEF's 0.072 um spacing on M6, and the M6 tracks beside and past the
-  ends of wide clock pieces blocked while the ECO stage routes (`runs/candidate_2.rst`,
-  `runs/candidate_5.rst`);
-- release 2.0's goals in `signoff/kersey_pbm.toml`, `make hold-buffers` held to 2,100, `make
-  power-breakdown`, and `make hold-causes`.
-
-Open, and noted:
-- The global-route stage's database does not repeat byte for byte: runs from one placed
-  database differ in the pin-access pattern index of 16 `AO21x1_ASAP7_75t_SL` instances of
-  `u_dram`, with the same DEF and the same detailed route (`runs/candidate_6.rst`). The stages
-  before it repeat byte for byte. The cause inside the router is not found.
-- In the ECO stage the hold repair read the path into `wen_in` of `u_dram/u_tail_pointers` as
-  met for two rounds while the extracted timing gave +3.2 ps; the third round's route brought it
-  to +9.8 ps. A replay of the repair found the cause: a hold buffer that the resizer backs out
-  leaves its driver's net on a placement estimate, which read the path at +11.8 ps
-  (`runs/eco_hold_restore.rst`). The fix is not in release 2.0's flow.
-- In release 2.0, `pbm_cfg` (959 cells) and the clocking cells carry no spare cells. The spare
-  plan covers the four gated regions, which hold 1.00% (sched) to 1.85% (dram) of their cells as
-  spares. A metal-only fix inside `pbm_cfg` therefore has no spare register on cfg_clk. The
-  derivative places groups in `pbm_cfg` too, with their flops on the cfg_clk gate.
-- The planned early sinks (`doc/specification.rst`, Planned early sinks) were reviewed and built,
-  but their rounds did not converge in trials t5 and t7, and the flow no longer contains them.
-- Insertion is measured from the clock pin, as the integration notes define it. The
-  constraints' driving cell ahead of the pin, which belongs to the top, adds 19.7 ps at SS, and
-  with it the latest sink of release 2.0 reads 348.0 ps.
-- The block has about 71,000 to 73,000 instances at the smallest accepted queue count, above the
-  planned 50,000.
-- With every queue holding cells, the memory controllers may take only 2 cycles of read
-  latency without a head-cache miss (6 more per queue that holds none). A slower controller
-  causes counted misses, with no loss or reordering.
-- Power and IR drop rest on the macros' stated power and typical-only models, and are
-  estimates. The DRC deck runs on 89 of the die's 441 windows, as signoff samples it.
+Release 2.0's own open items: the global-route stage's database does not repeat byte for byte
+(16 pin-access indexes of `u_dram`, same DEF and detailed route); its ECO stage read the path into
+`wen_in` of `u_dram/u_tail_pointers` as met for two rounds while extraction gave +3.2 ps, the
+misread that release 3.0's setting fixes; `pbm_cfg` and the clocking cells carry no spare cells;
+and the planned early sinks were reviewed and built but did not converge (trials t5 and t7).
 
 ## Release 1.0
 
@@ -181,97 +277,6 @@ Release 1.2's change is now part of `rtl/` and `tb/`, so its patches, its ECO sc
 sign-off configuration are gone from main. Release 1.2 is built by `make signoff` at commit
 9eb08b8, and its run records stay in `runs/`.
 
-## Release 2.0
-
-Release 2.0 is commit d7d07ac as run `candidate_6` built it (`runs/candidate_6.rst`): one
-uninterrupted `make signoff` on 12 threads in a clean clone from an empty build folder, 2 hours
-13 minutes, exit 0, SIGNOFF PASS (28 checks passed) and every own check passed. Then, with the
-release commit's views under `[[rebuilt]]`, `signoff run signoff/kersey_pbm.toml --release
---out build/signoff_release` on the same databases gave SIGNOFF PASS with nothing open
-(30 checks passed; frozen, antenna, levels and faults not applicable). The commit that
-records the release differs from d7d07ac only in run records, the views in `views/`, their
-`[[rebuilt]]` entries, `runs/signoff.csv` and documents. It is handed over from run
-`candidate_6`'s routed database, with `make views` for the hand-off views.
-
-Release 2.0 is a new implementation of release 1.2's function, with release 1.2's outline and
-pins: `check-routed` held the placed and routed pins to `flow/pins.txt`, and the pins read back
-from the final database equal that file line for line. Every view is new. Against release 1.2's
-base it has 1,525 fewer placed cells (71,678), 2,806 fewer hold buffers (1,390), 33.3 ps more
-setup at SS in func mode, 3.2 ps more hold at FF, and 0.56 mW less power at TT. The
-boundary figures that moved are listed in the integration notes.
-
-Release 1.2 is built by `make signoff` at commit 9eb08b8, release 1.1 at 600342f.
-
-## Derivative kersey_pbm_q64
-
-The derivative is the released RTL at `PBM_NUM_QUEUES` = 64, given by its design JSON
-(`designs/kersey_pbm_q64.json`), on its own outline and pin file (`flow/kersey_pbm_q64/`),
-signed off by `signoff/kersey_pbm_q64.toml` and built by `make signoff-q64` in
-`build/kersey_pbm_q64`. Ports, clocks, modes, port budgets and the 12 macros are release 2.0's.
-The 40-queue flow reads none of its files: at commit b23f65e the 40-queue build's synthesized
-database is byte-equal to release 2.0's and its floorplan and placement DEF sums equal
-`candidate_6`'s, and the stages after them read unchanged files, so main's 40-queue build is
-still release 2.0 and keeps its `[[rebuilt]]` views (`runs/q64_trial.rst`, `make
-flow-inputs`).
-
-RTL freeze: the derivative's RTL is frozen at commit 85a6009, where the top's queue count became
-the define, and is unchanged in the runs below. A later RTL change needs a reason from a report,
-a review or a failing test.
-
-Outline, proposed for the derivative's locked limits from 52% utilisation at the floorplan of
-run `q64_trial` (11,731.1 um2 of standard cells and 12,406.2 um2 of macros): a core of 798 rows
-by 3,990 sites, 215.460 um square (46,423.0 um2), inside the 2.16 um margin, so a die of
-**219.780 um by 219.780 um, 48,303.2 um2**, aspect 1.0.
-
-Figures of the first full pass, run `q64_pass_1` (`runs/q64_pass_1.rst`): one uninterrupted
-`make signoff-q64` on 12 threads in a clean clone of commit b23f65e from an empty build folder,
-1 hour 56 minutes. `signoff run signoff/kersey_pbm_q64.toml` gave **SIGNOFF PASS** (28 checks
-passed, every goal met), and every own check passed except the trunk report, so the make
-target exited 2.
-
-| Target | Limit or goal | Measured in run `q64_pass_1` |
-|---|---|---|
-| Throughput, dequeue latency | 2.0 cycles per cell each way, at most 392 cycles | 2.0 and 2.0, 390 cycles |
-| Setup, func | goal +10 ps at SS | +30.7 ps (SS), +144.2 ps (TT), +200.6 ps (FF) |
-| Hold, func and shift | goal +5 ps | func +33.3 / +19.1 / +7.3 ps, shift +21.8 / +19.1 / +7.3 ps (SS / TT / FF) |
-| Setup, shift | goal +10 ps at SS | +7,482.0 ps |
-| Insertion delay, core_clk | at most 350 ps | **354.2 ps (SS), a miss**; 253.0 ps (FF) |
-| Insertion delay, cfg_clk | at most 420 ps | 341.5 ps (SS) |
-| Skew over core_clk sinks | at most 80 ps | 63.6 ps (SS), 55.2 ps (FF) |
-| Placed cells | goal at most 92,000 | 88,952 (1,170 spare cells) |
-| Hold buffers | at most 2,200 | 1,872 |
-| Power at TT on the workload | goal at most 131.0 mW | 126.82 mW (89.39 mW macros, estimates) |
-| Spare cells | at least 1% of every unit, `pbm_cfg` included | 1.24% (tail) to 2.41% (cfg), cfg's spare flops on the cfg_clk gate |
-| Design-rule repair in the ECO stage | none | none |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 18 of 20; 98.90% lines, 97.12% branches |
-| Static IR drop, clock slew | 3%, 60 ps | 2.22%, 36.0 ps |
-
-Closed for the derivative: its level and settings, the trial count by unit and stage, the
-outline, floorplan, pins (with a check seen to fail on a moved pin), spare rule, the trial
-clock tree before the outline (design review D1), the placed-timing review of the two paths
-that widen (D3, both over +220 ps), the review cases D1 to D4, CI's derivative parts and the
-first full pass.
-
-Open for the derivative:
-- Insertion at SS is 354.2 ps (head, the `u_head/u_links` SRAM clock pin) and 352.6 ps (dram,
-  `u_dram/u_tail_pointers`) against 350 ps: each sink ends a branch with long wires from its
-  region's root. It stands on `signoff/pending` as a row of the project's own. At the tree
-  stage on the same placement, the head region built as two trees and the dram region as five
-  bring the latest sink on the estimate from 365.5 to 351.7 ps (sched), against 330.1 ps
-  extracted for that region (`runs/q64_tree_groups.rst`); a routed run of that setting is the
-  next step.
-- After the ECO stage's one round, ten hold endpoints at FF read +7.3 to +9.2 ps, under the
-  repair's 10 ps margin and over the 5 ps goal. One of them (`u_dram/beat_data[253]`) is the
-  misread of release 2.0's `wen_in`: a backed-out hold buffer leaves its driver's net on a
-  placement estimate (`runs/eco_hold_restore.rst`). The other nine were met on the extraction
-  before the stage and lost 1 to 4 ps to later capture clocks on the new one. The fix of the
-  misread changes `flow/scripts/eco.tcl`, which release 2.0's flow reads, so it waits for a
-  change that takes release 2.0's `[[rebuilt]]` entries out of the 40-queue configuration.
-- Setup at SS is 19.6 ps below release 2.0's. The worst path fans the tail's stage queue number
-  out through four levels of `BUFx2` fanout buffers.
-- No die-area goal is set yet. The outline above is for the locked limits, and the derivative's
-  release comes after its closure.
-
 ## Using it
 
 The test command, which CI runs from a clean checkout:
@@ -297,15 +302,15 @@ second for the derivative (`make signoff LEVEL=kersey_pbm_q64`). Each then runs 
 `signoff run signoff/LEVEL.toml --record` and the own checks: `make power-breakdown` (signoff's power at
 TT on the workload by clock network, registers, logic, hold buffers and macros), `make
 hold-buffers` (which fails above 2,100, or 2,200 for the derivative), `make stage-sums` (the sha256 of each saved stage's
-DEF), `make trunk-report` (SS and FF), `make worst-paths` (ten worst setup and
+DEF), `make trunk-report` (SS and FF), `make trunk-estimates` (the same report on the tree stage's placement estimate and on the global routes' parasitics, beside the final extraction's), `make worst-paths` (ten worst setup and
 hold endpoints and the worst of each class, per mode at SS and FF, one session a mode and
 corner, with the worst path of each check in full), `make clock-wires` (the wide-rule clock
 pieces on M6), `make heat-maps` (cell density and routing use by 5 um bin), `make
 check-routed`, `make check-spares` (at least 1% spare cells in every unit), `make
 check-four-state`, `make check-scan`, and `make check-views`, which builds the hand-off views
 first. In run `candidate_6` on 12 threads, release 2.0's stages to GDS took 1 hour 35 minutes
-and its sign-off and own checks 38 minutes; the derivative's took 1 hour 10 minutes and 46
-minutes in run `q64_pass_1`. Both run outside CI. The stages are `make synth`, `floorplan`, `place_global`, `place`, `cts`,
+and its sign-off and own checks 38 minutes; the derivative's took 1 hour 8 minutes and 45
+minutes in run `q64_pass_3`. Both run outside CI. The stages are `make synth`, `floorplan`, `place_global`, `place`, `cts`,
 `grt`, `route`, `eco`, `final` and `gds`; `make views` writes the hand-off views into
 `build/views`, `make region-image` draws the placed flops by clock region, `make hold-buffers`
 counts the routed database's hold buffers by the stage that added them, the kind of endpoint
@@ -334,12 +339,12 @@ Results go under `build/`. A stage is redone only when the content of its inputs
 | `model/` | the reference model, the Murphi models and the memory models for simulation |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | ORFS settings and the project's own Tcl stages; `flow/kersey_pbm_q64/` holds the derivative's configuration, layout settings and pin file |
-| `scripts/` | the project's own checks and the region picture |
+| `scripts/` | the project's own checks, the region picture and `compare_views.py`, which compares two builds' LEF pins and Liberty arcs |
 | `signoff/` | the locked limits and the sign-off configuration of each level, and the pending list |
 | `doc/` | specification, interface, integration notes, review table |
 | `eco/` | tools for a metal-only change: the routing layers that a change touched (`eco/layers.py`, with its test) and the Liberty arcs that moved between two views (`eco/views_diff.py`) |
 | `runs/` | the table of runs, a record of each and `signoff.csv` |
-| `views/` | release 2.0's LEF and SS and FF Liberty models, which signoff compares with each rebuild |
+| `views/` | release 2.0's LEF and SS and FF Liberty models, and release 3.0's in `views/kersey_pbm_q64/`, which signoff compares with each rebuild of its level |
 | `tests/` | tests of the reference model and their cases |
 
 ## Tools
