@@ -613,7 +613,18 @@ The release commit adds the views below, their ``[[rebuilt]]`` entries and this 
 ``runs/signoff.csv`` to commit bc8b64e, with run records and documents, and changes no flow
 input. The LEF and the SS and FF Liberty models of ``make views LEVEL=kersey_pbm_q64``, on which
 ``make check-views`` passed, are committed in ``views/kersey_pbm_q64/``; they are byte-equal to
-those of run ``q64_pass_2``. The ``--release`` run on this run's build folder follows.
+those of run ``q64_pass_2``. The clone was brought to the release commit (30a997f), and
+``signoff run signoff/kersey_pbm_q64.toml --release -j 12 --out build/signoff_release`` judged the
+same build folder::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  routing      6 of 6 items passed, 625 s
+    PASS  goals        18 of 18 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kersey_pbm_q64: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release bars left nothing open, and ``signoff/pending`` is empty. The record check compared
+the run's figures with ``runs/signoff.csv`` as ``--record`` wrote it in this run.
 
 Open
 ----

@@ -23,8 +23,10 @@ east, slot memories beside them, the pointer register files at the south centre,
 
 Figures come from run `q64_pass_3` at commit bc8b64e, which is release 3.0
 (`runs/q64_pass_3.rst`). The block is signed off: the run's `make signoff-q64` gave SIGNOFF
-PASS (28 checks passed, all 18 goals met) and every own check passed. The `--release` run on the
-same databases is recorded in the section Release 3.0. The pending list is empty.
+PASS (28 checks passed, all 18 goals met) and every own check passed. Then, with the release
+commit's views under `[[rebuilt]]`, `signoff run signoff/kersey_pbm_q64.toml --release` on the
+same databases gave SIGNOFF PASS with nothing open (30 checks passed; frozen, antenna, levels and
+faults not applicable). The pending list is empty.
 
 | Target | Limit or goal | Measured | Source |
 |---|---|---|---|
@@ -101,7 +103,10 @@ Release 3.0 is commit bc8b64e as run `q64_pass_3` built it (`runs/q64_pass_3.rst
 (`designs/kersey_pbm_q64.json`), on its own outline and pin file (`flow/kersey_pbm_q64/`),
 signed off by `signoff/kersey_pbm_q64.toml`. One uninterrupted `make signoff-q64` on 12 threads
 in a clean clone from an empty build folder took 1 hour 53 minutes (6,805 s), exit 0: SIGNOFF PASS (28 checks
-passed, all 18 goals met, the outline's among them) and every own check passed. The `--release` run on the same databases follows the release commit.
+passed, all 18 goals met, the outline's among them) and every own check passed. Then, at the release commit 30a997f
+with its views under `[[rebuilt]]`, `signoff run signoff/kersey_pbm_q64.toml --release -j 12
+--out build/signoff_release` on the same databases gave SIGNOFF PASS with nothing open (30 checks
+passed, rebuilt and record among them; frozen, antenna, levels and faults not applicable).
 The commit that records the release differs from bc8b64e only in run records, the views in
 `views/kersey_pbm_q64/`, their `[[rebuilt]]` entries, `runs/signoff.csv` and documents. It is
 handed over from run `q64_pass_3`'s routed database, with `make views LEVEL=kersey_pbm_q64` for
