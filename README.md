@@ -296,8 +296,8 @@ placed database and `scripts/check_floorplan.py`. For the derivative it runs `si
 signoff/kersey_pbm_q64.toml --only lock,design,bench` on 2 threads and its flow through detailed
 placement on 4, then its `--early` run and its floorplan and pin check; its mutants and coverage
 run in its full sign-off only. Each part logs to `build/ci`, and a failed
-part fails the target. A clean-clone `.ci/run` with an empty HOME passed every part at commit 425eccc in 10.6 minutes
-(636 s), alone on the machine; the commits after it change only documents.
+part fails the target. A clean-clone `.ci/run` with an empty HOME passed every part at commit a549374 in 10.9 minutes
+(653 s), alone on the machine; the commit after it changes only this sentence.
 
     make signoff
     make signoff-q64
