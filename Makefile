@@ -108,8 +108,9 @@ ci-floorplan-q64: ci-flow-q64
 	@$(call ci_run,floorplan-q64,$(MAKE) --no-print-directory -j 1 check-floorplan $(ci_q64) FLOW_CORES=$(ci_flow_cores))
 
 # Release 1.2's pins, from its placement stage rebuilt at its own commit on
-# the sign-off thread count, for the floorplan to fix
+# the 12 threads of its sign-off, for the floorplan to fix
 pin_release := 9eb08b8
+pin_cores := 12
 pin_build := build/release_1_2
 
 .PHONY: pin-file
@@ -118,7 +119,7 @@ pin-file:
 	rm -rf $(pin_build)
 	mkdir -p $(pin_build)
 	git archive $(pin_release) | tar -x -C $(pin_build)
-	$(MAKE) --no-print-directory -C $(pin_build) place FLOW_CORES=$(signoff_cores)
+	$(MAKE) --no-print-directory -C $(pin_build) place FLOW_CORES=$(pin_cores)
 	python3 scripts/pin_file.py $(pin_build)/build/flow/3_place.odb flow/pins.txt --commit $(pin_release) --target pin-file
 
 # The 64-queue derivative's pins: release 2.0's, each on its edge, layer and
@@ -163,9 +164,9 @@ check-scan: $(FLOW_BUILD)/6_final.odb
 signoff_parts := signoff-run power-breakdown hold-buffers stage-sums trunk-report trunk-estimates worst-paths clock-wires heat-maps check-routed check-spares \
 	check-four-state check-scan check-views
 
-# The whole run takes 12 threads, so that two runs of one commit give the
-# same databases.
-signoff_cores := 12
+# The whole run takes 7 threads, so that two runs of one commit give the
+# same databases and the two levels run side by side on 15 cores.
+signoff_cores := 7
 
 signoff:
 	$(MAKE) --no-print-directory gds FLOW_CORES=$(signoff_cores)

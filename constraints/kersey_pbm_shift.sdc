@@ -23,6 +23,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfil
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The kit's Liberty gives each ICG cell's clock arc the condition
+# "(ENA) + (!ENA * SE)", and OpenSTA passes no rising edge through a gate
+# whose SE is held at 1, which would leave every register behind the four
+# regional gates and the cfg divider gate untimed. Their own SE pins are
+# held at 0 instead: the arc's condition is then ENA, which no constant
+# holds, so the clock passes each gate as it does with scan_en high, and the
+# scan flops' SE pins still see scan_en at 1.
+set_case_analysis 0 [get_pins -of_objects \
+    [get_cells -filter "ref_name =~ ICG*" *u_clocking*u_gate_*] -filter "name == SE"]
+
 # port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
 set_load 5 [all_inputs]

@@ -316,6 +316,7 @@ module kersey_pbm #(
     ) u_cfg (
         .clk                 (cfg_clk),
         .rst                 (cfg_rst),
+        .core_rst            (core_rst),
         .axi_awvalid         (axi_awvalid),
         .axi_awready         (axi_awready),
         .axi_awaddr          (axi_awaddr),

@@ -3,6 +3,7 @@ module pbm_cfg #(
 ) (
     input  logic                  clk,
     input  logic                  rst,
+    input  logic                  core_rst,
 
     input  logic                  axi_awvalid,
     output logic                  axi_awready,
@@ -69,6 +70,9 @@ module pbm_cfg #(
     // write handshakes
     // Address and data are taken in either order. Each ready output falls at its own handshake
     // and stays low until the response has been taken, so one write is in flight at a time.
+    // The counters and REGION_ACTIVE are core logic, so every ready output, the read side's
+    // included, is low from the first cfg_clk edge at which the synchronized core reset is high
+    // until the first edge at which it is low again, and no access is taken in between.
     assign address_take = axi_awvalid & axi_awready;
     assign data_take = axi_wvalid & axi_wready;
     assign write_go = address_full & data_full;
@@ -81,8 +85,8 @@ module pbm_cfg #(
             address_full <= 1'b0;
             data_full <= 1'b0;
         end else begin
-            axi_awready <= ~(address_take | address_full | axi_bvalid);
-            axi_wready <= ~(data_take | data_full | axi_bvalid);
+            axi_awready <= ~(core_rst | address_take | address_full | axi_bvalid);
+            axi_wready <= ~(core_rst | data_take | data_full | axi_bvalid);
             axi_bvalid <= write_go | (axi_bvalid & ~axi_bready);
             address_full <= address_take | (address_full & ~write_go);
             data_full <= data_take | (data_full & ~write_go);
@@ -164,7 +168,7 @@ module pbm_cfg #(
             read_word <= 10'd0;
             counter_read_index <= 3'd0;
         end else begin
-            axi_arready <= ~(read_take | read_full | axi_rvalid);
+            axi_arready <= ~(core_rst | read_take | read_full | axi_rvalid);
             axi_rvalid <= read_full | (axi_rvalid & ~axi_rready);
             read_full <= read_take;
             if (read_take) begin

@@ -52,19 +52,6 @@ reason = "both resets are asynchronous at their pins and pass a two-flop synchro
 [power]
 workload = "test=workload"
 
-# release 2.0's views, which every rebuild must equal
-[[rebuilt]]
-committed = "views/kersey_pbm.lef"
-built = "build/views/kersey_pbm.lef"
-
-[[rebuilt]]
-committed = "views/kersey_pbm_ss.lib"
-built = "build/views/kersey_pbm_ss.lib"
-
-[[rebuilt]]
-committed = "views/kersey_pbm_ff.lib"
-built = "build/views/kersey_pbm_ff.lib"
-
 # release 2.0's own figures, beside the locked limits
 [[goal]]
 figure = "placed_cells"

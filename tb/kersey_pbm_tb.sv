@@ -225,8 +225,6 @@ module kersey_pbm_tb;
     longint       cfg_assert_cycle;
     longint       cfg_release_cycle;
     bit           core_released_once;
-    bit           release_on_response;
-    int           release_delay;
 
     // ingress driver
     ingress_mode_t ingress_mode;
@@ -544,8 +542,6 @@ module kersey_pbm_tb;
         cfg_assert_cycle = 0;
         cfg_release_cycle = 0;
         core_released_once = 1'b0;
-        release_on_response = 1'b0;
-        release_delay = 0;
         ingress_rate = 100;
         ingress_gap_pct = 0;
         ingress_stray_pct = 0;
@@ -814,11 +810,6 @@ module kersey_pbm_tb;
     // Inputs change only at the falling edge and outputs are sampled a quarter period before the
     // rising edge, so the bench does not race the regional clock gates or a zero-delay netlist.
     function automatic void drive_resets();
-        if (release_on_response && axi_bvalid === 1'b1 && core_reset_left > release_delay + 1) begin
-            release_on_response = 1'b0;
-            core_reset_left = release_delay + 1;
-            core_release_cycle = cycle + release_delay;
-        end
         if (core_reset_request > 0) begin
             core_rst_n = 1'b0;
             core_reset_left = core_reset_request;
@@ -2316,35 +2307,37 @@ module kersey_pbm_tb;
         end
         step(300);
 
-        // core reset while idle, with a write to every counter inside it
+        // core reset while idle, with a write to every counter offered inside it
+        // No port takes a transfer while the logic behind it is in reset, so each write waits for
+        // the end of the core reset and then sets its counter.
         pulse_core_reset(160);
         for (int i = 0; i < 8; i++) begin
             writes[i] = axi_write_start(ADDR_COUNTER + 12'(4 * i), 32'h0000_1230 + 32'(i), 4'hF, core_assert_cycle + 8);
         end
         for (int i = 0; i < 8; i++) begin
             axi_wait(writes[i]);
-            if (axi_response_cycle[writes[i]] > core_release_cycle - 4) begin
-                fail($sformatf("stimulus: the write to COUNTER_%0d did not complete inside the core reset", i));
+            if (axi_request_cycle[writes[i]] < core_release_cycle + 2) begin
+                fail($sformatf("the write to COUNTER_%0d was taken in cycle %0d, inside the core reset whose pin rose in cycle %0d", i, axi_request_cycle[writes[i]], core_release_cycle));
             end
         end
         step(int'(core_release_cycle + 80 - cycle));
         expect_register(ADDR_REGION_ACTIVE, 32'd8, "REGION_ACTIVE after an idle core reset");
         for (int i = 0; i < 8; i++) begin
-            expect_register(ADDR_COUNTER + 12'(4 * i), 32'd0, $sformatf("COUNTER_%0d after an idle core reset", i));
+            expect_register(ADDR_COUNTER + 12'(4 * i), 32'h0000_1230 + 32'(i), $sformatf("COUNTER_%0d written during an idle core reset", i));
+            counter_model[i] = 32'h0000_1230 + 32'(i);
         end
 
-        // counter writes whose response comes just before the core reset pin rises
+        // counter writes offered in the last cycles of a core reset, and in the two after its pin rises
         for (int i = 0; i < 8; i++) begin
-            pulse_core_reset(400);
-            release_delay = i % 2;
-            release_on_response = 1'b1;
-            writes[0] = axi_write_start(ADDR_COUNTER + 12'(4 * i), 32'h0000_5670 + 32'(i), 4'hF, core_assert_cycle + 8);
+            pulse_core_reset(40);
+            writes[0] = axi_write_start(ADDR_COUNTER + 12'(4 * i), 32'h0000_5670 + 32'(i), 4'hF, core_release_cycle - 6 + i);
             axi_wait(writes[0]);
-            if (release_on_response) begin
-                fail($sformatf("stimulus: the core reset ended before the write to COUNTER_%0d was answered", i));
+            if (axi_request_cycle[writes[0]] < core_release_cycle + 2) begin
+                fail($sformatf("the write to COUNTER_%0d was taken in cycle %0d, inside the core reset whose pin rose in cycle %0d", i, axi_request_cycle[writes[0]], core_release_cycle));
             end
             step(int'(core_release_cycle + 80 - cycle));
-            expect_register(ADDR_COUNTER + 12'(4 * i), 32'd0, $sformatf("COUNTER_%0d written at the end of a core reset", i));
+            expect_register(ADDR_COUNTER + 12'(4 * i), 32'h0000_5670 + 32'(i), $sformatf("COUNTER_%0d written at the end of a core reset", i));
+            counter_model[i] = 32'h0000_5670 + 32'(i);
         end
         push_request(queue, 2, 0);
         push_request(other, 2, 0);
