@@ -621,7 +621,11 @@ the AXI paths their two core_clk cycles with a multicycle of 2 for setup and 1 f
 reset pins have setup arcs and no hold arcs. ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``
 (unread), ``axi_bresp`` and ``axi_rresp`` (always OKAY), ``scan_out`` (held low outside scan
 mode), ``scan_clk``, ``scan_en`` and ``scan_mode`` have no arc. Shift mode has no model and is
-timed with the netlist, the parasitics and ``kersey_pbm_shift.sdc``.
+timed with the netlist, the parasitics and ``kersey_pbm_shift.sdc``. That file holds the SE pins
+of the four regional clock gates and the cfg divider gate at 0, while ``scan_en`` stays at 1 on
+the scan flops. With the kit's Liberty, OpenSTA passes no rising edge through an ICG cell whose
+SE is held at 1, so the registers behind the gates would go untimed. With SE at 0 the gate's
+clock arc depends on its enable alone, which no constant holds, and every register is timed.
 
 The constraints are the block's own for each mode, made to stand alone. Each port budget counts
 from a named register (``-reference_pin``), the one whose clock arrival is nearest the mean

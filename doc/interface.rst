@@ -420,8 +420,8 @@ Dequeue requests and credits
 ----------------------------
 
 ``dq_credit_valid`` is a one-cycle pulse with the queue in ``dq_credit_queue``. Each pulse means
-that a block of four cells of the queue has been written to DRAM (its last beat accepted), and
-that four more requests for the queue are legal. A credit counts for the requests whose
+that a block of four cells of the queue has been written to DRAM, its last beat accepted two
+cycles earlier, and that four more requests for the queue are legal. A credit counts for the requests whose
 handshake is in the ``dq_credit_valid`` cycle or later. Credits leave at most once per 8 cycles,
 and the egress scheduler must take every one.
 
@@ -435,7 +435,10 @@ A slot is two core_clk cycles, an even one and an odd one, and the first cycle a
 even. ``dq_ready`` is high only in odd cycles, so the port takes at most one request per slot. A
 request whose handshake is in cycle a is judged in cycle a + 1, and without a hold its first egress
 beat leaves in cycle a + 2(3Q + 1) + 4 (a + 246 at Q = 40). While the FIFO holds for a missing cell,
-``dq_ready`` is low and ``COUNTER_5`` counts each held slot.
+``dq_ready`` is low and ``COUNTER_5`` counts each held slot. The FIFO holds for a cell unless
+beat 1 of the cell's read return was accepted at least 5 cycles before the cell's first egress
+beat would leave. A held slot delays by one slot every request judged in it or earlier that has
+not yet left.
 
 DRAM block write
 ----------------
@@ -446,8 +449,9 @@ beat 1. ``dram_wr_addr`` is {queue[5:0], block index[17:0]} on all 8 beats, and
 ``dram_wr_valid`` may be low between beats of a block. A queue's block index starts at 0 after a
 core reset and advances by one per block, modulo the active region size.
 
-A block is committed when its last beat is accepted. ``COUNTER_6`` counts commits, and the
-credit for the block follows on ``dq_credit_``. A block index is written again only after the
+A block is committed when its last beat is accepted. ``COUNTER_6`` counts commits, and
+``dq_credit_valid`` for the block is high in the second cycle after the cycle in which its last
+beat is accepted. A block index is written again only after the
 read return of its previous contents has been fully accepted.
 
 DRAM read request and return
@@ -457,14 +461,20 @@ Each read request asks for one block at {queue, block index}. Each queue reads i
 the order in which they were written, from index 0 after a core reset, modulo the active region
 size. A block is requested only after it has been committed. Picks come at most once per 8
 cycles, so requests leave at that rate, except that requests held back by
-``dram_rd_req_ready`` may then leave in consecutive cycles. At most 64 requests are outstanding
+``dram_rd_req_ready`` may then leave in consecutive cycles. A dequeue request that asks for a
+block while no other block waits to be picked and a pick is allowed (its handshake in cycle a)
+has that block's read request presented in cycle a + 4, unless an earlier read request is still
+held back by ``dram_rd_req_ready``. At most 64 requests are outstanding
 (accepted, with the return's last beat not yet accepted).
 
 Returns come in request order, 8 beats per block, in the beat order of the write, with
 ``dram_rd_last`` 1 on beat 8 only. The block has no other way to match a return to its request.
 ``COUNTER_7`` counts returns whose last beat has been accepted. ``dram_rd_ready`` is low until
-the pointer rewrite after a core reset has ended. It sustains one beat per cycle, apart from a
-cycle that may be lost to align the first beat of a block with the bank phase.
+the pointer rewrite after a core reset has ended. It takes one beat per cycle in either bank
+phase, and ``dram_rd_ready`` stays high while the beat 0 of a requested block is still to come.
+Once every requested block's beat 0 has been accepted, the region may sleep during a pause in
+``dram_rd_valid``. A beat offered after a pause of two cycles then waits one cycle for
+``dram_rd_ready``, and one offered after a longer pause waits two.
 
 A read returns the data of every write whose last beat was accepted before the read request was
 accepted. A return that breaks this rule or the beat count above is outside this specification.
@@ -528,56 +538,69 @@ its value.
      - 0x00000000
      - 31:0 event count. A write with all four strobes sets it.
 
-``INFO`` holds Q, so it reads 0x28 to 0x40 over the legal range. ``REGION_ACTIVE`` is not
-defined while a core reset or the pointer rewrite after it is under way. From then on it holds
-the value that ``REGION_SIZE`` had when the rewrite ended, so a ``REGION_SIZE`` write made during
-the core reset or the rewrite takes effect.
+``INFO`` holds Q, so it reads 0x28 to 0x40 over the legal range. The port takes no access while
+a core reset is in effect (section Resets), so a read of ``REGION_ACTIVE`` offered then waits for
+the reset to end. Its value is not defined while the pointer rewrite after the reset is under
+way. From then on it holds the value that ``REGION_SIZE`` had when the rewrite ended, so a
+``REGION_SIZE`` write made during the rewrite takes effect.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 10 22 60
+   :widths: 8 10 18 44 20
 
    * - Index
      - Offset
      - Counter
      - Counts
+     - Counted at the end of cycle
    * - 0
      - 0x100
      - cells_in
      - accepted cells
+     - t + 3, t the cycle of beat 1
    * - 1
      - 0x104
      - cells_out
      - cells sent on ``eg_``
+     - t + 1, t the cycle of beat 0
    * - 2
      - 0x108
      - cells_dropped
      - cells dropped for a disabled queue, a queue of Q or more, or a region without room
+     - t + 3, t the cycle of beat 1
    * - 3
      - 0x10C
      - protocol_errors
      - beats 1 at position 0, and held beats 0 abandoned by a following beat 0
+     - t + 3, t the cycle of the offending beat
    * - 4
      - 0x110
      - requests_refused
      - requests beyond credit or with a queue of Q or more
+     - t + 2, t the cycle of the handshake
    * - 5
      - 0x114
      - miss_slots
      - slots in which the lookahead FIFO held
+     - t + 1, t the even cycle of the held slot
    * - 6
      - 0x118
      - blocks_written
      - blocks committed
+     - t + 2, t the cycle in which the last beat is accepted
    * - 7
      - 0x11C
      - blocks_read
      - read returns whose last beat was accepted
+     - t + 3, t the cycle in which the last beat is accepted
 
-The counters are in core_clk and are cleared by a core reset only. A counter read during a core
-reset returns 0, and a counter write during a core reset has no effect. A read that follows the
-write response of a counter write returns the written value plus the events since, counted as
-follows.
+The counters are in core_clk and are cleared by a core reset only. The last column gives the
+edge at which each counter counts an event seen at the ports in cycle t. A read returns the
+count as it stood in the core_clk cycle before ``axi_rvalid`` rises. A write sets the count at
+the end of the second core_clk cycle after ``axi_bvalid`` rises, and an event counted at that
+edge is added to the written value, so a read that follows the write response returns the
+written value plus the events since. The port takes no access while a core reset is in effect,
+so a counter read or write offered then waits for the reset to end.
 
 From release 1.2 on, the two error counters, ``protocol_errors`` (``COUNTER_3``) and
 ``requests_refused`` (``COUNTER_4``), saturate: once a count would pass 0xFFFFFFFF, the counter
@@ -617,18 +640,21 @@ Simultaneous events
        next frame start, which comes at least 8 cycles later.
    * - A region filling, or the queue's enable changing, in mid-frame
      - The frame under way completes as it was decided at its first cell.
-   * - A frame start and a read return that frees a block of the queue, within a few cycles
-     - The frame may be accepted or dropped (the order is free). The region never holds more
-       blocks than its active size.
+   * - A frame start and a read return that frees a block of the queue
+     - A frame start sees the block that a read return frees if its beat 0 is taken two or more
+       cycles after the cycle in which the return's last beat is accepted. If it is taken
+       earlier, it does not. The region never holds more blocks than its active size.
    * - A frame reserve and a completed read return for one queue in one cycle
      - The block count does not change.
-   * - An enable write and a frame start of that queue within a few cycles
-     - The frame sees the old or the new enable (the order is free).
+   * - An enable write and a frame start of that queue
+     - A frame sees the new enable if the beat 0 that starts it is taken in the cycle before
+       ``axi_bvalid`` of the write rises, or later. If it is taken earlier, the frame sees the
+       old enable.
    * - An AXI write and an event on one counter in one core cycle
      - The counter becomes the written value plus 1. From release 1.2 on, an error counter
        (``COUNTER_3``, ``COUNTER_4``) written with 0xFFFFFFFF in that cycle reads 0xFFFFFFFF.
    * - An AXI read and an event on one counter
-     - The read returns the value before or after the event (the order is free).
+     - The read returns the count as it stood in the cycle before ``axi_rvalid`` rises.
    * - The write side and the read side of a cache bank pair or slot memory
      - They use opposite phases and do not meet.
    * - A readout following the link of a queue's last head cell while a fill appends behind it
@@ -636,11 +662,17 @@ Simultaneous events
    * - A read and a write of one pointer entry at one edge
      - Does not arise, since a pointer is written back before the next read of its file. The
        register file would return the old entry.
-   * - A ``REGION_SIZE`` write during a core reset or the pointer rewrite
-     - It is loaded when the rewrite ends and takes effect.
+   * - A ``REGION_SIZE`` write offered during a core reset or the pointer rewrite
+     - One offered during the core reset waits for the reset to end and is taken during the
+       pointer rewrite. Either is loaded when the rewrite ends and takes effect.
    * - Transfers between the fall of ``core_rst_n`` and the synchronized reset
      - Beats, requests and returns taken in those cycles are discarded with the rest of the
-       traffic.
+       traffic. The AXI port takes accesses up to the first cfg_clk edge at or after the third
+       rising core_clk edge after the pin falls. That is the third edge, or the fifth when
+       ``cfg_phase`` is low in the cycle in which the pin falls. A counter write taken by then
+       is answered OKAY, and the counters are cleared whether it reaches the core before the
+       reset acts or inside it. A counter read taken by then returns the count before the reset
+       or 0.
    * - A cfg reset and an AXI transaction under way
      - The transaction is abandoned. A counter write that has reached core_clk stays, one that
        has not is lost.
@@ -649,8 +681,10 @@ Resets
 ------
 
 Each reset pin is asynchronous, active low, and must be held low for at least four cycles of its
-clock (core_clk for ``core_rst_n``, cfg_clk for ``cfg_rst_n``). Its two-flop synchronizer makes it
-act two edges after the pin falls and end two edges after the pin rises.
+clock (core_clk for ``core_rst_n``, cfg_clk for ``cfg_rst_n``). It passes a two-flop
+synchronizer. The logic is reset at the third rising edge of its clock after the pin falls. The
+second rising edge after the pin rises is the last that resets it, and the cycle after that edge
+is the first cycle after the reset.
 
 .. list-table::
    :header-rows: 1
@@ -663,9 +697,13 @@ act two edges after the pin falls and end two edges after the pin rises.
      - Every queue, both caches, the FIFOs, the requestable and block counts and the counters are
        cleared. ``in_ready``, ``dq_ready`` and ``dram_rd_ready`` are low, and ``eg_valid``,
        ``dq_credit_valid``, ``dram_wr_valid`` and ``dram_rd_req_valid`` are low. Registers keep
-       their values, and the AXI port keeps working (counters read 0).
-     - A beat, request or return offered in the first cycle waits for its ready, which rises
-       only after the 64-cycle pointer rewrite. The first block of each queue is at index 0.
+       their values. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low, so an AXI
+       access waits for the end of the reset.
+     - A beat, request or return offered in the first cycle F waits for its ready, which rises
+       only after the 64-cycle pointer rewrite: ``in_ready`` and ``dram_rd_ready`` can first be
+       high in cycle F + 66, and ``dq_ready`` in cycle F + 67, since it rises only in odd
+       cycles. The AXI ready outputs are high again from cycle F + 1, or F + 2 when
+       ``cfg_phase`` is low in cycle F. The first block of each queue is at index 0.
    * - cfg alone
      - Queue enables become 0 and ``REGION_SIZE`` 0x3FFFF. The AXI ready outputs are low. The
        core, its counters and its active region size carry on, and frames under way complete.

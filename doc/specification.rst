@@ -220,7 +220,9 @@ A pick may be made in any slot that is at least four slots after the previous pi
 one block is fetched every four slots. In such a slot the oldest demand is popped if
 ``head_room`` and ``fetch_ready`` are both 1, and it issues one block read for its queue and
 reserves four head slots. A demand that is judged while the demand FIFO is empty and a pick is
-allowed is picked in that slot, so a burst is picked from its slot of arrival. A pick that cannot
+allowed is picked in that slot, so a burst is picked from its slot of arrival. For a request
+whose handshake is in cycle a, such a demand is judged and picked in cycle a + 1, and its read
+request is presented in cycle a + 4. A pick that cannot
 be made waits for the first slot in which all the conditions hold.
 
 The two forms pick the same queue in the same slot. A queue receives cells only in blocks of
@@ -289,8 +291,8 @@ no hold occurs. With the entry and the readout, which take at most 6 cycles toge
 egress beat leaves at most 2(3Q + 1) + 6 cycles after the request is accepted, which is 248 at
 Q = 40 (392 at Q = 64). As built, a request whose handshake is in cycle a is judged in cycle
 a + 1, and its first egress beat leaves in cycle a + 2(3Q + 1) + 4. The run ``test=workload``
-measures 246 cycles at Q = 40. A hold adds its slots to every request in the FIFO, and the bound
-then does not hold.
+measures 246 cycles at Q = 40. A held slot delays by one slot every request judged in it or
+earlier that has not yet left, and the bound then does not hold.
 
 Read latency without a miss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,7 +355,10 @@ cycle. Without a miss, L may be at most 2(3(Q - N) + 4) - K = 6(Q - N) + 2 cycle
      - 76 slots, 152 cycles
      - 146 cycles
 
-The bench runs below make one request to each of N queues in consecutive slots at Q = 40.
+The bench runs below make one request to each of N queues in consecutive slots at Q = 40. Each
+of the N queues holds three blocks. The requests go round the N queues eight times, one per slot,
+and after a pause four more times, which drains the queues, so each queue receives twelve
+requests in two bursts. The miss slots are those of both bursts.
 
 .. list-table::
    :header-rows: 1
@@ -486,9 +491,12 @@ Resets
 
 Each reset is asynchronous at its pin and passes through a two-flop synchronizer in its own
 domain (core reset on the root clock, cfg reset on cfg_clk). Logic resets synchronously,
-because the kit's scan flops have no asynchronous reset. A reset takes effect two edges of its
-clock after its pin falls and ends two edges after the pin rises. Each pin must be held low for
-at least four cycles of its clock.
+because the kit's scan flops have no asynchronous reset. The logic is reset at the third rising
+edge of its clock after the pin falls. A core region whose gate is closed at that edge is reset
+at the fourth, the first edge that its gate passes once the reset forces it on, and no port can
+see the difference. The second rising edge after the pin rises is the last that resets the
+logic, and the cycle after that edge is the first cycle after the reset. Each pin must be held
+low for at least four cycles of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +514,8 @@ at least four cycles of its clock.
        Configuration registers keep their values. Regional gates are forced on from the reset
        until ``init_done``.
      - ``in_ready``, ``dq_ready`` and ``dram_rd_ready`` low from the reset until after
-       ``init_done``, and output valids low
+       ``init_done``, output valids low, and the AXI ready outputs low from the first cfg_clk
+       edge that sees the reset until the first that sees it end
    * - cfg alone
      - Queue enables to 0, ``REGION_SIZE`` to 0x3FFFF, AXI state cleared. The core keeps its
        state, its counters and its active region size. Frames that have started complete.
@@ -1637,9 +1646,9 @@ by its plusargs.
      - A small region set before a core reset. Whole frames are dropped from the right frame on,
        no unread block is overwritten, and a size written during traffic changes nothing until
        the next core reset. A core reset of the idle block then clears every counter and
-       credit, and every queue's region takes exactly its size in frames. Counters written
-       inside a core reset, and in the cycle its release reaches the AXI response, read 0
-       afterwards. The wake time of ``in_ready`` and ``dq_ready`` at the idle block is
+       credit, and every queue's region takes exactly its size in frames. Counter writes
+       offered inside a core reset, in its last cycles and in the two cycles after its pin
+       rises are taken only after the reset ends, and then set their counters. The wake time of ``in_ready`` and ``dq_ready`` at the idle block is
        checked.
    * - ``test=idle_gaps``
      - Long idle gaps between bursts, with every credit and counter checked, and a two-request

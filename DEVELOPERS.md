@@ -33,7 +33,9 @@ commits before a change lands.
 
 ## Thread counts
 
-A full run takes 12 threads, and two runs of one commit on 12 threads give the same stage
-databases (`make stage-sums`). CI's parts run side by side on fixed thread counts (see the
+A full run takes 7 threads, so that both levels can run side by side on the machine's 15
+cores. The stage databases depend on the thread count, so compare two runs (`make stage-sums`)
+only at the same count. Releases up to 3.0 were built on 12 threads, and `make pin-file` still
+places release 1.2 on 12. CI's parts run side by side on fixed thread counts (see the
 `ci` target). Give `signoff run --only` its own `--out` when another run may be using
 `build/signoff`.
