@@ -421,9 +421,9 @@ Dequeue requests and credits
 
 ``dq_credit_valid`` is a one-cycle pulse with the queue in ``dq_credit_queue``. Each pulse means
 that a block of four cells of the queue has been written to DRAM, its last beat accepted two
-cycles earlier, and that four more requests for the queue are legal. A credit counts for the requests whose
-handshake is in the ``dq_credit_valid`` cycle or later. Credits leave at most once per 8 cycles,
-and the egress scheduler must take every one.
+cycles earlier, and that four more requests for the queue are legal. A credit counts for the
+requests whose handshake is in the ``dq_credit_valid`` cycle or later. Credits leave at most
+once per 8 cycles, and the egress scheduler must take every one.
 
 A request is the transfer of ``dq_queue``. It is legal if the queue is below Q and the queue's
 requestable count is above zero. The count is 4 per credit less 1 per legal request, from 0
