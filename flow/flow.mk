@@ -62,7 +62,10 @@ flow_inputs_synth := $(flow_config) flow/scripts/synth_report.tcl
 flow_inputs_floorplan := $(flow_common) flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl $(FLOW_PINS) flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
 flow_inputs_place_global := $(flow_common) flow/spares.mk flow/scripts/place_global.tcl flow/scripts/spares.tcl flow/scripts/macros.tcl
 flow_inputs_place := $(flow_common) flow/scripts/place.tcl flow/scripts/enable_tree.tcl flow/scripts/scan_stitch.tcl flow/scripts/macros.tcl
-flow_inputs_cts := $(flow_late) flow/scripts/cts.tcl flow/scripts/trunk.tcl flow/scripts/macros.tcl flow/scripts/scan_stitch.tcl
+# The 40-queue level runs the tree stage in two sessions, the repairs in a
+# fresh one (flow/scripts/cts_split.tcl); the derivative runs cts.tcl whole.
+flow_cts_split := $(if $(filter kersey_pbm,$(LEVEL)),flow/scripts/cts_split.tcl)
+flow_inputs_cts := $(flow_late) flow/scripts/cts.tcl flow/scripts/trunk.tcl flow/scripts/macros.tcl flow/scripts/scan_stitch.tcl $(flow_cts_split)
 flow_inputs_grt := $(flow_late) flow/scripts/grt.tcl
 flow_inputs_drt := $(flow_late) flow/scripts/drt.tcl
 # A level whose layout.mk sets ECO_HOLD_REREAD = 1 runs its ECO stage through
@@ -117,7 +120,12 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_global_place.odb $(flow_stamps)/place
 	$(call flow_stage,place,3_place)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(flow_stamps)/cts.md5
+ifeq ($(flow_cts_split),)
 	$(call flow_stage,cts,4_cts)
+else
+	$(call flow_stage,cts_split,4_cts_tree) CTS_SPLIT_PART=tree
+	$(call flow_stage,cts_split,4_cts) CTS_SPLIT_PART=repair
+endif
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(flow_stamps)/grt.md5
 	$(call flow_stage,grt,5_1_grt)
