@@ -125,7 +125,11 @@ The packet processor, the egress scheduler and the memory controllers must be re
 before a core reset, and it discards the transfers it took before the reset acted. A core
 reset also restarts the DRAM block indices of all queues at 0, so whatever the controllers hold
 from before it is stale. The configuration master is reset with ``cfg_rst_n``, or restarts a
-transaction that was under way when ``cfg_rst_n`` fell.
+transaction that was under way when ``cfg_rst_n`` fell. During a core reset the AXI port takes
+no access, so the master's accesses wait for the reset to end. A counter write that the port
+took just before the reset acted is answered OKAY, and the reset clears or drops it unless the
+reset was short enough for the write to reach the core after it (interface specification,
+Simultaneous events).
 
 Each reset pin must be held low for at least four cycles of its clock. The block's cfg_clk
 divider has no reset, so a four-state simulation of the top holds ``core_rst_n`` high for three

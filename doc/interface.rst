@@ -670,9 +670,10 @@ Simultaneous events
        traffic. The AXI port takes accesses up to the first cfg_clk edge at or after the third
        rising core_clk edge after the pin falls. That is the third edge, or the fifth when
        ``cfg_phase`` is low in the cycle in which the pin falls. A counter write taken by then
-       is answered OKAY, and the counters are cleared whether it reaches the core before the
-       reset acts or inside it. A counter read taken by then returns the count before the reset
-       or 0.
+       is answered OKAY. It sets its counter only if its ``axi_bvalid`` rises in the last cycle
+       of the reset or later, which can happen only when the pin is held low for six cycles or
+       fewer. Otherwise the reset clears the written value or drops the write at the core. A
+       counter read taken by then returns the count before the reset or 0.
    * - A cfg reset and an AXI transaction under way
      - The transaction is abandoned. A counter write that has reached core_clk stays, one that
        has not is lost.

@@ -1706,6 +1706,11 @@ by its plusargs.
        with extracted parasitics.
    * - ``make clock-wires``
      - Width, direction and length of every wide-rule clock piece on M6.
+   * - ``tests/kersey_pbm_counter_reset_tb.sv`` (sign-off's mutants and coverage, CI)
+     - A core reset of the idle block clears every counter after cells, a protocol error and a
+       counter write have set three of them. The locked bench writes every counter after its
+       idle core reset, so it no longer reads the cleared values. With the counters' reset
+       branch removed from a copy of ``pbm_sched``, this bench was seen to fail.
 
 Three mutants of the sign-off mutants check survive every run. Each changes no output under any
 input that this specification allows, so no test is kept for them.

@@ -52,6 +52,13 @@ reason = "both resets are asynchronous at their pins and pass a two-flop synchro
 [power]
 workload = "test=workload"
 
+# The locked bench writes every counter after its idle core reset, so it no
+# longer sees a counter that the reset fails to clear. This bench does.
+[[extra_bench]]
+top = "kersey_pbm_counter_reset_tb"
+files = ["tests/kersey_pbm_counter_reset_tb.sv"]
+plusargs = ["+test=counter_reset"]
+
 # release 2.0's own figures, beside the locked limits
 [[goal]]
 figure = "placed_cells"
