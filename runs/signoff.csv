@@ -2,20 +2,20 @@ name,figure,value
 kersey_pbm,bench_dequeue_latency_cycles,246
 kersey_pbm,bench_egress_cycles_per_cell,2
 kersey_pbm,bench_ingress_cycles_per_cell,2
-kersey_pbm,cell_area_um2,10206.6
+kersey_pbm,cell_area_um2,10230.2
 kersey_pbm,core_area_um2,41885.7
 kersey_pbm,die_area_um2,43672.6
 kersey_pbm,die_aspect,1
 kersey_pbm,excepted_endpoints,8
-kersey_pbm,exceptions,10
-kersey_pbm,hold_slack_ns,0.009831
+kersey_pbm,exceptions,11
+kersey_pbm,hold_slack_ns,0.007724
 kersey_pbm,max_delays_ns,11.0667
 kersey_pbm,period_ns,1.06667
-kersey_pbm,power_mw,121.062
-kersey_pbm,setup_slack_ns,0.050344
-kersey_pbm,synth_cells,69320
-kersey_pbm,timed_endpoints,53390
-kersey_pbm,wire_length_um,457303
+kersey_pbm,power_mw,121.08
+kersey_pbm,setup_slack_ns,0.037943
+kersey_pbm,synth_cells,69270
+kersey_pbm,timed_endpoints,53386
+kersey_pbm,wire_length_um,459591
 kersey_pbm_eco1,bench_dequeue_latency_cycles,246
 kersey_pbm_eco1,bench_egress_cycles_per_cell,2
 kersey_pbm_eco1,bench_ingress_cycles_per_cell,2
@@ -36,17 +36,17 @@ kersey_pbm_eco1,wire_length_um,447967
 kersey_pbm_q64,bench_dequeue_latency_cycles,390
 kersey_pbm_q64,bench_egress_cycles_per_cell,2
 kersey_pbm_q64,bench_ingress_cycles_per_cell,2
-kersey_pbm_q64,cell_area_um2,12676.9
+kersey_pbm_q64,cell_area_um2,12676.7
 kersey_pbm_q64,core_area_um2,46423
 kersey_pbm_q64,die_area_um2,48303.2
 kersey_pbm_q64,die_aspect,1
 kersey_pbm_q64,excepted_endpoints,8
-kersey_pbm_q64,exceptions,10
-kersey_pbm_q64,hold_slack_ns,0.006442
+kersey_pbm_q64,exceptions,11
+kersey_pbm_q64,hold_slack_ns,0.009611
 kersey_pbm_q64,max_delays_ns,11.0667
 kersey_pbm_q64,period_ns,1.06667
-kersey_pbm_q64,power_mw,126.505
-kersey_pbm_q64,setup_slack_ns,0.021325
-kersey_pbm_q64,synth_cells,86799
-kersey_pbm_q64,timed_endpoints,64656
-kersey_pbm_q64,wire_length_um,555526
+kersey_pbm_q64,power_mw,126.596
+kersey_pbm_q64,setup_slack_ns,0.02716
+kersey_pbm_q64,synth_cells,86757
+kersey_pbm_q64,timed_endpoints,64662
+kersey_pbm_q64,wire_length_um,557076
