@@ -6,9 +6,9 @@ the egress path (east), the memory controllers (south) and the configuration mas
 is one flat block, ``kersey_pbm``, that contains its clock trunk and power mesh. The top must
 provide what follows for the block to meet its specification. ``NUM_QUEUES`` (Q) is 40 and may
 be set from 40 to 64. Measured figures are from run ``closing_3`` (release 1.1) except in the
-section Release 2.0, which gives release 2.0's where they moved, and the section Release 3.0,
-which gives those of the 64-queue derivative. Each is given once, in a table
-where possible, with its source.
+sections Release 2.0 and Release 3.0, which give those releases' where they moved, and the
+section Releases 2.1 and 3.1, which gives the current releases' figures at 40 and 64 queues.
+Each is given once, in a table where possible, with its source.
 
 Outline and pins
 ----------------
@@ -572,6 +572,100 @@ macros' stated power is 89.39 mW (an estimate) and the clock network 10.56 mW. S
 2.22% at most (15.5 mV), against 2.25% for release 2.0. Both rest on
 the macros' stated power and typical-only models.
 
+Releases 2.1 and 3.1
+--------------------
+
+Releases 2.1 (40 queues, run ``release_2_1``) and 3.1 (64 queues, run ``release_3_1``) are new
+layouts of the RTL and constraints of commit 6bbf74b. The AXI port takes no access during a core
+reset (section Resets), and the shift constraints hold the clock gates' SE pins at 0 (section
+Hand-off views). Every view is new and none may be mixed with an earlier release's. Each
+level's outline, pins, supplies and abstract are those of its previous release: the LEF of
+release 2.1 equals release 2.0's byte for byte, and that of release 3.1 equals release 3.0's.
+Ports, clocks, modes, port budgets and the constraints' form are unchanged.
+
+The figures that the top balances against (signoff on each release's database, func mode, and
+shift mode for scan_clk; the last three rows from the trunk reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 2.0 SS / FF
+     - release 2.1 SS / FF
+     - release 3.0 SS / FF
+     - release 3.1 SS / FF
+   * - core_clk, mean over the registers
+     - 298.6 / 201.8 ps
+     - 291.2 / 196.1 ps
+     - 306.5 / 209.1 ps
+     - 297.1 / 201.1 ps
+   * - cfg_clk, mean over ``pbm_cfg``
+     - 332.2 / 198.6 ps
+     - 314.3 / 187.7 ps
+     - 333.5 / 200.2 ps
+     - 331.6 / 198.9 ps
+   * - scan_clk, mean over the registers
+     - 325.2 / 214.8 ps
+     - 317.5 / 209.0 ps
+     - 332.0 / 221.6 ps
+     - 323.0 / 213.7 ps
+   * - core_clk port registers, farthest from the mean
+     - 19.4 ps at SS
+     - 31.4 ps at SS (``u_head/eg_data[37]``)
+     - 16.5 ps at SS
+     - 27.1 ps at SS (``u_tail/input_data[112]``)
+   * - core_clk, latest sink from the pin
+     - 328.3 / 236.9 ps
+     - 329.5 / 231.7 ps
+     - 333.5 / 231.5 ps
+     - 331.9 / 236.2 ps
+   * - Skew over core_clk sinks
+     - 53.4 / 49.8 ps
+     - 58.9 / 52.1 ps
+     - 45.4 / 36.0 ps
+     - 55.1 / 50.1 ps
+   * - Driving cell of the constraints at the clock pin
+     - 19.7 / 9.8 ps
+     - 19.9 / 9.9 ps
+     - 19.6 / 9.7 ps
+     - 19.6 / 9.7 ps
+
+A top built for release 2.0 therefore clocks its core_clk and scan_clk port registers 6 to 8 ps
+earlier for release 2.1, and its AXI registers about 18 ps (SS) and 11 ps (FF) earlier. A top
+built for release 3.0 clocks its core_clk and scan_clk port registers 8 to 9 ps earlier for
+release 3.1, and its AXI registers about 2 ps earlier.
+
+The Liberty models keep their 1,241 pins and 1,823 arcs, and nearly every arc moved
+(``scripts/compare_views.py`` against each level's previous release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs, at SS
+     - release 2.0 to 2.1
+     - release 3.0 to 3.1
+   * - Clock-to-output, 619
+     - -89.2 to +114.9 ps (``axi_wready`` +114.9 ps, ``dram_wr_valid`` -89.2 ps)
+     - -76.7 to +64.2 ps (``in_ready`` -76.7 ps, ``dq_credit_queue`` up to +64.2 ps)
+   * - Setup, 602
+     - -73.4 to +117.2 ps (``axi_awaddr`` and ``axi_wdata`` up to +117.2 ps)
+     - -152.6 to +117.4 ps (``axi_wstrb`` down to -152.6 ps, ``axi_awvalid`` +117.4 ps)
+   * - Hold, 600
+     - -112.3 to +70.7 ps (``axi_wdata`` and ``axi_awaddr`` down to -112.3 ps)
+     - -98.3 to +148.9 ps (``axi_wstrb`` up to +148.9 ps)
+   * - core_clk insertion arcs, 2
+     - -20.4 to -4.9 ps
+     - -13.9 to -2.3 ps
+
+The AXI arcs moved most, so a top must time its AXI paths again with the new models. In release
+2.1 the input loads that moved most are ``core_rst_n`` (7.9 to 1.0 fF), ``in_valid`` (8.3 to
+14.8 fF) and ``scan_en`` (5.2 to 10.8 fF); in release 3.1, ``scan_en`` (10.2 to 1.2 fF) and
+``dq_valid`` (9.0 to 11.9 fF). Power at TT on the workload is 121.08 mW in release 2.1 and
+126.60 mW in release 3.1, and static IR drop 2.25% and 2.22%, estimates as before. The scan
+chains 0 to 7 hold 2,166, 2,166, 1,386, 1,387, 2,087, 1,536, 1,537 and 201 flops in release 2.1
+(12,466) and 2,396, 2,396, 1,638, 1,639, 2,764, 2,118, 2,118 and 227 in release 3.1 (15,296),
+spare flops included, as ``scripts/scan_shift_sim.py`` shifted them.
+
 Hand-off views
 --------------
 
@@ -630,6 +724,8 @@ of the four regional clock gates and the cfg divider gate at 0, while ``scan_en`
 the scan flops. With the kit's Liberty, OpenSTA passes no rising edge through an ICG cell whose
 SE is held at 1, so the registers behind the gates would go untimed. With SE at 0 the gate's
 clock arc depends on its enable alone, which no constant holds, and every register is timed.
+OpenSTA then warns (STA-1521) that the value propagated from ``scan_en`` differs from the
+constraint on those five pins, which is expected.
 
 The constraints are the block's own for each mode, made to stand alone. Each port budget counts
 from a named register (``-reference_pin``), the one whose clock arrival is nearest the mean

@@ -299,3 +299,23 @@ Figures before the clock tree use ideal clocks.
      - 0 router markers, 0 in signoff's routing check, DRC passed
      - 88,740
      - 46,423
+   * - `release_2_1 <release_2_1.rst>`_, ``kersey_pbm``, release 2.1
+     - 6bbf74b with the tree stage in two sessions (b90aea2), ``make signoff`` resumed after the tree stage's crash, SIGNOFF PASS (28 passed, 18 goals), every own check passed
+     - signoff
+     - +37.9
+     - 0
+     - +7.7 (FF, func and shift)
+     - 0
+     - 0 router markers, 0 in signoff's routing check, DRC passed
+     - 71,889
+     - 41,886
+   * - `release_3_1 <release_3_1.rst>`_, ``kersey_pbm_q64``, release 3.1
+     - 6bbf74b, ``make signoff-q64`` from an empty build folder on 7 threads, SIGNOFF PASS (28 passed, 18 goals), every own check passed
+     - signoff
+     - +27.2
+     - 0
+     - +9.6 (FF, func and shift)
+     - 0
+     - 0 router markers, 0 in signoff's routing check, DRC passed
+     - 88,751
+     - 46,423

@@ -187,6 +187,23 @@ Layout
 The floorplan and the pins are release 3.0's: tail banks at the west, head banks at the east,
 slot memories beside them and the pointer register files at the south centre.
 
+Release run
+-----------
+
+The release commit d8a69cb adds the views below, their ``[[rebuilt]]`` entries and this run's
+figures in ``runs/signoff.csv``, with run records, and changes no flow input. The LEF and the SS
+and FF Liberty models of the run's ``make views``, on which ``make check-views`` passed, are
+committed in ``views/kersey_pbm_q64/``. The clone was brought to d8a69cb, and ``signoff run
+signoff/kersey_pbm_q64.toml --release -j 7 --out build/signoff_release`` judged the same build folder::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 1429 s
+    PASS  goals        18 of 18 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kersey_pbm_q64: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release bars left nothing open, and ``signoff/pending`` is empty.
+
 Open
 ----
 
