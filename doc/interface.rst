@@ -672,7 +672,8 @@ Simultaneous events
        ``cfg_phase`` is low in the cycle in which the pin falls. A counter write taken by then
        is answered OKAY. It sets its counter only if its ``axi_bvalid`` rises in the last cycle
        of the reset or later, which can happen only when the pin is held low for six cycles or
-       fewer. Otherwise the reset clears the written value or drops the write at the core. A
+       fewer (four when ``cfg_phase`` is high in the cycle in which the pin falls). Otherwise
+       the reset clears the written value or drops the write at the core. A
        counter read taken by then returns the count before the reset or 0.
    * - A cfg reset and an AXI transaction under way
      - The transaction is abandoned. A counter write that has reached core_clk stays, one that
