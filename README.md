@@ -322,8 +322,8 @@ signoff/kersey_pbm_q64.toml --only lock,design,bench` on 2 threads and its flow 
 placement on 4, then its `--early` run and its floorplan and pin check; its mutants and coverage
 run in its full sign-off only. Each part logs to `build/ci`, and a failed
 part fails the target. A clean-clone `.ci/run` with an empty HOME passed every part at commit
-538c323 in 10.1 minutes (603 s), alone on the machine; the commit after it changes only this
-sentence.
+538c323 in 10.1 minutes (603 s), alone on the machine; the commits after it change only this
+sentence and one row of the interface specification.
 
     make signoff
     make signoff-q64
