@@ -78,6 +78,7 @@ module kersey_pbm #(
     logic clk_sched;
     logic cfg_clk;
     logic core_rst;
+    logic core_rst_ahead;
     logic cfg_rst;
     logic slot_phase;
     logic init_done;
@@ -144,30 +145,31 @@ module kersey_pbm #(
     assign scan_out = 8'b0;
 
     pbm_clocking u_clocking (
-        .core_clk   (core_clk),
-        .scan_clk   (scan_clk),
-        .scan_mode  (scan_mode),
-        .scan_en    (scan_en),
-        .core_rst_n (core_rst_n),
-        .cfg_rst_n  (cfg_rst_n),
-        .init_done  (init_done),
-        .busy_tail  (busy_tail),
-        .busy_dram  (busy_dram),
-        .busy_head  (busy_head),
-        .busy_sched (busy_sched),
-        .wake_tail  (dram_wake_tail | in_valid),
-        .wake_dram  (tail_wake_dram | sched_wake_dram | dram_rd_valid),
-        .wake_head  (dram_wake_head | sched_wake_head),
-        .wake_sched (tail_wake_sched | dram_wake_sched | head_wake_sched | cfg_wake_sched | dq_valid),
-        .clk_tail   (clk_tail),
-        .clk_dram   (clk_dram),
-        .clk_head   (clk_head),
-        .clk_sched  (clk_sched),
-        .cfg_clk    (cfg_clk),
-        .core_rst   (core_rst),
-        .cfg_rst    (cfg_rst),
-        .slot_phase (slot_phase),
-        .cfg_phase  (cfg_phase)
+        .core_clk       (core_clk),
+        .scan_clk       (scan_clk),
+        .scan_mode      (scan_mode),
+        .scan_en        (scan_en),
+        .core_rst_n     (core_rst_n),
+        .cfg_rst_n      (cfg_rst_n),
+        .init_done      (init_done),
+        .busy_tail      (busy_tail),
+        .busy_dram      (busy_dram),
+        .busy_head      (busy_head),
+        .busy_sched     (busy_sched),
+        .wake_tail      (dram_wake_tail | in_valid),
+        .wake_dram      (tail_wake_dram | sched_wake_dram | dram_rd_valid),
+        .wake_head      (dram_wake_head | sched_wake_head),
+        .wake_sched     (tail_wake_sched | dram_wake_sched | head_wake_sched | cfg_wake_sched | dq_valid),
+        .clk_tail       (clk_tail),
+        .clk_dram       (clk_dram),
+        .clk_head       (clk_head),
+        .clk_sched      (clk_sched),
+        .cfg_clk        (cfg_clk),
+        .core_rst_ahead (core_rst_ahead),
+        .core_rst       (core_rst),
+        .cfg_rst        (cfg_rst),
+        .slot_phase     (slot_phase),
+        .cfg_phase      (cfg_phase)
     );
 
     pbm_tail #(
@@ -316,7 +318,7 @@ module kersey_pbm #(
     ) u_cfg (
         .clk                 (cfg_clk),
         .rst                 (cfg_rst),
-        .core_rst            (core_rst),
+        .core_rst            (core_rst_ahead),
         .axi_awvalid         (axi_awvalid),
         .axi_awready         (axi_awready),
         .axi_awaddr          (axi_awaddr),

@@ -70,9 +70,10 @@ module pbm_cfg #(
     // write handshakes
     // Address and data are taken in either order. Each ready output falls at its own handshake
     // and stays low until the response has been taken, so one write is in flight at a time.
-    // The counters and REGION_ACTIVE are core logic, so every ready output, the read side's
-    // included, is low from the first cfg_clk edge at which the synchronized core reset is high
-    // until the first edge at which it is low again, and no access is taken in between.
+    // The counters and REGION_ACTIVE are core logic, which takes its reset one root_clk edge
+    // after core_rst reaches this unit. Every ready output, the read side's included, is low
+    // from the first cfg_clk edge at which core_rst is high until the first edge at which it is
+    // low again, so no access is taken while the core logic is in reset.
     assign address_take = axi_awvalid & axi_awready;
     assign data_take = axi_wvalid & axi_wready;
     assign write_go = address_full & data_full;

@@ -19,6 +19,7 @@ module pbm_clocking (
     output logic clk_head,
     output logic clk_sched,
     output logic cfg_clk,
+    output logic core_rst_ahead,
     output logic core_rst,
     output logic cfg_rst,
     output logic slot_phase,
@@ -51,7 +52,14 @@ module pbm_clocking (
         .q   (core_rst_n_sync)
     );
 
-    assign core_rst = ~core_rst_n_sync;
+    assign core_rst_ahead = ~core_rst_n_sync;
+
+    // The core logic takes its reset one root_clk edge after pbm_cfg sees it,
+    // so the AXI ready outputs fall no later than the edge that resets the
+    // counters, in either cfg_clk phase.
+    always_ff @(posedge root_clk) begin
+        core_rst <= core_rst_ahead;
+    end
 
     pbm_sync u_cfg_reset_sync (
         .clk (cfg_clk),
@@ -96,7 +104,7 @@ module pbm_clocking (
 
     // regional enables
     // gates stay on from the reset until the pointer rewrite has ended
-    assign force_on = core_rst | ~init_done;
+    assign force_on = core_rst_ahead | core_rst | ~init_done;
 
     always_ff @(posedge root_clk) begin
         enable_tail <= force_on | busy_tail | wake_tail;
