@@ -357,8 +357,8 @@ cycle. Without a miss, L may be at most 2(3(Q - N) + 4) - K = 6(Q - N) + 2 cycle
 
 The bench runs below make one request to each of N queues in consecutive slots at Q = 40. Each
 of the N queues holds three blocks. The requests go round the N queues eight times, one per slot,
-and after a pause four more times, which drains the queues, so each queue receives twelve
-requests in two bursts. The miss slots are those of both bursts.
+and once every request of the first burst has left four more times, which drains the queues, so
+each queue receives twelve requests in two bursts. The miss slots are those of both bursts.
 
 .. list-table::
    :header-rows: 1
