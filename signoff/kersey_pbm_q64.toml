@@ -59,6 +59,13 @@ top = "kersey_pbm_counter_reset_tb"
 files = ["tests/kersey_pbm_counter_reset_tb.sv"]
 plusargs = ["+test=counter_reset"]
 
+# No AXI access is taken while the core logic is in reset, in either cfg_clk
+# phase, and what an access taken at the edges around the reset leaves behind.
+[[extra_bench]]
+top = "kersey_pbm_reset_window_tb"
+files = ["tests/kersey_pbm_reset_window_tb.sv"]
+plusargs = ["+test=reset_window"]
+
 # The derivative's own figures beside the locked limits, set from the trial
 # netlist at 64 queues (runs/q64_trial.rst): placed cells from the trial's
 # 86,799 mapped cells and release 2.0's growth from synthesis to placement,
