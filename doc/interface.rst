@@ -614,9 +614,10 @@ cfg_phase
 
 ``cfg_phase`` is a core_clk flop, outside the regional gates, that alternates 0 and 1 and is high
 in the core_clk cycle that ends on a cfg_clk rising edge. An AXI master on core_clk uses it as a
-load enable, so that its AXI registers change only at cfg_clk edges. The divider is set to a
-known phase in the first cycle of a core reset, which can stretch one cfg_clk cycle to three
-core_clk cycles and never shortens one. ``cfg_phase`` is defined from the first core reset on.
+load enable, so that its AXI registers change only at cfg_clk edges. The divider is set at the
+edge at which the core logic is reset (section Resets), and ``cfg_phase`` is 0 in the cycle
+after that edge. This can stretch one cfg_clk cycle to three core_clk cycles and never shortens
+one. ``cfg_phase`` is defined from the first core reset on.
 
 Simultaneous events
 -------------------
@@ -665,16 +666,18 @@ Simultaneous events
    * - A ``REGION_SIZE`` write offered during a core reset or the pointer rewrite
      - One offered during the core reset waits for the reset to end and is taken during the
        pointer rewrite. Either is loaded when the rewrite ends and takes effect.
-   * - Transfers between the fall of ``core_rst_n`` and the synchronized reset
-     - Beats, requests and returns taken in those cycles are discarded with the rest of the
+   * - Transfers between the fall of ``core_rst_n`` and the edge at which the core logic is
+       reset
+     - Beats, requests and returns taken up to that edge are discarded with the rest of the
        traffic. The AXI port takes accesses up to the first cfg_clk edge at or after the third
-       rising core_clk edge after the pin falls. That is the third edge, or the fifth when
-       ``cfg_phase`` is low in the cycle in which the pin falls. A counter write taken by then
-       is answered OKAY. It sets its counter only if its ``axi_bvalid`` rises in the last cycle
-       of the reset or later, which can happen only when the pin is held low for six cycles or
-       fewer (four when ``cfg_phase`` is high in the cycle in which the pin falls). Otherwise
-       the reset clears the written value or drops the write at the core. A
-       counter read taken by then returns the count before the reset or 0.
+       rising core_clk edge after the pin falls. That is the third edge, or the fourth when
+       ``cfg_phase`` is low in the cycle in which the pin falls, and never later than the edge
+       at which the core logic is reset. A counter write taken by then is answered OKAY. It sets
+       its counter only if it was taken at that last edge and the pin was held low for the
+       minimum of four cycles. Otherwise the reset clears the written value or drops the write
+       at the core. A counter read taken at that last edge returns 0, and one taken earlier
+       returns the count before the reset. A write of which only the address or only the data
+       was taken by then completes after the reset and sets its counter.
    * - A cfg reset and an AXI transaction under way
      - The transaction is abandoned. A counter write that has reached core_clk stays, one that
        has not is lost.
@@ -683,10 +686,12 @@ Resets
 ------
 
 Each reset pin is asynchronous, active low, and must be held low for at least four cycles of its
-clock (core_clk for ``core_rst_n``, cfg_clk for ``cfg_rst_n``). It passes a two-flop
-synchronizer. The logic is reset at the third rising edge of its clock after the pin falls. The
-second rising edge after the pin rises is the last that resets it, and the cycle after that edge
-is the first cycle after the reset.
+clock (core_clk for ``core_rst_n``, cfg_clk for ``cfg_rst_n``). The core logic is reset at the
+fourth rising core_clk edge after ``core_rst_n`` falls, and the third rising edge after the pin
+rises is the last that resets it. The configuration logic is reset at the third rising cfg_clk
+edge after ``cfg_rst_n`` falls, and the second rising edge after the pin rises is the last that
+resets it. The cycle after the last edge that resets the logic is the first cycle after the
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -704,8 +709,8 @@ is the first cycle after the reset.
      - A beat, request or return offered in the first cycle F waits for its ready, which rises
        only after the 64-cycle pointer rewrite: ``in_ready`` and ``dram_rd_ready`` can first be
        high in cycle F + 66, and ``dq_ready`` in cycle F + 67, since it rises only in odd
-       cycles. The AXI ready outputs are high again from cycle F + 1, or F + 2 when
-       ``cfg_phase`` is low in cycle F. The first block of each queue is at index 0.
+       cycles. The AXI ready outputs are high again from cycle F, or F + 1 when ``cfg_phase``
+       is high in cycle F. The first block of each queue is at index 0.
    * - cfg alone
      - Queue enables become 0 and ``REGION_SIZE`` 0x3FFFF. The AXI ready outputs are low. The
        core, its counters and its active region size carry on, and frames under way complete.

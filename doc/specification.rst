@@ -109,7 +109,7 @@ Each unit is one region of the clock trunk, except configuration, which runs on 
    * - ``pbm_clocking``
      - ungated
      - root clock mux, cfg_clk divider gate, regional gates and their enable flops, slot phase
-       flop, reset synchronizers
+       flop, reset synchronizers and the core reset's delay flop
 
 Clock gates, the clock mux, synchronizers and memories stand behind the wrappers
 ``pbm_clock_gate``, ``pbm_clock_mux``, ``pbm_sync``, ``pbm_sram_256x128``, ``pbm_sram_256x32``
@@ -456,8 +456,8 @@ Clocks and resets
 
 In ``shift`` mode ``scan_mode`` selects scan_clk at the root mux and ``scan_en`` forces every gate
 on. cfg_clk rises on core_clk rising edges, so paths between the two clocks are timed at one
-core period. The divider flop toggles freely and is set to a known phase only in the first cycle
-of a core reset, which can lengthen one cfg_clk cycle and never shortens one. ``cfg_phase`` is
+core period. The divider flop toggles freely and is set to 0 only at the edge at which the core
+logic is reset, which can lengthen one cfg_clk cycle and never shortens one. ``cfg_phase`` is
 the divider flop, high in the core_clk cycle that ends on a cfg_clk rising edge.
 
 The constraints give every clock 32 ps of setup and 8 ps of hold uncertainty, with 5% early and
@@ -491,12 +491,18 @@ Resets
 
 Each reset is asynchronous at its pin and passes through a two-flop synchronizer in its own
 domain (core reset on the root clock, cfg reset on cfg_clk). Logic resets synchronously,
-because the kit's scan flops have no asynchronous reset. The logic is reset at the third rising
-edge of its clock after the pin falls. A core region whose gate is closed at that edge is reset
-at the fourth, the first edge that its gate passes once the reset forces it on, and no port can
-see the difference. The second rising edge after the pin rises is the last that resets the
-logic, and the cycle after that edge is the first cycle after the reset. Each pin must be held
-low for at least four cycles of its clock.
+because the kit's scan flops have no asynchronous reset. Each pin must be held low for at least
+four cycles of its clock, and the cycle after the last edge that resets the logic is the first
+cycle after the reset. The cfg logic is reset at the third rising cfg_clk edge after
+``cfg_rst_n`` falls, and the second rising edge after the pin rises is the last that resets it.
+
+The core synchronizer's output goes straight to ``pbm_cfg``, and through a delay flop on the
+root clock to the core_clk units, the divider and the slot phase flop. The core logic is therefore
+reset at the fourth rising edge after ``core_rst_n`` falls, and the third rising edge after the
+pin rises is the last that resets it. ``pbm_cfg`` lowers the AXI ready outputs at the first
+cfg_clk edge that sees the synchronizer's output. That is the third or the fourth edge after the
+fall, and never later than the edge that resets the core logic. The regional gates are forced on
+from the synchronizer's output, and every region, idle or not, is reset at the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +521,7 @@ low for at least four cycles of its clock.
        until ``init_done``.
      - ``in_ready``, ``dq_ready`` and ``dram_rd_ready`` low from the reset until after
        ``init_done``, output valids low, and the AXI ready outputs low from the first cfg_clk
-       edge that sees the reset until the first that sees it end
+       edge that sees the synchronizer's output high until the first that sees it low
    * - cfg alone
      - Queue enables to 0, ``REGION_SIZE`` to 0x3FFFF, AXI state cleared. The core keeps its
        state, its counters and its active region size. Frames that have started complete.
@@ -539,7 +545,7 @@ each on the centre line level with what it feeds: one for each regional gate and
 ungated leaves. The cfg_clk gate is placed 2 um east of the root mux and has a branch of its own
 on the mux output. Each regional gate is placed at the centroid of its sinks, with its enable
 flop 3 um east of it. The ungated leaves hold only the enable flops, the slot phase flop, the
-divider and the reset synchronizers. Once the placer has legalised them, the gates are fixed,
+divider, the reset synchronizers and the core reset's delay flop. Once the placer has legalised them, the gates are fixed,
 because the tree builder moves a clock gate that drives one of its nets to the centre of that
 net's sinks. In candidate_4's flow it moved the four gates by 20 to 45 um, the dram gate 37 um
 north (``runs/regional_gates.rst``).
