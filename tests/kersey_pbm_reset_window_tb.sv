@@ -19,7 +19,10 @@ module kersey_pbm_reset_window_tb;
     localparam int RESET_FIRST_EDGE = 4;
     localparam int RESET_LAST_EDGE = 3;
 
-    localparam int LONG_RESET = 12;
+    // the port's last access edge after the fall, one later when cfg_phase is low in cycle P
+    localparam int ACCESS_EDGE = 3;
+
+    localparam int MINIMUM_LOW = 4;
     localparam int FIRST_OFFSET = -4;
     localparam int LAST_OFFSET = 7;
     localparam int LOW_CHOICES = 7;
@@ -145,11 +148,18 @@ module kersey_pbm_reset_window_tb;
     longint cycle = 0;
     int     errors = 0;
     int     phase_trials [2] = '{0, 0};
+    bit     full_sweep = 1'b0;
     int     writes_before = 0;
+    int     writes_at_last = 0;
+    int     writes_kept = 0;
     int     writes_after = 0;
-    int     writes_short = 0;
+    int     writes_split = 0;
     int     reads_before = 0;
+    int     reads_at_last = 0;
     int     reads_after = 0;
+    int     offers_in_time = 0;
+    int     write_rises = 0;
+    int     read_rises = 0;
 
     function automatic void fail(string message);
         errors++;
@@ -300,8 +310,19 @@ module kersey_pbm_reset_window_tb;
                          value < base ? base - value : value - base);
     endfunction
 
-    function automatic bit inside_reset(longint edge_number, longint first_edge, longint last_edge);
-        return edge_number > first_edge && edge_number <= last_edge;
+    function automatic bit port_closed(longint edge_number, longint last_access_edge, longint last_edge);
+        return edge_number > last_access_edge && edge_number <= last_edge;
+    endfunction
+
+    function automatic bit taken_late(longint edge_number, longint last_access_edge);
+        return edge_number == 0 || edge_number > last_access_edge;
+    endfunction
+
+    function automatic bit idle_at(longint taken_edge, longint other_edge, longint closed_edge, longint at_cycle);
+        if ((taken_edge == 0 || taken_edge > at_cycle) && (other_edge == 0 || other_edge > at_cycle)) begin
+            return 1'b1;
+        end
+        return taken_edge != 0 && other_edge != 0 && closed_edge != 0 && closed_edge < at_cycle;
     endfunction
 
     // one trial
@@ -311,6 +332,9 @@ module kersey_pbm_reset_window_tb;
         longint offered;
         longint first_edge;
         longint last_edge;
+        longint last_access_edge;
+        longint first_cycle;
+        longint ready_cycle = 0;
         longint address_edge = 0;
         longint data_edge = 0;
         longint read_edge = 0;
@@ -319,10 +343,17 @@ module kersey_pbm_reset_window_tb;
         longint write_edge;
         longint ready_fall = 0;
         longint ready_rise = 0;
+        longint ready_early = 0;
         logic   seen_phase = 1'bx;
+        logic   phase_after_edge = 1'bx;
+        logic   phase_first_cycle = 1'bx;
+        logic [2:0] readies_at_rise = 'x;
+        logic [2:0] readies_early = 'x;
         logic [31:0] read_value = 'x;
         logic [31:0] kept_value;
+        logic [31:0] expected;
         bit     complete = 1'b0;
+        bit     in_time;
         string  name;
 
         // full reset and counter presets
@@ -340,9 +371,13 @@ module kersey_pbm_reset_window_tb;
         offered = fall + offset;
         first_edge = fall + RESET_FIRST_EDGE;
         last_edge = rise + RESET_LAST_EDGE;
-        name = $sformatf("phase %0d low %0d offer P%s%0d (P %0d, R %0d, core reset edges %0d to %0d)",
+        first_cycle = last_edge;
+        last_access_edge = fall + ACCESS_EDGE + (phase ? 0 : 1);
+        in_time = offered < last_access_edge;
+        name = $sformatf({"phase %0d low %0d offer P%s%0d (P %0d, R %0d, last access edge %0d,",
+                          " core reset edges %0d to %0d)"},
                          phase, low, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
-                         fall, rise, first_edge, last_edge);
+                         fall, rise, last_access_edge, first_edge, last_edge);
 
         // valid may rise in a cycle with cfg_phase high here, unlike in axi_write
         forever begin
@@ -388,6 +423,23 @@ module kersey_pbm_reset_window_tb;
             end
             if (ready_fall != 0 && ready_rise == 0 && axi_awready === 1'b1) begin
                 ready_rise = cycle;
+            end
+
+            // divider and ready outputs
+            if (cycle == first_edge) begin
+                phase_after_edge = cfg_phase;
+            end
+            if (cycle == first_cycle) begin
+                phase_first_cycle = cfg_phase;
+                ready_cycle = first_cycle + (cfg_phase === 1'b0 ? 0 : 1);
+            end
+            if (cycle >= first_edge && (ready_cycle == 0 || cycle < ready_cycle) && ready_early == 0
+                && {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
+                ready_early = cycle;
+                readies_early = {axi_awready, axi_wready, axi_arready};
+            end
+            if (cycle == ready_cycle) begin
+                readies_at_rise = {axi_awready, axi_wready, axi_arready};
             end
 
             // responses are looked at before handshakes, so a response in the cycle of its own handshake is flagged
@@ -447,16 +499,60 @@ module kersey_pbm_reset_window_tb;
         if (seen_phase === 1'b0 || seen_phase === 1'b1) begin
             phase_trials[seen_phase]++;
         end
+        if (phase_after_edge !== 1'b0) begin
+            fail($sformatf("%s: cfg_phase %b in cycle %s, after the first core reset edge, expected 0",
+                           name, phase_after_edge, relative(first_edge, fall, "P")));
+        end
 
-        // no handshake while the core logic is in reset
-        if (inside_reset(address_edge, first_edge, last_edge)) begin
+        // last access edge
+        if (port_closed(address_edge, last_access_edge, last_edge)) begin
             fail($sformatf("%s: write address taken at edge %s", name, relative(address_edge, fall, "P")));
         end
-        if (inside_reset(data_edge, first_edge, last_edge)) begin
+        if (port_closed(data_edge, last_access_edge, last_edge)) begin
             fail($sformatf("%s: write data taken at edge %s", name, relative(data_edge, fall, "P")));
         end
-        if (inside_reset(read_edge, first_edge, last_edge)) begin
+        if (port_closed(read_edge, last_access_edge, last_edge)) begin
             fail($sformatf("%s: read address taken at edge %s", name, relative(read_edge, fall, "P")));
+        end
+        if (in_time) begin
+            offers_in_time++;
+            if (taken_late(address_edge, last_access_edge)) begin
+                fail($sformatf("%s: write address offered in time taken at edge %s, after the last access edge",
+                               name, relative(address_edge, fall, "P")));
+            end
+            if (taken_late(data_edge, last_access_edge)) begin
+                fail($sformatf("%s: write data offered in time taken at edge %s, after the last access edge",
+                               name, relative(data_edge, fall, "P")));
+            end
+            if (taken_late(read_edge, last_access_edge)) begin
+                fail($sformatf("%s: read address offered in time taken at edge %s, after the last access edge",
+                               name, relative(read_edge, fall, "P")));
+            end
+        end
+
+        // ready outputs
+        if (phase_first_cycle !== 1'b0 && phase_first_cycle !== 1'b1) begin
+            fail($sformatf("%s: cfg_phase %b in cycle F %0d", name, phase_first_cycle, first_cycle));
+        end
+        if (ready_early != 0) begin
+            fail($sformatf("%s: aw/w/ar ready %b in cycle %s, expected low from cycle %s to %s",
+                           name, readies_early, relative(ready_early, fall, "P"), relative(first_edge, fall, "P"),
+                           relative(ready_cycle - 1, rise, "R")));
+        end
+        // skip a side whose write or read is still open at the rise, since that alone holds its ready low
+        if (ready_cycle != 0 && idle_at(address_edge, data_edge, response_edge, ready_cycle)) begin
+            write_rises++;
+            if (readies_at_rise[2:1] !== 2'b11) begin
+                fail($sformatf("%s: aw/w ready %b in cycle %s, cfg_phase %b in F, expected high",
+                               name, readies_at_rise[2:1], relative(ready_cycle, rise, "R"), phase_first_cycle));
+            end
+        end
+        if (ready_cycle != 0 && idle_at(read_edge, read_edge, read_data_edge, ready_cycle)) begin
+            read_rises++;
+            if (readies_at_rise[0] !== 1'b1) begin
+                fail($sformatf("%s: ar ready %b in cycle %s, cfg_phase %b in F, expected high",
+                               name, readies_at_rise[0], relative(ready_cycle, rise, "R"), phase_first_cycle));
+            end
         end
         if (!complete) begin
             return;
@@ -466,44 +562,56 @@ module kersey_pbm_reset_window_tb;
         wait_cycles(int'(rise + REWRITE_WAIT - cycle));
         axi_read(ADDRESS_PROTOCOL_ERRORS, kept_value);
         write_edge = address_edge > data_edge ? address_edge : data_edge;
-        if (write_edge > last_edge) begin
+        if (write_edge <= last_access_edge) begin
+            // only a write taken at the last access edge with the shortest pulse outlives the reset
+            if (write_edge == last_access_edge) begin
+                writes_at_last++;
+            end else begin
+                writes_before++;
+            end
+            expected = write_edge == last_access_edge && low == MINIMUM_LOW ? WRITTEN_VALUE : 32'd0;
+            if (expected != 0) begin
+                writes_kept++;
+            end
+            if (kept_value !== expected) begin
+                fail($sformatf("%s: COUNTER_3 reads %08h after the reset, expected %08h, write taken at edge %s",
+                               name, kept_value, expected, relative(write_edge, fall, "P")));
+            end
+        end else if (!port_closed(address_edge, last_access_edge, last_edge)
+                     && !port_closed(data_edge, last_access_edge, last_edge)) begin
             writes_after++;
+            if (address_edge <= last_access_edge || data_edge <= last_access_edge) begin
+                writes_split++;
+            end
             if (kept_value !== WRITTEN_VALUE) begin
                 fail($sformatf("%s: COUNTER_3 reads %08h after the reset, written %08h at edge %s",
                                name, kept_value, WRITTEN_VALUE, relative(write_edge, rise, "R")));
             end
-        end else if (write_edge <= first_edge && low >= LONG_RESET) begin
-            writes_before++;
-            if (kept_value !== 32'd0) begin
-                fail($sformatf("%s: COUNTER_3 reads %08h after the reset, write taken at edge %s",
-                               name, kept_value, relative(write_edge, fall, "P")));
-            end
-        end else if (!inside_reset(address_edge, first_edge, last_edge)
-                     && !inside_reset(data_edge, first_edge, last_edge)) begin
-            writes_short++;
-            if (kept_value !== 32'd0 && kept_value !== WRITTEN_VALUE) begin
-                fail($sformatf("%s: COUNTER_3 reads %08h after the reset, neither 0 nor the written %08h",
-                               name, kept_value, WRITTEN_VALUE));
-            end
         end
-        if (read_edge > last_edge) begin
+        if (read_edge <= last_access_edge) begin
+            if (read_edge == last_access_edge) begin
+                reads_at_last++;
+            end else begin
+                reads_before++;
+            end
+            expected = read_edge == last_access_edge ? 32'd0 : CELLS_IN_PRESET;
+            if (read_value !== expected) begin
+                fail($sformatf("%s: COUNTER_0 read at edge %s returns %08h, expected %08h",
+                               name, relative(read_edge, fall, "P"), read_value, expected));
+            end
+        end else if (read_edge > last_edge) begin
             reads_after++;
             if (read_value !== 32'd0) begin
                 fail($sformatf("%s: COUNTER_0 read at edge %s returns %08h, expected 0",
                                name, relative(read_edge, rise, "R"), read_value));
             end
-        end else if (read_edge <= first_edge) begin
-            reads_before++;
-            if (read_value !== 32'd0 && read_value !== CELLS_IN_PRESET) begin
-                fail($sformatf("%s: COUNTER_0 read at edge %s returns %08h, neither 0 nor the preset %08h",
-                               name, relative(read_edge, fall, "P"), read_value, CELLS_IN_PRESET));
-            end
         end
 
         if (trace) begin
             $display("%s", name);
-            $display("  awready low from cycle %s to %s", relative(ready_fall, fall, "P"),
-                     relative(ready_rise, fall, "P"));
+            $display("  awready low from cycle %s to %s, F %s, aw/w/ar ready %b in %s",
+                     relative(ready_fall, fall, "P"), relative(ready_rise, fall, "P"),
+                     relative(first_cycle, rise, "R"), readies_at_rise, relative(ready_cycle, rise, "R"));
             $display("  aw edge %s, w edge %s, b edge %s", relative(address_edge, fall, "P"),
                      relative(data_edge, fall, "P"), relative(response_edge, fall, "P"));
             $display("  ar edge %s, r edge %s, COUNTER_0 returned %08h", relative(read_edge, fall, "P"),
@@ -531,6 +639,7 @@ module kersey_pbm_reset_window_tb;
             only_offset = 100;
         end
         trace = $test$plusargs("trace");
+        full_sweep = only_phase < 0 && only_low < 0 && only_offset == 100;
         half_period_ns = period_ns / 2.0;
         quarter_period_ns = period_ns / 4.0;
         clock_running = 1'b1;
@@ -558,13 +667,23 @@ module kersey_pbm_reset_window_tb;
 
         // summary
         $display("trials with cfg_phase 0 in cycle P: %0d, with cfg_phase 1: %0d", phase_trials[0], phase_trials[1]);
-        $display("writes taken before the reset: %0d with the pin low %0d or more, %0d with less; after it: %0d",
-                 writes_before, LONG_RESET, writes_short, writes_after);
-        $display("reads taken before the reset: %0d, after it: %0d", reads_before, reads_after);
+        $display("writes taken before the last access edge: %0d, at it: %0d (%0d kept); after the reset: %0d",
+                 writes_before, writes_at_last, writes_kept, writes_after);
+        $display("writes with only the address or the data taken by the last access edge: %0d", writes_split);
+        $display("reads taken before the last access edge: %0d, at it: %0d; after the reset: %0d",
+                 reads_before, reads_at_last, reads_after);
+        $display("offers in time: %0d; ready rises checked: aw/w %0d, ar %0d",
+                 offers_in_time, write_rises, read_rises);
         for (int phase = 0; phase < 2; phase++) begin
             if (phase_trials[phase] == 0 && only_phase < 0) begin
                 fail($sformatf("no trial had cfg_phase %0d in cycle P", phase));
             end
+        end
+
+        // fail a full sweep that never reaches one of these checks, as it would pass without testing it
+        if (full_sweep && (writes_at_last == 0 || writes_kept == 0 || reads_at_last == 0 || offers_in_time == 0
+                           || write_rises == 0 || read_rises == 0)) begin
+            fail("the sweep left one of the last-edge, in-time or ready-rise checks without a trial");
         end
 
         wait_cycles(2);
