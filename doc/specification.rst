@@ -1717,9 +1717,20 @@ by its plusargs.
        counter write have set three of them. The locked bench writes every counter after its
        idle core reset, so it no longer reads the cleared values. With the counters' reset
        branch removed from a copy of ``pbm_sched``, this bench was seen to fail.
+   * - ``tests/kersey_pbm_reset_window_tb.sv`` (sign-off's mutants and coverage, CI)
+     - Core resets of the idle block, with ``cfg_phase`` low and high in the cycle in which the
+       pin falls and the pin low for 4 to 40 cycles, and a counter write and read offered from
+       four cycles before the fall to seven after it, then a write and a read of each of the
+       eight counters in the cycles that tell a write port with its reset term from one
+       without. The port takes no access after its last
+       edge until the reset ends, the counters and the AXI ready outputs behave as the
+       interface's Resets table and Simultaneous events row give, and ``cfg_phase`` is 0 in the
+       cycle after the core's reset edge. It was seen to fail on the RTL without the core reset's
+       delay flop, and on copies whose ready outputs fall one cfg_clk edge early or late or rise
+       one edge late, or whose write port of any one counter ignores the core reset.
 
-Three mutants of the sign-off mutants check survive every run. Each changes no output under any
-input that this specification allows, so no test is kept for them.
+Two mutants of the sign-off mutants check survive its runs at 40 and at 64 queues. Each changes no
+output under any input that this specification allows, so no test is kept for them.
 
 - ``fill_valid`` stuck at 0 in ``fill_free`` (``pbm_dram``). The head's ``fill_ready`` is 1 in
   every cycle in which ``fill_valid`` is 1, so ``fill_free`` is 1 either way. A fill beat stays
@@ -1738,13 +1749,6 @@ input that this specification allows, so no test is kept for them.
   as without the mutant. Only the data pins of the idle write port differ. The assertion
   ``tail_write_after_load`` requires that ``tail_write_enable`` is 1 only in a cycle that follows
   a cycle with ``beat_advance && beat_first`` or with the pointer rewrite still running.
-- The core reset term of a counter's write port stuck inactive (``pbm_sched``, drawn on
-  ``COUNTER_2``). A counter write that reaches the core at the first edge of a core reset then
-  sets the counter for one cycle, and the next edge clears it, since a core reset lasts at least
-  four cycles. The divider is forced to 0 at that first edge, so the cycle never ends on a
-  cfg_clk edge and no read can sample the value. This argument spans both clock domains and the
-  length of the reset, and no assertion checks it.
-
 The assertions are in ``tb/kersey_pbm_invariants.sv``, apart from the testbench, because the
 sign-off bench must not reach inside the design. ``make check-invariants`` (part of ``make ci``)
 compiles the testbench with that file and runs every test of the bench list, failing on any

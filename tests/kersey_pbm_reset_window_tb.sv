@@ -9,8 +9,10 @@ module kersey_pbm_reset_window_tb;
 `endif
 
     localparam logic [11:0] ADDRESS_INFO = 12'h000;
-    localparam logic [11:0] ADDRESS_CELLS_IN = 12'h100;
-    localparam logic [11:0] ADDRESS_PROTOCOL_ERRORS = 12'h10C;
+    localparam logic [11:0] ADDRESS_COUNTERS = 12'h100;
+    localparam int CELLS_IN = 0;
+    localparam int PROTOCOL_ERRORS = 3;
+    localparam int COUNTERS = 8;
     localparam logic [31:0] CELLS_IN_PRESET = 32'h0C0F_FEE0;
     localparam logic [31:0] PROTOCOL_ERRORS_PRESET = 32'h5A5A_0003;
     localparam logic [31:0] WRITTEN_VALUE = 32'hA5C3_1E0F;
@@ -30,6 +32,7 @@ module kersey_pbm_reset_window_tb;
     localparam int REWRITE_WAIT = 100;
     localparam int WAIT_LIMIT = 1000;
     localparam longint WATCHDOG_CYCLES = 100000;
+    localparam int COUNTER_TRIALS = 8;
 
     // dut ports
     logic         core_clk = 1'b0;
@@ -160,6 +163,9 @@ module kersey_pbm_reset_window_tb;
     int     offers_in_time = 0;
     int     write_rises = 0;
     int     read_rises = 0;
+    int     counter_writes [COUNTERS];
+    int     counter_kept [COUNTERS];
+    int     counter_reads [COUNTERS];
 
     function automatic void fail(string message);
         errors++;
@@ -290,6 +296,40 @@ module kersey_pbm_reset_window_tb;
         end
     endtask
 
+    function automatic logic [11:0] counter_address(int index);
+        return ADDRESS_COUNTERS + 12'(4 * index);
+    endfunction
+
+    function automatic logic [31:0] counter_preset(int index);
+        case (index)
+            CELLS_IN: return CELLS_IN_PRESET;
+            PROTOCOL_ERRORS: return PROTOCOL_ERRORS_PRESET;
+            default: return 32'h3C00_0B50 + 32'(index);
+        endcase
+    endfunction
+
+    typedef struct packed {
+        bit phase;
+        int low;
+        int offset;
+    } trial_t;
+
+    // counter sweep trials
+    // In the first three of each phase the write reaches the core while the core logic is still in reset,
+    // so a counter whose write outranks the reset keeps it. The fourth is a write that is kept.
+    function automatic trial_t counter_trial(int number);
+        case (number)
+            0: return '{1'b0, 4, 0};
+            1: return '{1'b0, 5, 2};
+            2: return '{1'b0, 6, 3};
+            3: return '{1'b0, 4, 2};
+            4: return '{1'b1, 4, 0};
+            5: return '{1'b1, 5, 1};
+            6: return '{1'b1, 6, 2};
+            default: return '{1'b1, 4, 1};
+        endcase
+    endfunction
+
     function automatic int low_cycles(int choice);
         case (choice)
             0: return 4;
@@ -326,7 +366,7 @@ module kersey_pbm_reset_window_tb;
     endfunction
 
     // one trial
-    task automatic run_trial(bit phase, int low, int offset);
+    task automatic run_trial(bit phase, int low, int offset, int write_counter, int read_counter);
         longint fall;
         longint rise;
         longint offered;
@@ -354,14 +394,19 @@ module kersey_pbm_reset_window_tb;
         logic [31:0] expected;
         bit     complete = 1'b0;
         bit     in_time;
+        bit     read_checked;
         string  name;
+        string  written_name = $sformatf("COUNTER_%0d", write_counter);
+        string  read_name = $sformatf("COUNTER_%0d", read_counter);
 
         // full reset and counter presets
-        // COUNTER_0 is preset so that a read taken before the reset can be told from one taken after it.
+        // The read counter is preset so that a read taken before the reset can be told from one taken after it.
         pulse_resets(1'b1, RESET_CYCLES);
         wait_cycles(REWRITE_WAIT);
-        axi_write(ADDRESS_CELLS_IN, CELLS_IN_PRESET, 4'hF);
-        axi_write(ADDRESS_PROTOCOL_ERRORS, PROTOCOL_ERRORS_PRESET, 4'hF);
+        axi_write(counter_address(read_counter), counter_preset(read_counter), 4'hF);
+        if (write_counter != read_counter) begin
+            axi_write(counter_address(write_counter), counter_preset(write_counter), 4'hF);
+        end
         wait_cycles(4);
 
         // cfg_phase alternates while idle, so P is fixed four or five cycles ahead and checked when it comes
@@ -378,6 +423,9 @@ module kersey_pbm_reset_window_tb;
                           " core reset edges %0d to %0d)"},
                          phase, low, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
                          fall, rise, last_access_edge, first_edge, last_edge);
+        if (write_counter == read_counter) begin
+            name = {written_name, " ", name};
+        end
 
         // valid may rise in a cycle with cfg_phase high here, unlike in axi_write
         forever begin
@@ -394,12 +442,12 @@ module kersey_pbm_reset_window_tb;
             end
             if (cycle == offered) begin
                 axi_awvalid = 1'b1;
-                axi_awaddr = ADDRESS_PROTOCOL_ERRORS;
+                axi_awaddr = counter_address(write_counter);
                 axi_wvalid = 1'b1;
                 axi_wdata = WRITTEN_VALUE;
                 axi_wstrb = 4'hF;
                 axi_arvalid = 1'b1;
-                axi_araddr = ADDRESS_CELLS_IN;
+                axi_araddr = counter_address(read_counter);
             end
             if (address_edge != 0) begin
                 axi_awvalid = 1'b0;
@@ -560,10 +608,11 @@ module kersey_pbm_reset_window_tb;
 
         // counter values
         wait_cycles(int'(rise + REWRITE_WAIT - cycle));
-        axi_read(ADDRESS_PROTOCOL_ERRORS, kept_value);
+        axi_read(counter_address(write_counter), kept_value);
         write_edge = address_edge > data_edge ? address_edge : data_edge;
         if (write_edge <= last_access_edge) begin
             // only a write taken at the last access edge with the shortest pulse outlives the reset
+            counter_writes[write_counter]++;
             if (write_edge == last_access_edge) begin
                 writes_at_last++;
             end else begin
@@ -572,10 +621,11 @@ module kersey_pbm_reset_window_tb;
             expected = write_edge == last_access_edge && low == MINIMUM_LOW ? WRITTEN_VALUE : 32'd0;
             if (expected != 0) begin
                 writes_kept++;
+                counter_kept[write_counter]++;
             end
             if (kept_value !== expected) begin
-                fail($sformatf("%s: COUNTER_3 reads %08h after the reset, expected %08h, write taken at edge %s",
-                               name, kept_value, expected, relative(write_edge, fall, "P")));
+                fail($sformatf("%s: %s reads %08h after the reset, expected %08h, write taken at edge %s",
+                               name, written_name, kept_value, expected, relative(write_edge, fall, "P")));
             end
         end else if (!port_closed(address_edge, last_access_edge, last_edge)
                      && !port_closed(data_edge, last_access_edge, last_edge)) begin
@@ -584,26 +634,29 @@ module kersey_pbm_reset_window_tb;
                 writes_split++;
             end
             if (kept_value !== WRITTEN_VALUE) begin
-                fail($sformatf("%s: COUNTER_3 reads %08h after the reset, written %08h at edge %s",
-                               name, kept_value, WRITTEN_VALUE, relative(write_edge, rise, "R")));
+                fail($sformatf("%s: %s reads %08h after the reset, written %08h at edge %s",
+                               name, written_name, kept_value, WRITTEN_VALUE, relative(write_edge, rise, "R")));
             end
         end
-        if (read_edge <= last_access_edge) begin
+        // a read taken after the write of its own counter may see the written value
+        read_checked = read_counter != write_counter || (read_edge <= address_edge && read_edge <= data_edge);
+        if (read_checked && read_edge <= last_access_edge) begin
             if (read_edge == last_access_edge) begin
                 reads_at_last++;
+                counter_reads[read_counter]++;
             end else begin
                 reads_before++;
             end
-            expected = read_edge == last_access_edge ? 32'd0 : CELLS_IN_PRESET;
+            expected = read_edge == last_access_edge ? 32'd0 : counter_preset(read_counter);
             if (read_value !== expected) begin
-                fail($sformatf("%s: COUNTER_0 read at edge %s returns %08h, expected %08h",
-                               name, relative(read_edge, fall, "P"), read_value, expected));
+                fail($sformatf("%s: %s read at edge %s returns %08h, expected %08h",
+                               name, read_name, relative(read_edge, fall, "P"), read_value, expected));
             end
-        end else if (read_edge > last_edge) begin
+        end else if (read_checked && read_edge > last_edge) begin
             reads_after++;
             if (read_value !== 32'd0) begin
-                fail($sformatf("%s: COUNTER_0 read at edge %s returns %08h, expected 0",
-                               name, relative(read_edge, rise, "R"), read_value));
+                fail($sformatf("%s: %s read at edge %s returns %08h, expected 0",
+                               name, read_name, relative(read_edge, rise, "R"), read_value));
             end
         end
 
@@ -614,9 +667,9 @@ module kersey_pbm_reset_window_tb;
                      relative(first_cycle, rise, "R"), readies_at_rise, relative(ready_cycle, rise, "R"));
             $display("  aw edge %s, w edge %s, b edge %s", relative(address_edge, fall, "P"),
                      relative(data_edge, fall, "P"), relative(response_edge, fall, "P"));
-            $display("  ar edge %s, r edge %s, COUNTER_0 returned %08h", relative(read_edge, fall, "P"),
-                     relative(read_data_edge, fall, "P"), read_value);
-            $display("  COUNTER_3 reads %08h at cycle %0d", kept_value, cycle);
+            $display("  ar edge %s, r edge %s, %s returned %08h", relative(read_edge, fall, "P"),
+                     relative(read_data_edge, fall, "P"), read_name, read_value);
+            $display("  %s reads %08h at cycle %0d", written_name, kept_value, cycle);
         end
     endtask
 
@@ -625,6 +678,7 @@ module kersey_pbm_reset_window_tb;
         int only_phase;
         int only_low;
         int only_offset;
+        trial_t trial;
 
         if (!$value$plusargs("period_ns=%f", period_ns)) begin
             period_ns = 1.06667;
@@ -659,7 +713,7 @@ module kersey_pbm_reset_window_tb;
                 for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
                     if ((only_phase < 0 || only_phase == phase) && (only_low < 0 || only_low == low_cycles(choice))
                         && (only_offset == 100 || only_offset == offset)) begin
-                        run_trial(1'(phase), low_cycles(choice), offset);
+                        run_trial(1'(phase), low_cycles(choice), offset, PROTOCOL_ERRORS, CELLS_IN);
                     end
                 end
             end
@@ -684,6 +738,33 @@ module kersey_pbm_reset_window_tb;
         if (full_sweep && (writes_at_last == 0 || writes_kept == 0 || reads_at_last == 0 || offers_in_time == 0
                            || write_rises == 0 || read_rises == 0)) begin
             fail("the sweep left one of the last-edge, in-time or ready-rise checks without a trial");
+        end
+
+        // counter sweep
+        // Each counter is written and read in the same trial, since the sweep above reaches only two of them.
+        for (int index = 0; index < COUNTERS; index++) begin
+            counter_writes[index] = 0;
+            counter_kept[index] = 0;
+            counter_reads[index] = 0;
+        end
+        for (int index = 0; index < COUNTERS; index++) begin
+            for (int number = 0; number < COUNTER_TRIALS; number++) begin
+                trial = counter_trial(number);
+                if ((only_phase < 0 || only_phase == trial.phase) && (only_low < 0 || only_low == trial.low)
+                    && (only_offset == 100 || only_offset == trial.offset)) begin
+                    run_trial(trial.phase, trial.low, trial.offset, index, index);
+                end
+            end
+        end
+
+        for (int index = 0; index < COUNTERS; index++) begin
+            $display("COUNTER_%0d: writes taken by the last access edge: %0d (%0d kept), reads taken at it: %0d",
+                     index, counter_writes[index], counter_kept[index], counter_reads[index]);
+            if (full_sweep && (counter_writes[index] <= counter_kept[index] || counter_kept[index] == 0
+                               || counter_reads[index] == 0)) begin
+                fail($sformatf({"the counter sweep left COUNTER_%0d without a cleared write, a kept write",
+                                " or a read at the last edge"}, index));
+            end
         end
 
         wait_cycles(2);
