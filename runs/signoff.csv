@@ -36,17 +36,17 @@ kersey_pbm_eco1,wire_length_um,447967
 kersey_pbm_q64,bench_dequeue_latency_cycles,390
 kersey_pbm_q64,bench_egress_cycles_per_cell,2
 kersey_pbm_q64,bench_ingress_cycles_per_cell,2
-kersey_pbm_q64,cell_area_um2,12676.7
+kersey_pbm_q64,cell_area_um2,12673.1
 kersey_pbm_q64,core_area_um2,46423
 kersey_pbm_q64,die_area_um2,48303.2
 kersey_pbm_q64,die_aspect,1
 kersey_pbm_q64,excepted_endpoints,8
 kersey_pbm_q64,exceptions,11
-kersey_pbm_q64,hold_slack_ns,0.009611
+kersey_pbm_q64,hold_slack_ns,0.008172
 kersey_pbm_q64,max_delays_ns,11.0667
 kersey_pbm_q64,period_ns,1.06667
-kersey_pbm_q64,power_mw,126.596
-kersey_pbm_q64,setup_slack_ns,0.02716
-kersey_pbm_q64,synth_cells,86757
-kersey_pbm_q64,timed_endpoints,64662
-kersey_pbm_q64,wire_length_um,557076
+kersey_pbm_q64,power_mw,126.685
+kersey_pbm_q64,setup_slack_ns,0.031867
+kersey_pbm_q64,synth_cells,86759
+kersey_pbm_q64,timed_endpoints,64666
+kersey_pbm_q64,wire_length_um,561094

@@ -109,3 +109,16 @@ min = 0.005
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.005
+
+# release 3.2's views (run release_3_2), which every rebuild must equal
+[[rebuilt]]
+committed = "views/kersey_pbm_q64/kersey_pbm.lef"
+built = "build/kersey_pbm_q64/views/kersey_pbm.lef"
+
+[[rebuilt]]
+committed = "views/kersey_pbm_q64/kersey_pbm_ss.lib"
+built = "build/kersey_pbm_q64/views/kersey_pbm_ss.lib"
+
+[[rebuilt]]
+committed = "views/kersey_pbm_q64/kersey_pbm_ff.lib"
+built = "build/kersey_pbm_q64/views/kersey_pbm_ff.lib"
