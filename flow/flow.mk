@@ -70,8 +70,10 @@ flow_inputs_grt := $(flow_late) flow/scripts/grt.tcl
 flow_inputs_drt := $(flow_late) flow/scripts/drt.tcl
 # A level whose layout.mk sets ECO_HOLD_REREAD = 1 runs its ECO stage through
 # eco_reread.tcl, which runs eco.tcl with the hold repair reading the
-# extraction again; release 2.0's stage runs eco.tcl itself.
-flow_eco_reread := $(if $(shell grep -hs '^export ECO_HOLD_REREAD *= *1 *$$' $(FLOW_LAYOUTS)),flow/scripts/eco_reread.tcl)
+# extraction again. The 40-queue level takes it from release 2.2 on, set
+# here rather than in flow/layout.mk, which every stage reads.
+flow_eco_level := $(if $(filter kersey_pbm,$(LEVEL)),ECO_HOLD_REREAD=1 ECO_HOLD_REREAD_PASSES=2)
+flow_eco_reread := $(if $(or $(flow_eco_level),$(shell grep -hs '^export ECO_HOLD_REREAD *= *1 *$$' $(FLOW_LAYOUTS))),flow/scripts/eco_reread.tcl)
 flow_eco_script := $(if $(flow_eco_reread),eco_reread,eco)
 flow_inputs_eco := $(flow_late) flow/scripts/eco.tcl $(flow_eco_reread)
 flow_inputs_final := $(flow_late) flow/scripts/final.tcl
@@ -134,7 +136,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(flow_stamps)/drt.md5
 	$(call flow_stage,drt,5_2_route)
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(flow_stamps)/eco.md5
-	$(call flow_stage,$(flow_eco_script),5_3_eco)
+	$(call flow_stage,$(flow_eco_script),5_3_eco) $(flow_eco_level)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(flow_stamps)/final.md5
 	$(call flow_stage,final,6_final)
