@@ -2,20 +2,20 @@ name,figure,value
 kersey_pbm,bench_dequeue_latency_cycles,246
 kersey_pbm,bench_egress_cycles_per_cell,2
 kersey_pbm,bench_ingress_cycles_per_cell,2
-kersey_pbm,cell_area_um2,10230.2
+kersey_pbm,cell_area_um2,10241.3
 kersey_pbm,core_area_um2,41885.7
 kersey_pbm,die_area_um2,43672.6
 kersey_pbm,die_aspect,1
 kersey_pbm,excepted_endpoints,8
 kersey_pbm,exceptions,11
-kersey_pbm,hold_slack_ns,0.007724
+kersey_pbm,hold_slack_ns,0.00873
 kersey_pbm,max_delays_ns,11.0667
 kersey_pbm,period_ns,1.06667
-kersey_pbm,power_mw,121.08
-kersey_pbm,setup_slack_ns,0.037943
-kersey_pbm,synth_cells,69270
-kersey_pbm,timed_endpoints,53386
-kersey_pbm,wire_length_um,459591
+kersey_pbm,power_mw,121.021
+kersey_pbm,setup_slack_ns,0.020288
+kersey_pbm,synth_cells,69272
+kersey_pbm,timed_endpoints,53394
+kersey_pbm,wire_length_um,459505
 kersey_pbm_eco1,bench_dequeue_latency_cycles,246
 kersey_pbm_eco1,bench_egress_cycles_per_cell,2
 kersey_pbm_eco1,bench_ingress_cycles_per_cell,2

@@ -106,3 +106,16 @@ min = 0.005
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.005
+
+# release 2.2's views (run release_2_2), which every rebuild must equal
+[[rebuilt]]
+committed = "views/kersey_pbm.lef"
+built = "build/views/kersey_pbm.lef"
+
+[[rebuilt]]
+committed = "views/kersey_pbm_ss.lib"
+built = "build/views/kersey_pbm_ss.lib"
+
+[[rebuilt]]
+committed = "views/kersey_pbm_ff.lib"
+built = "build/views/kersey_pbm_ff.lib"
