@@ -7,7 +7,7 @@ is one flat block, ``kersey_pbm``, that contains its clock trunk and power mesh.
 provide what follows for the block to meet its specification. ``NUM_QUEUES`` (Q) is 40 and may
 be set from 40 to 64. Measured figures are from run ``closing_3`` (release 1.1) except in the
 sections Release 2.0 and Release 3.0, which give those releases' where they moved, and the
-section Releases 2.1 and 3.1, which gives the current releases' figures at 40 and 64 queues.
+section Releases 2.2 and 3.2, which gives the current releases' figures at 40 and 64 queues.
 Each is given once, in a table where possible, with its source.
 
 Outline and pins
@@ -572,16 +572,16 @@ macros' stated power is 89.39 mW (an estimate) and the clock network 10.56 mW. S
 2.22% at most (15.5 mV), against 2.25% for release 2.0. Both rest on
 the macros' stated power and typical-only models.
 
-Releases 2.1 and 3.1
+Releases 2.2 and 3.2
 --------------------
 
-Releases 2.1 (40 queues, run ``release_2_1``) and 3.1 (64 queues, run ``release_3_1``) are new
-layouts of the RTL and constraints of commit 6bbf74b. The AXI port takes no access during a core
-reset (section Resets), and the shift constraints hold the clock gates' SE pins at 0 (section
-Hand-off views). Every view is new and none may be mixed with an earlier release's. Each
-level's outline, pins, supplies and abstract are those of its previous release: the LEF of
-release 2.1 equals release 2.0's byte for byte, and that of release 3.1 equals release 3.0's.
-Ports, clocks, modes, port budgets and the constraints' form are unchanged.
+Releases 2.2 (40 queues, run ``release_2_2``) and 3.2 (64 queues, run ``release_3_2``) are new
+layouts of the RTL of commit 6d05999, in which the core logic takes its reset one edge after the
+AXI port sees it (section Resets, and the interface specification's section Resets). Every
+view is new and none may be mixed with an earlier release's. Each level's outline, pins,
+supplies and abstract are those of its previous release: the LEF of release 2.2 equals release
+2.1's byte for byte, and that of release 3.2 equals release 3.1's. Ports, clocks, modes, port
+budgets and the constraints are unchanged.
 
 The figures that the top balances against (signoff on each release's database, func mode, and
 shift mode for scan_clk; the last three rows from the trunk reports):
@@ -590,50 +590,51 @@ shift mode for scan_clk; the last three rows from the trunk reports):
    :header-rows: 1
 
    * - Figure
-     - release 2.0 SS / FF
      - release 2.1 SS / FF
-     - release 3.0 SS / FF
+     - release 2.2 SS / FF
      - release 3.1 SS / FF
+     - release 3.2 SS / FF
    * - core_clk, mean over the registers
-     - 298.6 / 201.8 ps
      - 291.2 / 196.1 ps
-     - 306.5 / 209.1 ps
+     - 287.8 / 194.0 ps
      - 297.1 / 201.1 ps
+     - 283.9 / 191.1 ps
    * - cfg_clk, mean over ``pbm_cfg``
-     - 332.2 / 198.6 ps
      - 314.3 / 187.7 ps
-     - 333.5 / 200.2 ps
+     - 324.9 / 194.6 ps
      - 331.6 / 198.9 ps
+     - 333.2 / 199.8 ps
    * - scan_clk, mean over the registers
-     - 325.2 / 214.8 ps
      - 317.5 / 209.0 ps
-     - 332.0 / 221.6 ps
+     - 314.8 / 207.3 ps
      - 323.0 / 213.7 ps
+     - 312.2 / 205.1 ps
    * - core_clk port registers, farthest from the mean
-     - 19.4 ps at SS
      - 31.4 ps at SS (``u_head/eg_data[37]``)
-     - 16.5 ps at SS
+     - 29.3 ps at SS (``u_clocking/enable_sched``)
      - 27.1 ps at SS (``u_tail/input_data[112]``)
+     - 28.8 ps at SS (``u_clocking/enable_head``)
    * - core_clk, latest sink from the pin
-     - 328.3 / 236.9 ps
      - 329.5 / 231.7 ps
-     - 333.5 / 231.5 ps
+     - 335.6 / 233.0 ps
      - 331.9 / 236.2 ps
+     - 315.8 / 217.7 ps
    * - Skew over core_clk sinks
-     - 53.4 / 49.8 ps
      - 58.9 / 52.1 ps
-     - 45.4 / 36.0 ps
+     - 77.3 / 58.4 ps
      - 55.1 / 50.1 ps
+     - 53.3 / 43.7 ps
    * - Driving cell of the constraints at the clock pin
-     - 19.7 / 9.8 ps
      - 19.9 / 9.9 ps
+     - 19.9 / 9.8 ps
      - 19.6 / 9.7 ps
-     - 19.6 / 9.7 ps
+     - 19.5 / 9.6 ps
 
-A top built for release 2.0 therefore clocks its core_clk and scan_clk port registers 6 to 8 ps
-earlier for release 2.1, and its AXI registers about 18 ps (SS) and 11 ps (FF) earlier. A top
-built for release 3.0 clocks its core_clk and scan_clk port registers 8 to 9 ps earlier for
-release 3.1, and its AXI registers about 2 ps earlier.
+A top built for release 2.1 therefore clocks its core_clk and scan_clk port registers about
+3 ps (SS) and 2 ps (FF) earlier for release 2.2, and its AXI registers about 11 ps (SS) and 7 ps
+(FF) later. A top built for release 3.1 clocks its core_clk port registers about 13 ps (SS) and
+10 ps (FF) earlier for release 3.2, its scan_clk port registers about 11 and 9 ps earlier, and
+its AXI registers about 2 and 1 ps later.
 
 The Liberty models keep their 1,241 pins and 1,823 arcs, and nearly every arc moved
 (``scripts/compare_views.py`` against each level's previous release):
@@ -642,37 +643,37 @@ The Liberty models keep their 1,241 pins and 1,823 arcs, and nearly every arc mo
    :header-rows: 1
 
    * - Arcs, at SS
-     - release 2.0 to 2.1
-     - release 3.0 to 3.1
+     - release 2.1 to 2.2
+     - release 3.1 to 3.2
    * - Clock-to-output, 619
-     - -89.2 to +114.9 ps (``axi_wready`` +114.9 ps, ``dram_wr_valid`` -89.2 ps)
-     - -76.7 to +64.2 ps (``in_ready`` -76.7 ps, ``dq_credit_queue`` up to +64.2 ps)
+     - -118.2 to +79.0 ps (``axi_wready`` -118.2 ps, ``dram_wr_data`` up to +79.0 ps)
+     - -91.2 to +35.2 ps (``eg_data`` down to -91.2 ps, ``cfg_phase`` -44.3 ps)
    * - Setup, 602
-     - -73.4 to +117.2 ps (``axi_awaddr`` and ``axi_wdata`` up to +117.2 ps)
-     - -152.6 to +117.4 ps (``axi_wstrb`` down to -152.6 ps, ``axi_awvalid`` +117.4 ps)
+     - -72.9 to +99.9 ps (``axi_awvalid`` +99.9 ps, ``dram_rd_data`` down to -72.9 ps)
+     - -70.6 to +83.0 ps (``in_last`` +83.0 ps, ``axi_awaddr`` up to +74.3 ps)
    * - Hold, 600
-     - -112.3 to +70.7 ps (``axi_wdata`` and ``axi_awaddr`` down to -112.3 ps)
-     - -98.3 to +148.9 ps (``axi_wstrb`` up to +148.9 ps)
+     - -64.7 to +68.8 ps (``in_data`` up to +68.8 ps, ``axi_awvalid`` -64.7 ps)
+     - -80.2 to +66.8 ps (``in_last`` -80.2 ps, ``in_data`` up to +66.8 ps)
    * - core_clk insertion arcs, 2
-     - -20.4 to -4.9 ps
-     - -13.9 to -2.3 ps
+     - -11.2 to +9.6 ps
+     - -12.2 to +1.1 ps
 
-The AXI arcs moved most, so a top must time its AXI paths again with the new models. In release
-2.1 the input loads that moved most are ``core_rst_n`` (7.9 to 1.0 fF), ``in_valid`` (8.3 to
-14.8 fF) and ``scan_en`` (5.2 to 10.8 fF); in release 3.1, ``scan_en`` (10.2 to 1.2 fF) and
-``dq_valid`` (9.0 to 11.9 fF). Power at TT on the workload is 121.08 mW in release 2.1 and
-126.60 mW in release 3.1, and static IR drop 2.25% and 2.22%, estimates as before. The scan
-chains 0 to 7 hold 2,166, 2,166, 1,386, 1,387, 2,087, 1,536, 1,537 and 201 flops in release 2.1
-(12,466) and 2,396, 2,396, 1,638, 1,639, 2,764, 2,118, 2,118 and 227 in release 3.1 (15,296),
-spare flops included, as ``scripts/scan_shift_sim.py`` shifted them.
+A top must time its AXI and memory-controller paths again with the new models. In release 2.2 the
+input loads that moved most are ``in_valid`` (14.8 to 12.2 fF) and ``scan_en`` (10.8 to 9.6 fF); in
+release 3.2, ``dq_valid`` (11.9 to 3.8 fF). Power at TT on the workload is 121.02 mW in release 2.2
+and 126.69 mW in release 3.2, and static IR drop 2.25% and 2.22%, estimates as before. The scan
+chains 0 to 7 hold 2,167, 2,168, 1,386, 1,386, 2,087, 1,536, 1,537 and 202 flops in release 2.2
+(12,469) and 2,395, 2,396, 1,638, 1,639, 2,764, 2,118, 2,119 and 228 in release 3.2 (15,297), spare
+flops included, as ``scripts/scan_shift_sim.py`` shifted them.
 
 Hand-off views
 --------------
 
 ``make views`` writes the block's views into ``build/views`` from the routed database, and
 ``make check-views`` checks that they agree. ``make signoff`` runs both. The abstract and the
-late models at SS and FF of release 2.0 (run ``candidate_6``) are committed in ``views/``, and
-signoff's rebuilt check compares every rebuild with them. The other views are built, never
+late models at SS and FF of release 2.2 (run ``release_2_2``) are committed in ``views/``, and
+those of release 3.2 (run ``release_3_2``) in ``views/kersey_pbm_q64/``. Signoff's rebuilt check
+compares every rebuild of a level with them. The other views are built, never
 committed.
 
 .. list-table::

@@ -1251,6 +1251,14 @@ both modes at SS, TT and FF, and while a mode and corner has hold under 6 ps it 
 there and routes the change, in up to three rounds. A round also repeats the setup pass while
 setup at SS reads under 10 ps.
 
+The resizer backs out some of the hold buffers that it inserts, and the net of a backed-out
+buffer's driver keeps the estimate that it took while the buffer stood, so a repair can read an
+endpoint as met that the extraction reads under the margin. At both queue counts each hold
+repair of the ECO stage is therefore followed by a re-read (``flow/scripts/eco_reread.tcl``):
+every net whose pins are unchanged goes back to the extraction, the repair runs again while an
+endpoint stays under the margin, up to two passes, and an endpoint that is still under it takes
+a delay cell at its own pin.
+
 The 6 ps are the 5 ps goal and a guard of 1 ps (``ECO_HOLD_GUARD``) for the spread between two
 runs that share one global route. Candidate_1 was started on two machines with one global route
 and read -2.2 against -1.6 ps of hold in func mode at FF and -43.4 against -44.3 ps in shift

@@ -319,3 +319,23 @@ Figures before the clock tree use ideal clocks.
      - 0 router markers, 0 in signoff's routing check, DRC passed
      - 88,751
      - 46,423
+   * - `release_2_2 <release_2_2.rst>`_, ``kersey_pbm``, release 2.2
+     - 6d05999 to detailed routing; its first pass failed three own goals (hold +2.8 ps at FF, 72,004 cells), and ``make signoff`` at e8d3858 redid the ECO stage with the hold re-read and those after it: SIGNOFF PASS (28 passed, 18 goals), every own check passed
+     - signoff
+     - +20.3
+     - 0
+     - +8.7 (FF, func and shift)
+     - 0
+     - 0 router markers, 0 in signoff's routing check, DRC passed
+     - 71,994
+     - 41,886
+   * - `release_3_2 <release_3_2.rst>`_, ``kersey_pbm_q64``, release 3.2
+     - 6d05999, ``make signoff-q64`` from an empty build folder on 7 threads, SIGNOFF PASS (28 passed, 18 goals), every own check passed
+     - signoff
+     - +31.9
+     - 0
+     - +8.2 (FF, shift)
+     - 0
+     - 0 router markers, 0 in signoff's routing check, DRC passed
+     - 88,660
+     - 46,423

@@ -185,6 +185,26 @@ Layout
 The floorplan and the pins are release 3.0's: tail banks at the west, head banks at the east,
 slot memories beside them and the pointer register files at the south centre.
 
+Release run
+-----------
+
+The release commit 34aa1ba adds the views below, their ``[[rebuilt]]`` entries and this run's
+figures in ``runs/signoff.csv``, with this record, and changes no flow input. The LEF and the SS
+and FF Liberty models of the run's ``make views``, on which ``make check-views`` passed, are
+committed in ``views/kersey_pbm_q64/``. The clone was brought to 34aa1ba, and ``signoff run
+signoff/kersey_pbm_q64.toml --release -j 7 --out build/signoff_release`` judged the same build
+folder. Its mutants and coverage include the reset-window bench, which 6d05999 did not have.
+The mutants drawn and their result are those of the run's own sign-off (29 of 30, 19 of 20), and
+coverage stays at 98.90% of lines and 97.12% of branches::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 1412 s
+    PASS  goals        18 of 18 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kersey_pbm_q64: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release bars left nothing open, and ``signoff/pending`` is empty.
+
 Open
 ----
 

@@ -9,97 +9,96 @@ It runs at 937.5 MHz on ASAP7, one cell in and one out every two cycles (240 Gb/
 with a gated clock trunk and 12 SRAM macros.
 
 The block is built at `NUM_QUEUES` = 64, the count that the top-level owner planned, as level
-`kersey_pbm_q64`: that is release 3.1. The same RTL at 40 queues, the default level
-`kersey_pbm`, is release 2.1. Both were laid out from the RTL and constraints of commit 6bbf74b.
+`kersey_pbm_q64`: that is release 3.2. The same RTL at 40 queues, the default level
+`kersey_pbm`, is release 2.2. Both were laid out from the RTL and constraints of commit 6d05999.
 
-![routed block](runs/release_3_1_small.png)
+![routed block](runs/release_3_2_small.png)
 
-The picture is the routed database of run `release_3_1` (`make signoff-q64` in a clean clone of
-commit 6bbf74b on 7 threads), which is release 3.1: tail banks on the west, head banks on the
+The picture is the routed database of run `release_3_2` (`make signoff-q64` in a clean clone of
+commit 6d05999 on 7 threads), which is release 3.2: tail banks on the west, head banks on the
 east, slot memories beside them, the pointer register files at the south centre, and release
 2.0's pins moved out with their edges onto the 219.780 um die.
 
 ## Targets and results
 
-Figures come from run `release_3_1` at commit 6bbf74b, which is release 3.1
-(`runs/release_3_1.rst`). The block is signed off: the run's `make signoff-q64` gave SIGNOFF
-PASS (28 checks passed, all 18 goals met) and every own check passed. Then, at the release commit d8a69cb with its views under
-`[[rebuilt]]`, `signoff run signoff/kersey_pbm_q64.toml --release -j 7 --out
-build/signoff_release` on the same databases gave SIGNOFF PASS with nothing open (30 checks
-passed, rebuilt and record among them; frozen, antenna, levels and faults not applicable). The
-pending list is empty.
+Figures come from run `release_3_2` at commit 6d05999, which is release 3.2
+(`runs/release_3_2.rst`). The block is signed off: the run's `make signoff-q64` gave SIGNOFF
+PASS (28 checks passed, all 18 goals met) and every own check passed. Then, at the release
+commit 34aa1ba with its views under `[[rebuilt]]`, `signoff run signoff/kersey_pbm_q64.toml
+--release -j 7 --out build/signoff_release` on the same databases gave SIGNOFF PASS with nothing
+open (30 checks passed, rebuilt and record among them; frozen, antenna, levels and faults not
+applicable). The pending list is empty.
 
 | Target | Limit or goal | Measured | Source |
 |---|---|---|---|
 | Ingress and egress cycles per cell | at most 2.0 | 2.0 and 2.0 | bench `test=workload` at 64 queues |
 | Dequeue latency | at most 392 cycles | 390 cycles (bound 392 at 64 queues) | bench `test=workload` |
-| Setup, func | 0 ps; goal +10 ps at SS | +27.2 ps (SS), +160.2 ps (TT), +214.7 ps (FF) | signoff |
-| Hold, func | 0 ps; goal +5 ps | +19.8 ps (SS), +17.6 ps (TT), +9.6 ps (FF) | signoff |
-| Setup and hold, shift | 0 ps; goals +10 ps setup at SS, +5 ps hold | setup +7,558.0 ps (SS), hold +19.8 ps (SS), +17.4 ps (TT), +9.6 ps (FF) | signoff |
-| Insertion delay, core_clk | at most 350 ps | 331.9 ps (SS), 236.2 ps (FF) from the clock pin; the constraints' driving cell ahead of the pin, the top's share, adds 19.6 ps at SS | trunk report |
-| Insertion delay, cfg_clk | at most 420 ps | 338.4 ps (SS), 204.9 ps (FF) | trunk report |
-| Skew over core_clk sinks | at most 80 ps | 55.1 ps (SS), 50.1 ps (FF) | trunk report |
-| Regional enable slack | at least 0 | 665.3 to 711.3 ps (SS), 828.4 to 848.8 ps (FF) | trunk report |
-| Flops behind a gate | at least 85% | 99.94% (15,287 of 15,296, spare flops included) | trunk report |
-| Clock slew | at most 60 ps at TT | 48.7 ps | signoff |
-| SLVT share | at most 25% | 1.14% (1,014 of 88,751 cells, clock cells) | `check_floorplan.py --routed` |
+| Setup, func | 0 ps; goal +10 ps at SS | +31.9 ps (SS), +149.2 ps (TT), +208.8 ps (FF) | signoff |
+| Hold, func | 0 ps; goal +5 ps | +17.6 ps (SS), +17.9 ps (TT), +9.4 ps (FF) | signoff |
+| Setup and hold, shift | 0 ps; goals +10 ps setup at SS, +5 ps hold | setup +7,550.8 ps (SS), hold +10.9 ps (SS), +10.7 ps (TT), +8.2 ps (FF) | signoff |
+| Insertion delay, core_clk | at most 350 ps | 315.8 ps (SS), 217.7 ps (FF) from the clock pin; the constraints' driving cell ahead of the pin, the top's share, adds 19.5 ps at SS | trunk report |
+| Insertion delay, cfg_clk | at most 420 ps | 339.5 ps (SS), 205.4 ps (FF) | trunk report |
+| Skew over core_clk sinks | at most 80 ps | 53.3 ps (SS), 43.7 ps (FF) | trunk report |
+| Regional enable slack | at least 0 | 660.5 to 704.2 ps (SS), 819.3 to 844.7 ps (FF) | trunk report |
+| Flops behind a gate | at least 85% | 99.93% (15,287 of 15,297, spare flops included) | trunk report |
+| Clock slew | at most 60 ps at TT | 35.8 ps | signoff |
+| SLVT share | at most 25% | 1.10% (975 of 88,660 cells, clock cells) | `check_floorplan.py --routed` |
 | Static IR drop | at most 3% per rail | 2.22% (estimate) | signoff |
 | Die | 48,250 to 48,350 um2, aspect within 1.2 | 219.780 um square, 48,303.2 um2, 52% utilisation at the floorplan | signoff, `check_floorplan.py` |
-| Placed cells | goal at most 92,000 | 88,751 (1,209 of them spare cells) and 12 macros | signoff |
-| Hold buffers | at most 2,200 | 1,732 | `make hold-buffers` |
-| Power at TT on the workload | goal at most 131.0 mW | 126.60 mW, of which 89.39 mW are the macros' stated power (estimates) | signoff, `make power-breakdown` |
-| Spare cells | at least 1% of the cells in every unit | 1,209 cells in 93 groups, 1.30% (tail) to 2.32% (cfg), cfg's spare flops on the cfg_clk gate | `make check-spares` |
+| Placed cells | goal at most 92,000 | 88,660 (1,209 of them spare cells) and 12 macros | signoff |
+| Hold buffers | at most 2,200 | 1,637 | `make hold-buffers` |
+| Power at TT on the workload | goal at most 131.0 mW | 126.69 mW, of which 89.43 mW are the macros' stated power (estimates) | signoff, `make power-breakdown` |
+| Spare cells | at least 1% of the cells in every unit | 1,209 cells in 93 groups, 1.25% (tail) to 2.37% (cfg), cfg's spare flops on the cfg_clk gate | `make check-spares` |
 | Design-rule repair in the ECO stage | none | none | `5_3_eco_repair.txt` |
 | Router markers, DRC, LVS | none | no router marker; DRC and LVS passed (DRC on 97 of 484 windows, as signoff samples) | signoff |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff |
 | Coverage | 90% of lines and branches | 98.90% of lines, 97.12% of branches | signoff |
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit 6bbf74b, where the AXI port began to wait out a core
-reset, the change that the locked testbench's `small_region` run asked for. That commit is the
-freeze of releases 2.1 and 3.1. A later RTL change needs a reason from a report, a review or a
-failing test.
+RTL freeze: the RTL is frozen at commit 6d05999, where the core logic began to take its reset
+one root clock edge after the AXI port sees it, so that the port takes no access after the edge
+that resets the counters. That commit is the freeze of releases 2.2 and 3.2. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 Closed: the specification, review table (R1 to R15, S1 to S5, E1 to E7, D1 to D4), Murphi models
 and reference model; the RTL of every unit; the testbench (12 runs, locked) with coverage and
-mutants in CI at both queue counts, a bench of its own that a core reset clears the counters, the
-invariants behind the three surviving mutants checked by assertions in every CI run; constraints
+mutants in CI at both queue counts, benches of its own that a core reset clears the counters
+and that the AXI port takes no access while the core logic is in reset, the invariants behind
+the two surviving mutants checked by assertions in every CI run; constraints
 for both modes, the shift mode's timing every register behind a clock gate with the kit's
 Liberty; the flow from synthesis to GDS with eight scan chains stitched by location and
 reordered by clock leaf, spare cells in every unit, the planned trunk with four regional gates
 at their centroids and regions built as several trees behind their gates, a clock rule on M6
 that the kit allows, global and detailed routing, and an incremental ECO stage in one-corner
 sessions for both modes, which in the derivative reads the extraction again after each hold
-repair; sign-off of releases 1.1, 1.2, 2.0, 3.0, 2.1 and 3.1; the hand-off views of every
+repair; sign-off of releases 1.1, 1.2, 2.0, 3.0, 2.1, 3.1, 2.2 and 3.2; the hand-off views of every
 release; the trunk reports (`doc/trunk_report.rst`), worst-path reports, the four-state and
 scan-shift simulations and the floorplan, pin, chain, SLVT, spare and routed checks.
 
 Open, and noted:
-- At the start of a core reset the AXI port takes accesses up to the first cfg_clk edge that
-  sees the synchronized reset. When `cfg_phase` is low in the cycle in which `core_rst_n` falls,
-  that edge is the fifth core_clk edge after the fall, two edges after the core logic was reset,
-  so one access can still be taken while the core is in reset; a counter write then is answered
-  OKAY and cleared or dropped (interface specification, Simultaneous events). The ready outputs
-  are cfg_clk registers, and a ready that fell earlier would have to come from a core_clk
-  register, which the AXI ports' budgets do not allow. The locked bench offers its writes well
-  after the reset has acted and does not reach this window.
+- A counter write taken at the AXI port's last edge before a core reset, which can be the edge
+  that resets the core logic, is answered OKAY and cleared by the reset when the pin is held low
+  five cycles or more (interface specification, Simultaneous events), as any write taken just
+  before a reset is. The reset-window bench checks this. It does not see a counter reset that
+  acts one edge late or holds one edge longer, since an idle block shows neither at its ports,
+  and it never offers a write whose address and data are taken on opposite sides of the reset.
 - The 40-queue level's tree stage runs its repairs in a second session, because OpenROAD crashed
   in the first repair after the leaf balance on this netlist (`flow/scripts/cts_split.tcl`). The
   cause inside OpenROAD was not found.
-- The stage sums of releases 2.1 and 3.1 come from one run each at 7 threads and have not been
+- The stage sums of releases 2.2 and 3.2 come from one run each at 7 threads and have not been
   repeated by a second run.
 - The ECO stage's detailed route reroutes clock nets that the stage did not change, moving wide
   M6 wire onto default-width M4 and M5, which delays some capture clocks by up to 3.3 ps and costs
   hold at FF after the round (`runs/q64_pass_3.rst`). The fix (leave unchanged clock nets fixed
   while the ECO routes) is not made.
 - The tree stage's placement estimate and the global routes' parasitics read the latest clock
-  sinks 11 to 38 ps later than the extraction, differently by region (23.5 and 31.3 ps in
-  release 3.1), so tree changes are judged relatively on the global routes and confirmed only by
+  sinks 11 to 42 ps later than the extraction, differently by region (26.4 and 42.1 ps in
+  release 3.2, 16.0 and 37.1 ps in release 2.2), so tree changes are judged relatively on the global routes and confirmed only by
   a routed run.
-- The 40-queue level's ECO stage has the hold misread that the derivative fixes by a level
-  setting (`ECO_HOLD_REREAD`), which the 40-queue configuration leaves off; release 2.1's hold
-  at FF is +7.7 ps.
+- Skew over the 40-queue level's core_clk sinks is 77.3 ps at SS in release 2.2, against the
+  80 ps limit and 58.9 ps in release 2.1. The dram region's latest sinks (335.6 ps) and the head
+  region's earliest (258.2 ps) set it. The tree settings were not changed.
 - The block has about 89,000 placed cells at 64 queues and 72,000 at 40, above the planned
   50,000.
 - With every queue holding cells, the memory controllers may take only 2 cycles of read
@@ -110,72 +109,85 @@ Open, and noted:
 - Insertion is measured from the clock pin, as the integration notes define it. The
   constraints' driving cell ahead of the pin belongs to the top.
 
-## Releases 2.1 and 3.1
+## Releases 2.2 and 3.2
 
-Releases 2.1 (level `kersey_pbm`, 40 queues) and 3.1 (level `kersey_pbm_q64`, 64 queues) are new
-layouts of the RTL and constraints of commit 6bbf74b, which differ from releases 2.0 and 3.0 in
-two points:
+Releases 2.2 (level `kersey_pbm`, 40 queues) and 3.2 (level `kersey_pbm_q64`, 64 queues) are new
+layouts of the RTL of commit 6d05999, with the constraints, flow and level settings of releases
+2.1 and 3.1 apart from the 40-queue level's ECO stage (below). Their function differs from those
+releases in the core reset alone. `pbm_clocking` passes the synchronized core reset through one
+more root clock flop to the core_clk units, the cfg_clk divider and the slot phase flop, and
+`pbm_cfg` keeps the synchronizer's output. The core logic is reset at the fourth rising edge
+after `core_rst_n` falls, instead of the third, and leaves the reset one edge later. The AXI
+ready outputs fall at the first cfg_clk edge that sees the reset, which is the third or the
+fourth edge and never after the core's reset edge. In releases 2.1 and 3.1, when `cfg_phase` was
+low in the cycle in which the pin fell, the port took an access at the fifth edge, two edges
+after the counters had been reset. The project's bench `tests/kersey_pbm_reset_window_tb.sv`
+fails on that RTL and passes on this one, at both queue counts. The interface specification
+(sections Resets and Simultaneous events) gives the new cycles.
 
-- `pbm_cfg` holds `axi_awready`, `axi_wready` and `axi_arready` low from the first cfg_clk edge
-  that sees the synchronized core reset to the first that sees it end, so the AXI port takes no
-  counter access that the core in reset would drop. The locked testbench's `small_region` run
-  asks for this and failed on the earlier RTL ("the write to COUNTER_0 was taken in cycle 3382,
-  inside the core reset").
-- `constraints/kersey_pbm_shift.sdc` holds the SE pins of the four regional gates and the cfg
-  divider gate at 0, so that a top timing shift mode with the kit's Liberty times every register
-  behind them. With `scan_en`'s constant 1 on those pins, OpenSTA passes no rising edge through
-  the kit's ICG cells.
-
-Both levels ran `make signoff` side by side, each on 7 threads, in clean clones with empty build
-folders:
+Both levels ran `make signoff` side by side, each on 7 threads, in clean clones of 6d05999 with
+empty build folders. The 40-queue level's first pass missed its own hold and cell goals at the
+same endpoint that release 2.0's ECO stage misread (`u_dram/u_tail_pointers/u_macro/wen_in`, +2.8
+ps at FF), so commit e8d3858 gives that level's ECO stage the derivative's hold re-read, and its
+clone redid the ECO stage and those after it:
 
 | Run | Level | Commit | Result | Record |
 |---|---|---|---|---|
-| `release_3_1` | `kersey_pbm_q64` | 6bbf74b | one uninterrupted `make signoff-q64`, 2 hours 43 minutes (9,794 s), exit 0; SIGNOFF PASS, 28 checks passed, 18 of 18 goals; every own check passed | `runs/release_3_1.rst` |
-| `release_2_1` | `kersey_pbm` | b90aea2 | `make signoff` resumed after the tree stage's crash at 6bbf74b, with the stages up to placement kept; exit 0; SIGNOFF PASS, 28 checks passed, 18 of 18 goals; every own check passed | `runs/release_2_1.rst` |
+| `release_3_2` | `kersey_pbm_q64` | 6d05999 | one uninterrupted `make signoff-q64`, 2 hours 2 minutes to GDS, exit 0; SIGNOFF PASS, 28 checks passed, 18 of 18 goals; every own check passed | `runs/release_3_2.rst` |
+| `release_2_2` | `kersey_pbm` | e8d3858 | `make signoff` at 6d05999 failed three of the level's own goals (hold +2.8 ps at FF, 72,004 placed cells); resumed at e8d3858, which gives the ECO stage the derivative's hold re-read, it redid the ECO stage and those after it, exit 0; SIGNOFF PASS, 28 checks passed, 18 of 18 goals; every own check passed | `runs/release_2_2.rst` |
 
-The 40-queue level's tree stage crashed twice at the same point on the new netlist, with
-signal 11 in OpenROAD's `repair_design`, while the same repair on the saved tree database in a
-fresh session ran clean. Commit b90aea2 runs that level's tree stage in two sessions
-(`flow/scripts/cts_split.tcl`); the derivative's stage inputs are unchanged by it (`make
-flow-inputs LEVEL=kersey_pbm_q64`).
+At the release commits 34aa1ba (release 3.2) and 7eac11e (release 2.2), `signoff run
+signoff/LEVEL.toml --release -j 7 --out build/signoff_release` on each run's databases gave
+SIGNOFF PASS with nothing open at both levels (30 checks passed, rebuilt and record among them;
+frozen, antenna, levels and faults not applicable). Their mutants and coverage include the
+reset-window bench, which run `release_3_2`'s own sign-off, at 6d05999, did not yet have. Each
+release commit adds its run's views under `[[rebuilt]]`, its record and its figures in
+`runs/signoff.csv`, and changes no flow input. Each release is handed over from its run's routed
+database, with `make views` (and `LEVEL=kersey_pbm_q64`) for the hand-off views. The trunk
+reports are in `doc/trunk_report.rst`, and the boundary figures that moved against releases 2.1
+and 3.1 are in the integration notes (section Releases 2.2 and 3.2).
 
-At the release commit, `signoff run signoff/LEVEL.toml --release -j 7 --out
-build/signoff_release` on each run's databases gave SIGNOFF PASS with nothing open at both levels
-(30 checks passed, rebuilt and record among them; frozen, antenna, levels and faults not
-applicable). The release commit d8a69cb adds the runs' views under `[[rebuilt]]`, their
-records and `runs/signoff.csv`, and changes no flow input. Each release is handed over from its
-run's routed database, with `make views` (and `LEVEL=kersey_pbm_q64`) for the hand-off views.
-The trunk reports are in `doc/trunk_report.rst`, and the boundary figures that moved against
-releases 2.0 and 3.0 are in the integration notes (section Releases 2.1 and 3.1). Each level's
-LEF equals its previous release's byte for byte; the Liberty models are new.
-
-Figures of release 2.1, from run `release_2_1`:
+Figures of release 2.2, from run `release_2_2`:
 
 | Target | Limit or goal | Measured | Source |
 |---|---|---|---|
 | Ingress and egress cycles per cell | at most 2.0 | 2.0 and 2.0 | bench `test=workload` |
 | Dequeue latency | at most 392 cycles | 246 cycles (bound 248 at 40 queues) | bench `test=workload` |
-| Setup, func | 0 ps; goal +10 ps at SS | +37.9 ps (SS), +145.5 ps (TT), +201.3 ps (FF) | signoff |
-| Hold, func | 0 ps; goal +5 ps | +22.4 ps (SS), +16.9 ps (TT), +7.7 ps (FF) | signoff |
-| Setup and hold, shift | 0 ps; goals +10 ps setup at SS, +5 ps hold | setup +7,558.6 ps (SS), hold +18.5 ps (SS), +16.9 ps (TT), +7.7 ps (FF) | signoff |
-| Insertion delay, core_clk | at most 350 ps | 329.5 ps (SS), 231.7 ps (FF) from the clock pin; the constraints' driving cell adds 19.9 ps at SS | trunk report |
-| Insertion delay, cfg_clk | at most 420 ps | 319.6 ps (SS), 192.9 ps (FF) | trunk report |
-| Skew over core_clk sinks | at most 80 ps | 58.9 ps (SS), 52.1 ps (FF) | trunk report |
-| Regional enable slack | at least 0 | 681.4 to 697.7 ps (SS), 837.3 to 841.6 ps (FF) | trunk report |
-| Flops behind a gate | at least 85% | 99.93% (12,457 of 12,466, spare flops included) | trunk report |
-| Clock slew | at most 60 ps at TT | 42.7 ps | signoff |
-| SLVT share | at most 25% | 1.14% (819 of 71,889 cells, clock cells) | `check_floorplan.py --routed` |
+| Setup, func | 0 ps; goal +10 ps at SS | +20.3 ps (SS), +165.5 ps (TT), +225.5 ps (FF) | signoff |
+| Hold, func | 0 ps; goal +5 ps | +17.7 ps (SS), +13.5 ps (TT), +8.7 ps (FF) | signoff |
+| Setup and hold, shift | 0 ps; goals +10 ps setup at SS, +5 ps hold | setup +7,561.1 ps (SS), hold +16.0 ps (SS), +12.6 ps (TT), +8.7 ps (FF) | signoff |
+| Insertion delay, core_clk | at most 350 ps | 335.6 ps (SS), 233.0 ps (FF) from the clock pin; the constraints' driving cell adds 19.9 ps at SS | trunk report |
+| Insertion delay, cfg_clk | at most 420 ps | 332.0 ps (SS), 201.5 ps (FF) | trunk report |
+| Skew over core_clk sinks | at most 80 ps | 77.3 ps (SS), 58.4 ps (FF) | trunk report |
+| Regional enable slack | at least 0 | 645.6 to 681.8 ps (SS), 817.9 to 835.0 ps (FF) | trunk report |
+| Flops behind a gate | at least 85% | 99.92% (12,459 of 12,469, spare flops included) | trunk report |
+| Clock slew | at most 60 ps at TT | 43.8 ps | signoff |
+| SLVT share | at most 25% | 1.15% (825 of 71,994 cells, clock cells) | `check_floorplan.py --routed` |
 | Static IR drop | at most 3% per rail | 2.25% (estimate) | signoff |
 | Die | 43,600 to 43,700 um2, aspect within 1.2 | 208.980 um square, 43,672.6 um2, release 1.2's outline and pins | signoff, `check_floorplan.py --pins` |
-| Placed cells | goal at most 72,000 | 71,889 (923 of them spare cells) and 12 macros | signoff |
-| Hold buffers | at most 2,100 | 1,751 | `make hold-buffers` |
-| Power at TT on the workload | goal at most 121.6 mW | 121.08 mW, of which 89.70 mW are the macros' stated power (estimates) | signoff, `make power-breakdown` |
-| Spare cells | at least 1% of the cells in every gated unit | 923 cells in 71 groups: tail 1.21%, dram 1.95%, head 1.47%, sched 1.07%; `pbm_cfg` and the clocking cells carry none, as the specification plans | `make check-spares` |
+| Placed cells | goal at most 72,000 | 71,994 (949 of them spare cells) and 12 macros | signoff |
+| Hold buffers | at most 2,100 | 1,777 | `make hold-buffers` |
+| Power at TT on the workload | goal at most 121.6 mW | 121.02 mW, of which 89.67 mW are the macros' stated power (estimates) | signoff, `make power-breakdown` |
+| Spare cells | at least 1% of the cells in every gated unit | 949 cells in 73 groups: tail 1.38%, dram 1.85%, head 1.47%, sched 1.07%; `pbm_cfg` and the clocking cells carry none, as the specification plans | `make check-spares` |
 | Design-rule repair in the ECO stage | none | none | `5_3_eco_repair.txt` |
 | Router markers, DRC, LVS | none | no router marker; DRC and LVS passed (DRC on 89 of 441 windows, as signoff samples) | signoff |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff |
 | Coverage | 90% of lines and branches | 98.90% of lines, 97.12% of branches | signoff |
+
+## Releases 2.1 and 3.1
+
+Release 3.1 is commit 6bbf74b as run `release_3_1` built it (`runs/release_3_1.rst`), one
+uninterrupted `make signoff-q64` on 7 threads, and release 2.1 is run `release_2_1` of the
+40-queue level, resumed at b90aea2 after the tree stage's crash at 6bbf74b
+(`runs/release_2_1.rst`). Both gave SIGNOFF PASS, and SIGNOFF PASS with nothing open at their
+release commit d8a69cb. They are rebuilt by `make signoff-q64` at 6bbf74b and `make signoff` at
+b90aea2. Their RTL took the AXI port's wait for a core reset that the locked testbench's
+`small_region` run asks for, and their shift constraints hold the clock gates' SE pins at 0.
+
+The 40-queue level's tree stage crashed twice at the same point on that netlist, with signal 11
+in OpenROAD's `repair_design`, while the same repair on the saved tree database in a fresh
+session ran clean. Commit b90aea2 runs that level's tree stage in two sessions
+(`flow/scripts/cts_split.tcl`); the derivative's stage inputs are unchanged by it.
 
 ## Release 3.0
 
@@ -199,8 +211,8 @@ insertion, 354.2 ps at SS at two SRAM clock pins at the ends of long branches
   `flow/scripts/eco_reread.tcl`, which runs `eco.tcl` unchanged and, after each hold repair, puts
   every net whose pins are unchanged back on the extraction, estimates only the changed nets and
   repairs again while an endpoint stays under the margin, with a delay cell at the pin of any
-  that the repair still leaves (`runs/eco_hold_restore.rst`). The 40-queue configuration leaves
-  the setting off.
+  that the repair still leaves (`runs/eco_hold_restore.rst`). The 40-queue level takes the same
+  recipe from release 2.2 on, set in `flow/flow.mk` (`runs/release_2_2.rst`).
 
 ## Release 2.0
 
@@ -220,8 +232,9 @@ boundary figures that moved are listed in the integration notes.
 
 Release 1.2 is built by `make signoff` at commit 9eb08b8, release 1.1 at 600342f.
 
-Release 2.0's flow, at commit d7d07ac, has the following, which release 2.1 keeps apart from
-the thread count and the tree stage's two sessions:
+Release 2.0's flow, at commit d7d07ac, has the following, which releases 2.1 and 2.2 keep apart
+from the thread count, the tree stage's two sessions and, in release 2.2, the ECO stage's hold
+re-read:
 - a fixed outline of 758 rows by 3,790 sites, the core of releases 1.1 and 1.2, and every signal
   pin fixed at the floorplan from `flow/pins.txt`, release 1.2's pins;
 - a name-ordered mirroring pass in place of `optimize_mirroring` at placement and after the
@@ -250,7 +263,8 @@ the thread count and the tree stage's two sessions:
 Release 2.0's own open items: the global-route stage's database does not repeat byte for byte
 (16 pin-access indexes of `u_dram`, same DEF and detailed route); its ECO stage read the path into
 `wen_in` of `u_dram/u_tail_pointers` as met for two rounds while extraction gave +3.2 ps, the
-misread that the derivative's setting fixes and that the 40-queue level keeps in release 2.1;
+misread that the derivative's setting fixes, which the 40-queue level keeps in release 2.1 and
+takes from release 2.2 on;
 `pbm_cfg` and the clocking cells carry no spare cells; and the planned early sinks were reviewed
 and built but did not converge (trials t5 and t7).
 
@@ -313,8 +327,8 @@ The test command, which CI runs from a clean checkout:
 
 It runs, side by side, the reference-model tests and `tests/test_eco_layers.py`, `signoff run
 signoff/kersey_pbm.toml --only lock,design,bench,mutants,coverage` on 2 threads (the mutants
-and coverage with the counter-reset bench `tests/kersey_pbm_counter_reset_tb.sv` beside the
-locked one), `make
+and coverage with the counter-reset bench `tests/kersey_pbm_counter_reset_tb.sv` and the
+reset-window bench `tests/kersey_pbm_reset_window_tb.sv` beside the locked one), `make
 check-invariants` (every bench test with the invariants of `tb/kersey_pbm_invariants.sv` bound
 in, 2 jobs) and the flow through detailed placement on 4 threads; then `signoff run --early` on the
 placed database and `scripts/check_floorplan.py`. For the derivative it runs `signoff run
@@ -322,8 +336,9 @@ signoff/kersey_pbm_q64.toml --only lock,design,bench` on 2 threads and its flow 
 placement on 4, then its `--early` run and its floorplan and pin check; its mutants and coverage
 run in its full sign-off only. Each part logs to `build/ci`, and a failed
 part fails the target. A clean-clone `.ci/run` with an empty HOME passed every part at commit
-538c323 in 10.1 minutes (603 s), alone on the machine; the commits after it change only this
-sentence and one row of the interface specification.
+e8d3858 in 9.7 minutes (584 s), beside the 40-queue level's ECO stage on 7 threads. The commits
+after it change only documents, run records, `runs/signoff.csv`, the committed views and their
+`[[rebuilt]]` entries, which no check that CI runs judges.
 
     make signoff
     make signoff-q64
@@ -339,9 +354,10 @@ corner, with the worst path of each check in full), `make clock-wires` (the wide
 pieces on M6), `make heat-maps` (cell density and routing use by 5 um bin), `make
 check-routed`, `make check-spares` (at least 1% spare cells in every unit), `make
 check-four-state`, `make check-scan`, and `make check-views`, which builds the hand-off views
-first. In run `release_3_1`, beside run `release_2_1`, the 64-queue level's stages to GDS took
-1 hour 44 minutes and its sign-off and own checks an hour; the 40-queue level's took about as
-long (`runs/release_2_1.rst`). Both run outside CI. The stages are `make synth`, `floorplan`, `place_global`, `place`, `cts`,
+first. In run `release_3_2`, beside run `release_2_2`, the 64-queue level's stages to GDS took
+2 hours 2 minutes and its sign-off and own checks 1 hour 6 minutes; the 40-queue level's
+stages to GDS took 2 hours 42 minutes in its first pass, and its second pass, from the ECO stage
+on, 1 hour 15 minutes with its sign-off and own checks (`runs/release_2_2.rst`). Both run outside CI. The stages are `make synth`, `floorplan`, `place_global`, `place`, `cts`,
 `grt`, `route`, `eco`, `final` and `gds`; `make views` writes the hand-off views into
 `build/views`, `make region-image` draws the placed flops by clock region, `make hold-buffers`
 counts the routed database's hold buffers by the stage that added them, the kind of endpoint
@@ -375,8 +391,8 @@ Results go under `build/`. A stage is redone only when the content of its inputs
 | `doc/` | specification, interface, integration notes, review table |
 | `eco/` | tools for a metal-only change: the routing layers that a change touched (`eco/layers.py`, with its test) and the Liberty arcs that moved between two views (`eco/views_diff.py`) |
 | `runs/` | the table of runs, a record of each and `signoff.csv` |
-| `views/` | release 2.1's LEF and SS and FF Liberty models, and release 3.1's in `views/kersey_pbm_q64/`, which signoff compares with each rebuild of its level |
-| `tests/` | tests of the reference model and their cases, and the counter-reset bench that sign-off runs beside the locked one |
+| `views/` | release 2.2's LEF and SS and FF Liberty models, and release 3.2's in `views/kersey_pbm_q64/`, which signoff compares with each rebuild of its level |
+| `tests/` | tests of the reference model and their cases, and the counter-reset and reset-window benches that sign-off runs beside the locked one |
 
 ## Tools
 
