@@ -336,9 +336,8 @@ signoff/kersey_pbm_q64.toml --only lock,design,bench` on 2 threads and its flow 
 placement on 4, then its `--early` run and its floorplan and pin check; its mutants and coverage
 run in its full sign-off only. Each part logs to `build/ci`, and a failed
 part fails the target. A clean-clone `.ci/run` with an empty HOME passed every part at commit
-e8d3858 in 9.7 minutes (584 s), beside the 40-queue level's ECO stage on 7 threads. The commits
-after it change only documents, run records, `runs/signoff.csv`, the committed views and their
-`[[rebuilt]]` entries, which no check that CI runs judges.
+74eb9b5 in 10.1 minutes (608 s), alone on the machine, and at e8d3858 in 584 s beside a layout
+run. The commits after 74eb9b5 change only this sentence.
 
     make signoff
     make signoff-q64
